@@ -1,0 +1,405 @@
+Interface
+=========
+
+Tuttlingen-SYNP is one slice of the scrubbing chip: the TCP SYN proxy and
+sequence translator for one 400GbE port. It takes one 128-byte header every two
+``core_clk`` cycles from the parser, and returns it rewritten or replaced, with
+a verdict, to the deparser after a fixed latency. This page gives everything
+that is seen at the ports and registers. The testbench and the reference model
+are written from it.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.2 GHz (833.3 ps). ``cfg_clk`` is ``core_clk`` through a
+clock gate whose enable is the ``cfg_clken`` input, which the chip's clock
+generator asserts in every other ``core_clk`` cycle, so ``cfg_clk`` runs at
+600 MHz. The AXI4-Lite port is timed on ``cfg_clk``. Every other port is timed
+on ``core_clk``.
+
+Both resets are active low and asynchronous at the pin. Each is synchronized in
+its own domain by three register stages, so its effect starts three cycles
+after the pin falls and ends three cycles after the pin rises. Only the synchronized reset matters
+below.
+
+Ports
+-----
+
+============================  ====  =====  ==========================================================
+Port                          Dir   Width  Function
+============================  ====  =====  ==========================================================
+``core_clk``                  in    1      core clock, 833.3 ps
+``core_rst_n``                in    1      core domain reset, active low
+``cfg_rst_n``                 in    1      register domain reset, active low
+``cfg_clken``                 in    1      enable of the ``cfg_clk`` gate, high in every other cycle
+``hdr_in_valid``              in    1      header beat offered
+``hdr_in_ready``              out   1      header beat accepted when valid and ready are both high
+``hdr_in_data``               in    512    header bytes of the beat
+``hdr_in_meta``               in    64     metadata, read on beat 0 only
+``hdr_in_last``               in    1      set on beat 1
+``hdr_out_valid``             out   1      header beat offered
+``hdr_out_ready``             in    1      beat taken when valid and ready are both high
+``hdr_out_data``              out   512    header bytes of the beat
+``hdr_out_meta``              out   64     metadata with verdict, the same on both beats
+``hdr_out_last``              out   1      set on beat 1
+``flm_tx_valid``              out   1      link beat to the flow manager
+``flm_tx_data``               out   128    link beat
+``flm_tx_credit``             out   1      one credit returned for the receive queue
+``flm_rx_valid``              in    1      link beat from the flow manager
+``flm_rx_data``               in    128    link beat
+``flm_rx_credit``             in    1      one credit returned for the transmit queue
+``axi_awvalid`` .. ``axi_rresp``  --  --   AXI4-Lite slave, 12-bit address, 32-bit data, no PROT
+``scan_en``                   in    1      scan shift enable, low in functional mode
+``scan_in``                   in    16     scan chain inputs
+``scan_out``                  out   16     scan chain outputs
+============================  ====  =====  ==========================================================
+
+Header transfer
+---------------
+
+A header is exactly two beats of 64 bytes. Header byte ``k`` (0 to 127) is
+``data[8*(k%64)+7 : 8*(k%64)]`` of beat ``k/64``. Fields inside the header are
+in network byte order, so the first byte of a field has the lowest ``k``.
+``last`` is low on beat 0 and high on beat 1.
+
+The input port is valid/ready. ``hdr_in_ready`` depends only on registered
+state. The pipeline works in slots of two advancing cycles. Beat 0 can be
+accepted in any cycle. Beat 1 is accepted only in the first cycle of a slot. The
+parser may leave gaps between beats: beat 0 waits in the capture register until
+beat 1 is accepted, and the header's schedule starts with that acceptance. ``hdr_in_ready`` is also low
+
+* while the core domain is in reset and while the table is cleared after it
+  (256 cycles),
+* while the pipeline is stalled,
+* while the transmit queue could not take two beats for every slot in flight
+  (see Flow link),
+* for one slot after a flow-manager operation has waited 256 slots for table
+  access (a forced slot).
+
+A header that breaks the framing (beat 0 with ``last`` high, or beat 1 with
+``last`` low) is a framing error. A one-beat header is completed with a beat of
+zeros. After a beat 1 with ``last`` low, further beats are taken and discarded
+up to and including the next one with ``last`` high. The header leaves with
+verdict drop and is counted in ``FRAMING``.
+
+Output beats leave in order, beat 0 then beat 1, each held until taken. Both
+beats carry the same metadata. Every header leaves exactly once.
+
+Latency
+-------
+
+Beat 0 of a header is first valid at ``hdr_out`` exactly 23 advancing cycles
+after the cycle in which its beat 1 was accepted at ``hdr_in``. A cycle in which
+the pipeline is stalled does not count. The latency is the same for every
+header and verdict. The bench reports it as ``FIGURE latency_cycles``.
+
+Stall
+-----
+
+The pipeline stalls in the cycle after one in which ``hdr_out_valid`` is high and
+``hdr_out_ready`` low, and in no other cycle. A stalled pipeline holds every
+register, and the slot phase pauses. A sink that waits for valid before it
+raises ready therefore never deadlocks the block. One beat that was already on
+its way to the output is kept in a skid register, so no beat is lost or
+repeated.
+
+Metadata
+--------
+
+=========  =======================================================================
+Bits       Input (beat 0)
+=========  =======================================================================
+[7:0]      L3 offset: byte of the IPv4 header within the header
+[15:8]     L4 offset: byte of the TCP header within the header
+[16]       the parser found IPv4
+[17]       the parser found TCP in IPv4
+[18]       direction: 0 from the client (outside) side, 1 from the server side
+[19]       returned by the flow manager: the cookie filter is skipped (see Table)
+[59:20]    opaque, passed through (packet buffer reference)
+[63:60]    ignored
+=========  =======================================================================
+
+The output metadata is the input's with bits [63:60] set to the verdict. A
+framing error with a one-beat header keeps that beat's metadata.
+
+=====  ==========  =============================================================
+Code   Verdict     Meaning for the deparser
+=====  ==========  =============================================================
+0      pass        send on unchanged
+1      reflect     send the header (a SYN-ACK) back out of the port, drop the payload
+2      to-server   send the header (a server SYN or server ACK) to the server, drop the payload
+3      translated  send on with the rewritten header
+4      punt        hand the packet to the flow manager (a MISS message went on the link)
+5      hold        keep the packet until the flow manager releases it
+6      drop        discard the packet
+=====  ==========  =============================================================
+
+Parsing
+-------
+
+A header is TCP when metadata bits 16 and 17 are both set. It is malformed
+when the TCP data offset is below 5, when the TCP header (data offset times 4)
+runs past byte 127, or when an option is cut off by the end of the TCP header
+(a length below 2, or a kind other than 0 and 1 with its length past the end).
+Option kind 0 ends the walk. Options are read from the first 40 bytes after the
+20-byte TCP header.
+
+================  ====  ======  ==================================================
+Option            Kind  Length  Used
+================  ====  ======  ==================================================
+MSS               2     4       value
+window scale      3     3       shift, values over 14 read as 14
+SACK-permitted    4     2       present
+SACK              5     10..34  up to four blocks, edges translated
+timestamps        8     10      TSval and TSecr
+================  ====  ======  ==================================================
+
+An option of a known kind with another length is skipped as unknown. Where a
+kind appears twice, the first is used.
+
+Flags give the class: SYN (SYN set, ACK clear), SYN-ACK (SYN and ACK set), ACK
+(SYN clear, ACK set) and other (SYN and ACK clear).
+
+The flow key is oriented to the client: ``{client IP, server IP, client port,
+server port}`` (96 bits). From the client side that is ``{src IP, dst IP, src
+port, dst port}``, from the server side ``{dst IP, src IP, dst port, src port}``.
+
+Verdicts
+--------
+
+Decisions are taken in this order.
+
+=============================================  =====================================================
+Header                                         Action and verdict
+=============================================  =====================================================
+framing error                                  drop
+not TCP                                        pass
+TCP, malformed                                 drop
+server side, SYN                               pass, no table access
+client side, SYN, ``CTRL.ENABLE`` clear        punt, MISS
+client side, SYN                               reflect as SYN-ACK with a cookie, no table access
+any other TCP, table hit on an established     translated; an RST also deletes the entry and sends
+entry                                          EVICT with the closed flag
+server side SYN-ACK, hit on a pending entry    to-server as the server ACK; the entry becomes
+                                               established; ESTABLISHED is sent
+any other TCP, hit on a pending entry          hold
+client side ACK, miss, cookie valid, enabled,  to-server as the server SYN; a pending entry is
+not filtered                                   inserted (a valid victim sends EVICT)
+any other miss                                 punt, MISS
+=============================================  =====================================================
+
+Cookie
+------
+
+The MAC is SipHash-2-4 with a 128-bit key over 13 bytes: client IP, server IP,
+client port, server port (network order) and the slot number as one byte. Key
+word 0 holds key bytes 0 to 3, with byte 0 in bits [7:0]; the 128-bit key is
+``{KEYn_3, KEYn_2, KEYn_1, KEYn_0}`` read as a little-endian byte string, as in
+the algorithm's paper.
+
+The ISN of the SYN-ACK is built from the MAC ``m`` (64 bits), the current slot
+``s``, the MSS index ``i`` and the client's ISN ``c``:
+
+* ``isn[31:30] = s``
+* ``isn[29:0] = ({i ^ m[29:27], m[26:0]} + c[29:0]) mod 2^30``
+
+The MSS index is the highest ``i`` whose ``MSS[i]`` is at most the client's
+MSS, or 0 when none is, or when the client sent no MSS option. When the SYN
+has timestamps, the SYN-ACK's TSval is ``{ts[31:6], w[3:0], p, e}`` with ``ts``
+the block's timestamp counter, ``w`` the client's window scale (15 when absent),
+``p`` SACK-permitted and ``e`` ECN (the SYN had ECE and CWR set).
+
+An ACK of the client side that misses carries ``ack - 1`` as the cookie and
+``seq - 1`` as the client ISN. Its slot ``s = cookie[31:30]`` must be the
+current slot or the one before it. The MAC is computed with the key that was
+current in slot ``s`` (see KEY_PTR). With ``v = (cookie[29:0] - isn[29:0]) mod
+2^30`` the cookie is valid when ``v[26:0] = m[26:0]``, and then ``i = v[29:27] ^
+m[29:27]``. Window scale, SACK-permitted and ECN come from the low six bits of
+the ACK's TSecr when it has timestamps; otherwise the server SYN offers the MSS
+alone.
+
+Built headers
+-------------
+
+Every built header keeps the bytes that it does not name. Swapping the L2
+addresses means exchanging bytes 0 to 5 with 6 to 11, and is done only when the
+L3 offset is 14 or more. IPv4 and TCP checksums are correct for the new header
+(the TCP checksum covers the pseudo-header and the new TCP header, with no
+payload).
+
+SYN-ACK (reflect), from the client's SYN:
+
+* L2 swapped, IPv4 addresses swapped, TTL 64, total length IHL*4+40
+* ports swapped, seq = cookie ISN, ack = SYN seq + 1, data offset 10, flags
+  SYN and ACK (and ECE when ECN), window 65535, urgent 0
+* options, 20 bytes: MSS ``MSS[i]``; then with timestamps SACK-permitted (or
+  two NOPs), timestamps (TSval as above, TSecr the SYN's TSval), a NOP and window
+  scale ``CTRL.WSCALE`` (or four NOPs when the SYN had none); without timestamps
+  16 NOPs follow the MSS.
+
+Server SYN (to-server), from the client's ACK with a valid cookie:
+
+* L2, addresses and ports unchanged, total length IHL*4+40
+* seq = ACK seq - 1, ack 0, data offset 10, flags SYN (and ECE and CWR when
+  ECN), window from the ACK, urgent 0
+* options: MSS ``MSS[i]``; with timestamps SACK-permitted (or two NOPs),
+  timestamps (TSval the ACK's TSval, TSecr 0), NOP and window scale ``w`` (or
+  four NOPs when ``w`` is 15); without timestamps 16 NOPs.
+
+Server ACK (to-server), from the server's SYN-ACK on a pending entry:
+
+* L2, addresses and ports swapped, TTL 64, total length IHL*4+20 (IHL*4+32 with
+  timestamps)
+* seq = SYN-ACK ack, ack = SYN-ACK seq + 1, data offset 5 (8), flags ACK,
+  window the client window held in the entry, urgent 0
+* with timestamps: two NOPs and timestamps, TSval the SYN-ACK's TSecr and TSecr
+  the SYN-ACK's TSval.
+
+Translation (translated), on an established entry with sequence delta ``d`` and
+timestamp delta ``t``:
+
+* client side: ack + d (when ACK is set), every SACK edge + d, TSecr + t
+* server side: seq - d, TSval - t
+* the TCP checksum is updated incrementally for every changed word. Nothing
+  else changes.
+
+Flow table
+----------
+
+The table holds ``WAYS`` ways of 512 sets (2,048 flows at four ways). The set
+is the low nine bits of the key's hash, an XOR fold of the 96-bit key into 9
+bits (bit ``j`` is the XOR of key bits ``j``, ``j+9``, ``j+18`` and so on). A key
+is in at most one way. An entry holds the key, a state (invalid, pending,
+established), the sequence and timestamp deltas, both window scales, SACK and
+timestamp flags, the client window and a four-bit age. A pending entry holds
+the cookie ISN in place of the sequence delta and the cookie TSval in place of
+the timestamp delta. On completion ``d = server ISN - cookie ISN`` and ``t =
+server TSval - cookie TSval`` (0 without timestamps).
+
+A new entry takes the lowest invalid way, else the way with the oldest age
+(largest ``epoch - age`` modulo 16, lowest way on a tie). A valid victim is sent
+in an EVICT. The age is set to the epoch when an entry is written, and a hit
+rewrites it only when the epoch has moved on.
+
+Cookie filter. When an established entry is displaced, the set's filter entry
+(64 entries, indexed by set bits [5:0]) takes the current slot. A client ACK
+whose cookie is valid but whose set's filter entry holds the current or the
+previous slot is punted with a MISS instead of starting a server handshake,
+unless metadata bit 19 is set. The flow manager returns such a header through
+``hdr_in`` with bit 19 set when it does not hold the flow.
+
+One header and one flow-manager operation never meet on one entry in a way
+that changes the outcome: every table operation reads, compares against the
+write of the slot before it, and writes within its own slot, in header order.
+
+Flow link
+---------
+
+Each direction carries 128-bit beats with a credit per beat. A sender starts
+with no credits. Each receiver grants its queue depth, one credit per cycle,
+starting 32 cycles after its own reset ends, so that the two ends may leave
+reset up to 32 cycles apart. The block's receive queue holds 8 beats and its
+transmit queue 24.
+
+============  =====  ======  ====================================================
+Message       Type   Beats   Direction
+============  =====  ======  ====================================================
+MISS          1      1       block to manager: a punted header
+EVICT         2      2       block to manager: an entry displaced or closed
+ESTABLISHED   3      1       block to manager: the server handshake completed
+INSERTED      4      1       block to manager: an INSERT has been written
+INSERT        8      2       manager to block: write an entry
+DELETE        9      1       manager to block: remove a key
+============  =====  ======  ====================================================
+
+Beat 0 of every message is ``{type[3:0], flags[3:0], class[1:0], dir, 21'b0,
+key[95:0]}``. Flags: bit 3 closed (EVICT of an RST), bit 2 inserted (EVICT that
+also reports an INSERT written in the same slot). Beat 1 of EVICT and INSERT is
+``{32'b0, seq_delta[31:0], entry_low[63:0]}`` with ``entry_low`` as in the
+package ``synp_pkg`` (type ``entry_low_t``).
+
+Rules:
+
+* A slot sends at most one message. ``hdr_in_ready`` falls while the transmit
+  queue, less the beats already reserved, has fewer than two beats free for
+  every slot between capture and the table update, so no message is dropped.
+* ESTABLISHED leaves only after the header of its own slot (the server ACK) has
+  been taken at ``hdr_out``, so it follows every hold verdict of its flow.
+* An INSERT is taken from the receive queue only when two transmit beats are
+  reserved for it. An INSERT whose key is in the set overwrites that way. The
+  manager inserts only established entries.
+* A DELETE of a key that is not present does nothing. No message answers it.
+* Manager operations and the table clear use slots whose header needs no table
+  access (no header, SYN, not TCP, framing error, malformed). After 256 slots of
+  waiting, ``hdr_in_ready`` is held low for one slot.
+* The manager takes every ``flm_tx`` beat for which it has granted a credit and
+  returns its credits, whether or not it can send on ``flm_rx``. It postpones
+  INSERTs instead.
+* Messages of one direction keep their order.
+
+Registers
+---------
+
+The AXI4-Lite port has 12-bit addresses and 32-bit data. It takes one read and
+one write at a time; a write's address and data may come in either order. Byte
+strobes apply to every writable register. An address that is not listed reads
+0 and ignores writes, with OKAY. Registers marked core are in the ``core_clk``
+domain; a read of one while the core domain is in reset returns 0 with SLVERR.
+A read and a write of one register that are accepted in the same cycle: the
+read returns the old value.
+
+=======  ============  ====  =============  ====================================================
+Offset   Name          Acc   Reset          Function
+=======  ============  ====  =============  ====================================================
+0x000    ID            RO    0x53594E50     block identifier
+0x004    CTRL          RW    0x00000070     [0] ENABLE, [7:4] WSCALE offered in SYN-ACKs
+0x008    KEY_PTR       RW    0              [0] current MAC key
+0x00C    SLOT_LEN      RW    0x00000400     [15:0] timestamp ticks per time slot, 0 reads as 1
+0x010    TS_PRESCALE   RW    0x00124F7F     [23:0] core cycles per timestamp tick, less one
+0x014    STATUS        RO    core           [1:0] slot, [5:2] epoch, [8] table clear running
+0x020    KEY0_0..3     RW    0              MAC key 0, words 0 to 3 (0x020 to 0x02C)
+0x030    KEY1_0..3     RW    0              MAC key 1, words 0 to 3 (0x030 to 0x03C)
+0x040    MSS0..7       RW    see below      [15:0] MSS table (0x040 to 0x05C)
+0x080    PASS          RO    core           verdict counters, 32 bits, wrap
+0x084    REFLECT       RO    core
+0x088    TO_SERVER     RO    core
+0x08C    TRANSLATED    RO    core
+0x090    PUNT          RO    core
+0x094    HOLD          RO    core
+0x098    DROP          RO    core
+0x09C    MISS          RO    core           MISS messages sent
+0x0A0    EVICT         RO    core           EVICT messages sent
+0x0A4    INSERT        RO    core           INSERTs written
+0x0A8    FRAMING       RO    core           framing errors
+0x0AC    FORCED        RO    core           forced slots
+=======  ============  ====  =============  ====================================================
+
+MSS reset values, index 0 to 7: 536, 1220, 1360, 1400, 1440, 1452, 1460, 8960.
+A verdict counter counts a header when its beat 0 is taken at ``hdr_out``.
+
+Time. The timestamp counter ``ts`` (32 bits) counts in steps of ``TS_PRESCALE +
+1`` core cycles. The slot (2 bits) and the epoch (4 bits) advance together every
+``SLOT_LEN`` ticks. At each slot boundary ``KEY_PTR`` is latched into a
+four-entry table indexed by the new slot, so a pointer write takes effect at the
+next slot. A SYN uses the key of the current slot, an ACK the key of its
+cookie's slot. While the core domain is in reset, all four entries take
+``KEY_PTR``. Software keeps a replaced key for two slot lengths.
+
+A key write and a header that uses that key in the same cycle: the order is
+free, and the header's MAC uses either value.
+
+Resets
+------
+
+``core_rst_n`` alone: the pipeline empties and every header in flight is lost,
+both link queues empty and the transmit credits return to zero, the time
+counters restart, the counters return to zero, and the table is cleared over 256 cycles after the reset
+ends. ``hdr_in_ready`` stays low and ``flm_rx`` beats are ignored until the
+clear ends; credits are granted as above. Core registers read SLVERR during the
+reset. Keys, MSS table and settings keep their values.
+
+``cfg_rst_n`` alone: keys, MSS table and settings return to their reset values,
+so ENABLE is clear, every SYN and every ACK that misses is punted, and
+established flows are still translated. The AXI port accepts nothing
+(``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the reset ends.
+Counters keep their values.
