@@ -66,6 +66,7 @@ module synp
   logic        est_taken;
   logic        dl_wr_valid;
   logic [1023:0] dl_wr_data;
+  logic [63:0] dl_wr_meta;
   early_t      early;
   front_t      front;
   cookie_t     cookie;
@@ -119,6 +120,7 @@ module synp
     .started      (started),
     .dl_wr_valid  (dl_wr_valid),
     .dl_wr_data   (dl_wr_data),
+    .dl_wr_meta   (dl_wr_meta),
     .early        (early),
     .front        (front)
   );
@@ -175,6 +177,7 @@ module synp
     .advance       (advance),
     .dl_wr_valid   (dl_wr_valid),
     .dl_wr_data    (dl_wr_data),
+    .dl_wr_meta    (dl_wr_meta),
     .front         (front),
     .cookie        (cookie),
     .decision      (decision),
