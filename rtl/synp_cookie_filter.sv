@@ -1,0 +1,41 @@
+// Slot of the last displaced established entry for each group of sets.
+module synp_cookie_filter (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        load,
+  input  logic [5:0]  read_index,
+  input  logic [1:0]  slot,
+  output logic        filtered,
+  input  logic        write_enable,
+  input  logic [5:0]  write_index
+);
+
+  logic [63:0]       used;
+  logic [63:0][1:0]  taken_slot;
+  logic [1:0]        entry_slot;
+  logic [1:0]        previous_slot;
+
+  assign entry_slot = taken_slot[read_index];
+  assign previous_slot = slot - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      filtered <= used[read_index] && (entry_slot == slot || entry_slot == previous_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used <= '0;
+    end else if (write_enable) begin
+      used[write_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      taken_slot[write_index] <= slot;
+    end
+  end
+
+endmodule
