@@ -78,8 +78,9 @@ beat 1 is accepted, and the header's schedule starts with that acceptance. ``hdr
 
 A header that breaks the framing (beat 0 with ``last`` high, or beat 1 with
 ``last`` low) is a framing error. A one-beat header is completed with a beat of
-zeros. After a beat 1 with ``last`` low, further beats are taken and discarded
-up to and including the next one with ``last`` high. The header leaves with
+zeros, and it starts its schedule in the first slot in which it is admitted.
+After a beat 1 with ``last`` low, further beats are taken and discarded up to and
+including the next one with ``last`` high. The header leaves with
 verdict drop and is counted in ``FRAMING``.
 
 Output beats leave in order, beat 0 then beat 1, each held until taken. Both
@@ -89,7 +90,8 @@ Latency
 -------
 
 Beat 0 of a header is first valid at ``hdr_out`` exactly 23 advancing cycles
-after the cycle in which its beat 1 was accepted at ``hdr_in``. A cycle in which
+after the cycle in which its beat 1 was accepted at ``hdr_in`` (for a one-beat
+header, after the first cycle of the slot in which it starts). A cycle in which
 the pipeline is stalled does not count. The latency is the same for every
 header and verdict. The bench reports it as ``FIGURE latency_cycles``.
 
@@ -150,7 +152,7 @@ Option            Kind  Length  Used
 MSS               2     4       value
 window scale      3     3       shift, values over 14 read as 14
 SACK-permitted    4     2       present
-SACK              5     10..34  up to four blocks, edges translated
+SACK              5     10, 18, 26, 34  one to four blocks, edges translated
 timestamps        8     10      TSval and TSecr
 ================  ====  ======  ==================================================
 
@@ -278,10 +280,14 @@ server TSval - cookie TSval`` (0 without timestamps).
 
 A new entry takes the lowest invalid way, else the way with the oldest age
 (largest ``epoch - age`` modulo 16, lowest way on a tie). A valid victim is sent
-in an EVICT. The age is set to the epoch when an entry is written, and a hit
-rewrites it only when the epoch has moved on.
+in an EVICT. The age is set to the epoch when an entry is written, and a hit on
+a pending or established entry rewrites it only when the epoch has moved on.
+A completed handshake keeps the entry's SACK and timestamp flags; the timestamp
+delta is 0 unless both the entry and the SYN-ACK have timestamps. An INSERT
+writes its entry as sent, with the age set to the epoch.
 
-Cookie filter. When an established entry is displaced, the set's filter entry
+Cookie filter. When an established entry is displaced as a victim (not when it
+is closed or deleted), the set's filter entry
 (64 entries, indexed by set bits [5:0]) takes the current slot. A client ACK
 whose cookie is valid but whose set's filter entry holds the current or the
 previous slot is punted with a MISS instead of starting a server handshake,
@@ -313,7 +319,8 @@ DELETE        9      1       manager to block: remove a key
 ============  =====  ======  ====================================================
 
 Beat 0 of every message is ``{type[3:0], flags[3:0], class[1:0], dir, 21'b0,
-key[95:0]}``. Flags: bit 3 closed (EVICT of an RST), bit 2 inserted (EVICT that
+key[95:0]}``. Class and direction are filled in MISS and are zero in the other
+messages. Flags: bit 3 closed (EVICT of an RST), bit 2 inserted (EVICT that
 also reports an INSERT written in the same slot). Beat 1 of EVICT and INSERT is
 ``{32'b0, seq_delta[31:0], entry_low[63:0]}`` with ``entry_low`` as in the
 package ``synp_pkg`` (type ``entry_low_t``).
@@ -329,9 +336,12 @@ Rules:
   reserved for it. An INSERT whose key is in the set overwrites that way. The
   manager inserts only established entries.
 * A DELETE of a key that is not present does nothing. No message answers it.
-* Manager operations and the table clear use slots whose header needs no table
-  access (no header, SYN, not TCP, framing error, malformed). After 256 slots of
-  waiting, ``hdr_in_ready`` is held low for one slot.
+* Manager operations use slots whose header needs no table access. An INSERT
+  takes only a slot that sends no message of its own (no header, server-side
+  SYN, not TCP, framing error, malformed); a DELETE may also take a client SYN
+  slot. After 256 slots of waiting, ``hdr_in_ready`` is held low for one slot.
+  Operations that arrive during the table clear wait in the receive queue until
+  it ends. An unknown message type is dropped and its credit returned.
 * The manager takes every ``flm_tx`` beat for which it has granted a credit and
   returns its credits, whether or not it can send on ``flm_rx``. It postpones
   INSERTs instead.
@@ -394,8 +404,9 @@ Resets
 ``core_rst_n`` alone: the pipeline empties and every header in flight is lost,
 both link queues empty and the transmit credits return to zero, the time
 counters restart, the counters return to zero, and the table is cleared over 256 cycles after the reset
-ends. ``hdr_in_ready`` stays low and ``flm_rx`` beats are ignored until the
-clear ends; credits are granted as above. Core registers read SLVERR during the
+ends. ``hdr_in_ready`` stays low until the clear ends. ``flm_rx`` beats are
+ignored during the reset; credits are granted as above, and operations received
+during the clear wait for its end. Core registers read SLVERR during the
 reset. Keys, MSS table and settings keep their values.
 
 ``cfg_rst_n`` alone: keys, MSS table and settings return to their reset values,
