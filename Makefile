@@ -1,0 +1,34 @@
+# SETTINGS
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG = signoff/synp.toml
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include checks/checks.mk
+-include tools/checks.mk
+
+help:
+	@echo "make test      checks run on every landing (lock, bench, mutants, flow through placement, equivalence, early sign-off)"
+	@echo "make place     flow from RTL to the placed database"
+	@echo "make signoff   every stage to GDS, ECO included, then the sign-off command and the project's own checks"
+	@echo "make model     Murphi models of the flow link and the table pipeline"
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early: $(FLOW_BUILD)/3_3_place.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_place.def
+
+# LANDING CHECKS
+test: mutants place check_floorplan equiv early
+
+.PHONY: help bench mutants early test

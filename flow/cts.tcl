@@ -1,0 +1,249 @@
+set input_db 3_4_place_repair.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A buffer placed by hand, on a net of its own.
+proc add_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked far from the registers. Their
+# clock pins come off here and go back onto the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend srams $pin
+    $pin disconnect
+  }
+}
+
+# LINK OUTPUT REGISTERS
+# The flm_tx_ outputs are timed from the clock pin, so the registers that drive them take a short
+# branch of their own from the root. They move under their pins, with the cells between them and
+# the pins, and the clock gates that serve only them go onto the branch with them, in SLVT.
+set core [$block getCoreArea]
+set top [expr {double([$core yMax]) / $dbu - 1.0}]
+set link_registers {}
+foreach port [get_ports flm_tx_*] {
+  lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
+  set x [expr {double($pin_x) / $dbu}]
+  foreach cell [get_fanin -to $port -only_cells -flat] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
+  }
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+    set register [$block findInst [get_full_name $cell]]
+    dict set link_registers $register 1
+    regsub {_ASAP7_75t_\w+$} [[$register getMaster] getName] _ASAP7_75t_SL master
+    $register swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+set link_sinks {}
+set gates {}
+foreach register [dict keys $link_registers] {
+  set pin [$register findITerm CLK]
+  set source [driver [$pin getNet]]
+  if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $link_registers [$load getInst]]} {
+        error "clock gate [[$source getInst] getName] of link register [$register getName] also serves [[$load getInst] getName]"
+      }
+    }
+    set gate [$source getInst]
+    dict lappend gates $gate [$register getLocation]
+    set pin [$gate findITerm CLK]
+  }
+  dict set link_sinks $pin 1
+}
+dict for {gate places} $gates {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  $gate setLocation [expr {round($x)}] [expr {round($top * $dbu)}]
+  $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+}
+set link_sinks [dict keys $link_sinks]
+foreach pin $link_sinks {
+  $pin disconnect
+}
+detailed_placement
+puts "CTS [dict size $link_registers] link registers on [llength $link_sinks] branch sinks, [llength $srams] SRAM clock pins off the tree"
+
+# REGISTER TREE
+# SLVT buffers keep the insertion delay near the plan's, and the skew limit keeps the port registers
+# near the mean arrival that the port budgets count from.
+estimate_parasitics -placement
+set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 30
+set root_net [[$block findBTerm core_clk] getNet]
+
+# LINK BRANCH
+# From a buffer at the clock pin straight north to a repeater halfway, then one leaf level of
+# buffers, each over a group of the branch's sinks in the west-to-east order.
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set pin_x [expr {double($pin_x) / $dbu}]
+set pin_y [expr {double($pin_y) / $dbu}]
+set placed {}
+foreach pin $link_sinks {
+  lappend placed [list {*}[location $pin] $pin]
+}
+set placed [lsort -real -index 0 $placed]
+set sinks_y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] / [llength $placed]}]
+
+set trunk [add_buffer link_clock_root BUFx16f_ASAP7_75t_SL $pin_x [expr {$pin_y + 2}] $root_net]
+set trunk [add_buffer link_clock_repeater BUFx16f_ASAP7_75t_SL $pin_x [expr {($pin_y + $sinks_y) / 2}] $trunk]
+set group_size 8
+set groups [expr {int(ceil(double([llength $placed]) / $group_size))}]
+set group_size [expr {int(ceil(double([llength $placed]) / $groups))}]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / [llength $members]}]
+  set leaf [add_buffer link_clock_leaf_$group BUFx12f_ASAP7_75t_SL $x $y $trunk]
+  foreach entry $members {
+    [lindex $entry 2] connect $leaf
+  }
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer beside its clock pin, fed from the ungated tree net whose arrival brings the
+# SRAM's edge about 35 ps before the registers' mean. That gives the table compare cycle time and the
+# SRAM inputs their hold margin from skew rather than from buffers.
+set ::clock_tree_built 1
+set sram_lead 35
+set sram_buffer_delay 20                 ;# estimate, before the buffer's own load is known
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk]
+
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+# Buffers of the ungated tree: those whose input leads back to the clock pin through buffers alone.
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || [string match link_clock_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $root_net} {
+    set source [driver $net]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      set net "NULL"
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  if {$net eq $root_net} {
+    set output [$inst findITerm Y]
+    lappend tree_drivers [list {*}[location $output] [late_arrival [sta_pin $output]] $output]
+  }
+}
+
+# The ungated tree driver nearest in arrival to the one wanted, among those close to the pin.
+proc tree_source {x y wanted} {
+  set best ""
+  foreach radius {40 80 160 400} {
+    foreach candidate $::tree_drivers {
+      lassign $candidate cx cy arrival output
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$arrival eq "" || $distance > $radius} {
+        continue
+      }
+      set cost [expr {abs($arrival - $wanted) + 0.1 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $arrival $output]
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 1 2]
+    }
+  }
+  error "no tree driver near $x $y"
+}
+
+set sram_buffers {}
+foreach pin $srams {
+  lassign [location $pin] x y
+  lassign [tree_source $x $y [expr {$mean - $sram_lead - $sram_buffer_delay}]] arrival output
+  set side [expr {[[$pin getInst] getOrient] in {MY R180} ? 1.0 : -1.0}]
+  set net [add_buffer sram_clock_[llength $sram_buffers] BUFx6f_ASAP7_75t_SL [expr {$x + 2 * $side}] $y [$output getNet]]
+  $pin connect $net
+  lappend sram_buffers [list $pin $arrival]
+}
+
+# Once the buffers are in, each one's own delay is known, and its source is chosen again with it.
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry pin arrival
+  set buffer [[$pin getNet] getName]
+  set delay [expr {[late_arrival [sta_pin $pin]] - $arrival}]
+  lassign [location $pin] x y
+  lassign [tree_source $x $y [expr {$mean - $sram_lead - $delay}]] arrival output
+  set input [[$block findInst $buffer] findITerm A]
+  $input disconnect
+  $input connect [$output getNet]
+}
+
+# LEGAL PLACEMENT
+global_connect
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+report_clock_latency > $reports/cts_latency.rpt
+report_clock_skew >> $reports/cts_latency.rpt
+set report [open $reports/cts_sram.rpt w]
+puts $report [format "mean register arrival %.1f ps" $mean]
+foreach pin $srams {
+  set arrival [late_arrival [sta_pin $pin]]
+  puts $report [format "%-60s %7.1f ps, %6.1f ps before the mean" [[$pin getInst] getName] $arrival [expr {$mean - $arrival}]]
+}
+foreach pin $link_sinks {
+  set arrival [late_arrival [sta_pin $pin]]
+  puts $report [format "link %-55s %7.1f ps" [[$pin getInst] getName] $arrival]
+}
+close $report
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(FLOW_BUILD)/4_1_cts.odb

@@ -1,0 +1,128 @@
+# SETTINGS
+FLOW_BUILD ?= build/synp
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+lib_files = $(foreach vt,RVT LVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
+LIB_FILES_SS = $(call lib_files,SS)
+LIB_FILES_FF = $(call lib_files,FF)
+MACRO_LIBS = $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+RTL_SOURCES = rtl/synp_pkg.sv $(filter-out rtl/synp_pkg.sv,$(wildcard rtl/*.sv))
+SDC_FUNC = constraints/synp_func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/synp.v
+
+export FLOW_BUILD FLOW_THREADS PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export RTL_SOURCES SDC_FUNC SYNTH_DIR SYNTH_NETLIST
+
+# CONTENT STAMPS
+# A stage depends on checksums of its inputs, not on their dates. Each checksum file is written
+# again only when the content changes, so a stage whose inputs came out the same is not run again.
+HASH_DIR = $(FLOW_BUILD)/hash
+hashed = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings that reach the scripts through the environment count as an input of every stage.
+FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_TOOL=$(LAYOUT_TOOL)
+$(HASH_DIR)/settings.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(FLOW_SETTINGS)' | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# STAGES
+# A stage's inputs are the database before it, its script, the shared setup and the constraints.
+FLOW_COMMON = $(call hashed,flow/setup.tcl $(SDC_FILES) $(LAYOUT_TOOL_FILES)) $(HASH_DIR)/settings.sha256
+
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(LAYOUT_TOOL) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; false)
+endef
+
+# stage TARGET, SCRIPT, INPUT DATABASE
+define stage
+$(FLOW_BUILD)/$(1): $(call hashed,$(3) flow/$(2).tcl) $(FLOW_COMMON)
+	$$(call run_stage,$(2))
+endef
+
+$(eval $(call stage,2_1_floorplan.odb,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,2_2_scan.odb,scan_swap,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_macros.odb,macros,$(FLOW_BUILD)/2_2_scan.odb))
+$(eval $(call stage,2_4_pins.odb,pins,$(FLOW_BUILD)/2_3_macros.odb))
+$(eval $(call stage,2_5_taps.odb,tapcells,$(FLOW_BUILD)/2_4_pins.odb))
+$(eval $(call stage,2_6_pdn.odb,pdn,$(FLOW_BUILD)/2_5_taps.odb))
+$(eval $(call stage,3_1_global_place.odb,global_place,$(FLOW_BUILD)/2_6_pdn.odb))
+$(eval $(call stage,3_2_scan_stitch.odb,scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb))
+$(eval $(call stage,3_3_place.odb,place,$(FLOW_BUILD)/3_2_scan_stitch.odb))
+$(eval $(call stage,3_4_place_repair.odb,place_repair,$(FLOW_BUILD)/3_3_place.odb))
+$(eval $(call stage,4_1_cts.odb,cts,$(FLOW_BUILD)/3_4_place_repair.odb))
+$(eval $(call stage,4_2_cts_repair.odb,cts_repair,$(FLOW_BUILD)/4_1_cts.odb))
+$(eval $(call stage,5_1_global_route.odb,global_route,$(FLOW_BUILD)/4_2_cts_repair.odb))
+$(eval $(call stage,5_2_route.odb,detailed_route,$(FLOW_BUILD)/5_1_global_route.odb))
+$(eval $(call stage,5_3_antenna.odb,antenna,$(FLOW_BUILD)/5_2_route.odb))
+$(eval $(call stage,6_1_fill.odb,fill,$(FLOW_BUILD)/5_3_antenna.odb))
+$(eval $(call stage,6_final.odb,final,$(FLOW_BUILD)/6_1_fill.odb))
+
+# Files that a stage writes beside its database.
+$(FLOW_BUILD)/3_3_place.def $(FLOW_BUILD)/3_3_place.v: $(FLOW_BUILD)/3_3_place.odb ;
+$(FLOW_BUILD)/4_2_cts_repair.def: $(FLOW_BUILD)/4_2_cts_repair.odb ;
+$(FLOW_BUILD)/5_1_global_route.def: $(FLOW_BUILD)/5_1_global_route.odb ;
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the cells' layouts. The SRAM
+# macros of the kit have no layout and stay empty cells.
+$(FLOW_BUILD)/6_final.gds: $(call hashed,$(FLOW_BUILD)/6_final.def flow/gds.py)
+	$(KLAYOUT) -b -zz -r flow/gds.py -rd def=$(FLOW_BUILD)/6_final.def -rd out=$@ \
+	  -rd tech=$(LAYER_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/gds.log; false)
+
+# PICTURE
+$(FLOW_BUILD)/layout.png: $(call hashed,$(FLOW_BUILD)/6_final.def flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/picture.log; false)
+
+# TARGETS
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+scan_swap: $(FLOW_BUILD)/2_2_scan.odb
+macros: $(FLOW_BUILD)/2_3_macros.odb
+pins: $(FLOW_BUILD)/2_4_pins.odb
+tapcells: $(FLOW_BUILD)/2_5_taps.odb
+pdn: $(FLOW_BUILD)/2_6_pdn.odb
+global_place: $(FLOW_BUILD)/3_1_global_place.odb
+scan_stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
+place: $(FLOW_BUILD)/3_3_place.odb $(FLOW_BUILD)/3_3_place.def
+place_repair: $(FLOW_BUILD)/3_4_place_repair.odb
+cts: $(FLOW_BUILD)/4_2_cts_repair.odb
+global_route: $(FLOW_BUILD)/5_1_global_route.odb
+route: $(FLOW_BUILD)/5_3_antenna.odb
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v
+gds: $(FLOW_BUILD)/6_final.gds
+picture: $(FLOW_BUILD)/layout.png
+layout: final gds picture
+
+# CHECKS
+check_floorplan: $(FLOW_BUILD)/3_3_place.odb flow/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb $(LAYOUT_TOOL) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)
+
+.PHONY: FORCE floorplan scan_swap macros pins tapcells pdn global_place scan_stitch place place_repair cts
+.PHONY: global_route route final gds picture layout check_floorplan clean_flow

@@ -1,0 +1,190 @@
+set input_db 3_1_global_place.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+# NETLIST WALKS
+# The flop that drives a net, looking back through buffers and inverters.
+proc driving_flop {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The flops whose D pins a net reaches, looking ahead through buffers and inverters.
+proc reached_flops {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set flops $inst 1
+  }
+}
+set total [dict size $flops]
+
+# The link's output registers take a clock branch of their own for pin timing. They go last in a
+# chain, where only a scan output follows them.
+set link_flops {}
+foreach port [$block getBTerms] {
+  if {[string match flm_tx_* [$port getName]] && [set flop [driving_flop [$port getNet]]] ne ""} {
+    lappend link_flops $flop
+    dict unset flops $flop
+  }
+}
+set placed {}
+foreach flop [lsort -unique $link_flops] {
+  lappend placed [list {*}[location $flop] $flop]
+}
+set link_flops [lmap entry [lsort -real -index 0 $placed] { lindex $entry 2 }]
+
+# Each reset synchronizer stays in one piece, in stage order, so that its first stage feeds only
+# its second one and never ends a chain.
+set units {}
+foreach reset {core_rst_n cfg_rst_n} {
+  set stages {}
+  set next [reached_flops [[$block findBTerm $reset] getNet]]
+  while {[llength $next] == 1 && [dict exists $flops [lindex $next 0]]} {
+    set stage [lindex $next 0]
+    lappend stages $stage
+    dict unset flops $stage
+    set next [reached_flops [[$stage findITerm QN] getNet]]
+  }
+  lappend units [list {*}[location [lindex $stages 0]] $stages]
+}
+foreach flop [dict keys $flops] {
+  lappend units [list {*}[location $flop] [list $flop]]
+}
+
+# CHAINS BY LOCATION
+# The die is cut into as many strips, west to east, as there are chains. A chain runs north
+# through the western half of its strip and back south through the eastern half, so both of its
+# ends lie near the scan ports on the south edge. The link registers close the chain of the
+# middle strip, under the link pins.
+set chains [llength [get_ports scan_in*]]
+set length [expr {int(ceil(double($total) / $chains))}]
+set link_chain [expr {$chains / 2}]
+
+set units [lsort -real -index 0 $units]
+set order {}
+set chain 0
+set strip {}
+set count 0
+set room [expr {$length - ($chain == $link_chain ? [llength $link_flops] : 0)}]
+foreach unit $units {
+  lappend strip $unit
+  incr count [llength [lindex $unit 2]]
+  if {$count >= $room && $chain < $chains - 1} {
+    lappend order $strip
+    set strip {}
+    set count 0
+    incr chain
+    set room [expr {$length - ($chain == $link_chain ? [llength $link_flops] : 0)}]
+  }
+}
+lappend order $strip
+
+# STITCHING
+# Strips pair with scan ports from west to east.
+set scan_in_ports {}
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+    lappend scan_in_ports [list [lindex [$port getFirstPinLocation] 1] $index]
+  }
+}
+set scan_in_ports [lsort -real -index 0 $scan_in_ports]
+set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lindex $order $chain]
+  set xs [lsort -real [lmap unit $strip { lindex $unit 0 }]]
+  set split [lindex $xs [expr {[llength $xs] / 2}]]
+  set north {}
+  set south {}
+  foreach unit $strip {
+    if {[lindex $unit 0] < $split} {
+      lappend north $unit
+    } else {
+      lappend south $unit
+    }
+  }
+  set members {}
+  foreach unit [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]] {
+    lappend members {*}[lindex $unit 2]
+  }
+  if {$chain == $link_chain} {
+    lappend members {*}$link_flops
+  }
+
+  set index [lindex $scan_in_ports $chain 1]
+  set scan_in [$block findBTerm scan_in\[$index\]]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_in\[$index\]]
+    $scan_in connect $net
+  }
+  foreach flop $members {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$flop getName]_scan]
+      $output connect $net
+    }
+  }
+
+  # The scan output was tied low until now.
+  set scan_out [$block findBTerm scan_out\[$index\]]
+  set tie [$scan_out getNet]
+  if {$tie ne "NULL"} {
+    foreach iterm [$tie getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    $scan_out disconnect
+    odb::dbNet_destroy $tie
+  }
+  $scan_out connect $net
+  puts $report "chain $index length [llength $members] [join [lmap flop $members { $flop getName }]]"
+  puts "SCAN chain $index: [llength $members] flops"
+}
+close $report
+
+write_db $::env(FLOW_BUILD)/3_2_scan_stitch.odb
