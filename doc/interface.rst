@@ -223,7 +223,9 @@ alone.
 Built headers
 -------------
 
-Every built header keeps the bytes that it does not name. Swapping the L2
+Every built header keeps the bytes that it does not name. In the TCP header the
+data offset byte carries zero reserved bits, and a built TCP header that runs
+past byte 127 is cut there, while its checksum covers the whole header. Swapping the L2
 addresses means exchanging bytes 0 to 5 with 6 to 11, and is done only when the
 L3 offset is 14 or more. IPv4 and TCP checksums are correct for the new header
 (the TCP checksum covers the pseudo-header and the new TCP header, with no
