@@ -63,12 +63,28 @@
   ],
   "bench": {
     "top": "synp_tb",
-    "files": [],
+    "files": [
+      "model/synp_ref.sv",
+      "tb/synp_tb_if.sv",
+      "tb/synp_flm_model.sv",
+      "tb/synp_tb_pkg.sv",
+      "tb/synp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=handshake",
+      "+test=evictions",
+      "+test=credits",
+      "+test=insert",
+      "+test=rollover",
+      "+test=sink",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=framing",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
