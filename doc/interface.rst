@@ -252,12 +252,12 @@ Server SYN (to-server), from the client's ACK with a valid cookie:
 
 Server ACK (to-server), from the server's SYN-ACK on a pending entry:
 
-* L2, addresses and ports swapped, TTL 64, total length IHL*4+20 (IHL*4+32 with
-  timestamps)
+* L2, addresses and ports swapped, TTL 64, total length IHL*4+20 (IHL*4+32 when
+  the SYN-ACK has timestamps)
 * seq = SYN-ACK ack, ack = SYN-ACK seq + 1, data offset 5 (8), flags ACK,
   window the client window held in the entry, urgent 0
-* with timestamps: two NOPs and timestamps, TSval the SYN-ACK's TSecr and TSecr
-  the SYN-ACK's TSval.
+* when the SYN-ACK has timestamps: two NOPs and timestamps, TSval the SYN-ACK's
+  TSecr and TSecr the SYN-ACK's TSval.
 
 Translation (translated), on an established entry with sequence delta ``d`` and
 timestamp delta ``t``:
@@ -276,8 +276,8 @@ bits (bit ``j`` is the XOR of key bits ``j``, ``j+9``, ``j+18`` and so on). A ke
 is in at most one way. An entry holds the key, a state (invalid, pending,
 established), the sequence and timestamp deltas, both window scales, SACK and
 timestamp flags, the client window and a four-bit age. A pending entry holds
-the cookie ISN in place of the sequence delta and the cookie TSval in place of
-the timestamp delta. On completion ``d = server ISN - cookie ISN`` and ``t =
+the cookie ISN in place of the sequence delta and the cookie TSval (the ACK's
+TSecr, or 0 when the ACK has no timestamps) in place of the timestamp delta. On completion ``d = server ISN - cookie ISN`` and ``t =
 server TSval - cookie TSval`` (0 without timestamps).
 
 A new entry takes the lowest invalid way, else the way with the oldest age
@@ -287,6 +287,8 @@ a pending or established entry rewrites it only when the epoch has moved on.
 A completed handshake keeps the entry's SACK and timestamp flags; the timestamp
 delta is 0 unless both the entry and the SYN-ACK have timestamps. An INSERT
 writes its entry as sent, with the age set to the epoch.
+
+The core reset clears the cookie filter with the table.
 
 Cookie filter. When an established entry is displaced as a victim (not when it
 is closed or deleted), the set's filter entry
@@ -333,21 +335,23 @@ Rules:
   queue, less the beats already reserved, has fewer than two beats free for
   every slot between capture and the table update, so no message is dropped.
 * ESTABLISHED leaves only after the header of its own slot (the server ACK) has
-  been taken at ``hdr_out``, so it follows every hold verdict of its flow.
+  been taken at ``hdr_out``, so it follows every hold verdict of its flow. It
+  waits at the head of the transmit queue, and the messages behind it wait with
+  it, so the order of messages is kept.
 * An INSERT is taken from the receive queue only when two transmit beats are
   reserved for it. An INSERT whose key is in the set overwrites that way. The
   manager inserts only established entries.
 * A DELETE of a key that is not present does nothing. No message answers it.
 * Manager operations use slots whose header needs no table access. An INSERT
-  takes only a slot that sends no message of its own (no header, server-side
-  SYN, not TCP, framing error, malformed); a DELETE may also take a client SYN
-  slot. After 256 slots of waiting, ``hdr_in_ready`` is held low for one slot.
+  takes only a slot that sends no message of its own (no header, a client SYN
+  while ENABLE is set for it, server-side SYN, not TCP, framing error,
+  malformed); a DELETE may take any client SYN slot. After 256 slots of waiting, ``hdr_in_ready`` is held low for one slot.
   Operations that arrive during the table clear wait in the receive queue until
   it ends. An unknown message type is dropped and its credit returned.
 * The manager takes every ``flm_tx`` beat for which it has granted a credit and
   returns its credits, whether or not it can send on ``flm_rx``. It postpones
   INSERTs instead.
-* Messages of one direction keep their order.
+* Messages of one direction keep the order of the slots that made them.
 
 Registers
 ---------

@@ -177,26 +177,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The ungated tree driver nearest in arrival to the one wanted, among those close to the pin.
+# The ungated tree driver nearest in arrival to the one wanted, among those within reach of the pin.
 proc tree_source {x y wanted} {
   set best ""
-  foreach radius {40 80 160 400} {
+  foreach radius {60 120 400} {
     foreach candidate $::tree_drivers {
       lassign $candidate cx cy arrival output
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$arrival eq "" || $distance > $radius} {
         continue
       }
-      set cost [expr {abs($arrival - $wanted) + 0.1 * $distance}]
+      set cost [expr {abs($arrival - $wanted) + 0.02 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $arrival $output]
       }
     }
     if {$best ne ""} {
-      return [lrange $best 1 2]
+      break
     }
   }
-  error "no tree driver near $x $y"
+  return [lrange $best 1 2]
 }
 
 set sram_buffers {}
@@ -209,17 +209,24 @@ foreach pin $srams {
   lappend sram_buffers [list $pin $arrival]
 }
 
-# Once the buffers are in, each one's own delay is known, and its source is chosen again with it.
-estimate_parasitics -placement
-foreach entry $sram_buffers {
-  lassign $entry pin arrival
-  set buffer [[$pin getNet] getName]
-  set delay [expr {[late_arrival [sta_pin $pin]] - $arrival}]
-  lassign [location $pin] x y
-  lassign [tree_source $x $y [expr {$mean - $sram_lead - $delay}]] arrival output
-  set input [[$block findInst $buffer] findITerm A]
-  $input disconnect
-  $input connect [$output getNet]
+# Once the buffers are in, each SRAM's own arrival is known, and a source that misses the aim by
+# more than a few ps is chosen again, shifted by the miss.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach entry $sram_buffers {
+    lassign $entry pin arrival
+    set miss [expr {[late_arrival [sta_pin $pin]] - ($mean - $sram_lead)}]
+    if {abs($miss) > 5} {
+      lassign [location $pin] x y
+      lassign [tree_source $x $y [expr {$arrival - $miss}]] arrival output
+      set input [[$block findInst [[$pin getNet] getName]] findITerm A]
+      $input disconnect
+      $input connect [$output getNet]
+    }
+    lappend moved [list $pin $arrival]
+  }
+  set sram_buffers $moved
 }
 
 # LEGAL PLACEMENT

@@ -6,9 +6,9 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-lib_files = $(foreach vt,RVT LVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
-LIB_FILES_SS = $(call lib_files,SS)
-LIB_FILES_FF = $(call lib_files,FF)
+LIB_FILES_SS = $(foreach vt,RVT LVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+# The fast corner takes the same releases of the libraries as the slow one.
+LIB_FILES_FF = $(subst _SS_,_FF_,$(LIB_FILES_SS))
 MACRO_LIBS = $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -88,7 +88,7 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
 # KLayout streams the final DEF with the platform's layer map and merges the cells' layouts. The SRAM
 # macros of the kit have no layout and stay empty cells.
 $(FLOW_BUILD)/6_final.gds: $(call hashed,$(FLOW_BUILD)/6_final.def flow/gds.py)
-	$(KLAYOUT) -b -zz -r flow/gds.py -rd def=$(FLOW_BUILD)/6_final.def -rd out=$@ \
+	$(KLAYOUT) -b -zz -r flow/gds.py -rd design=$(FLOW_BUILD)/6_final.def -rd out=$@ \
 	  -rd tech=$(LAYER_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
 	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/gds.log; false)
 

@@ -17,3 +17,6 @@ export LAYOUT_TOOL_HOOKS
 synth: $$(SYNTH_NETLIST)
 
 .PHONY: synth
+
+# The netlist is reached only through its checksum, so make would take it for an intermediate file.
+.PRECIOUS: %/synth/synp.v
