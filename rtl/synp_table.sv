@@ -65,9 +65,7 @@ module synp_table
   slot_t                         slot16;
   logic                          op14;
   logic                          op16;
-  logic [SET_BITS-1:0]           set_next;
   logic [SET_BITS-1:0]           set14;
-  logic [5:0]                    filter_index;   // copy of set14 beside the filter, whose read is deep
   logic [SET_BITS-1:0]           set16;
   logic                          table14;
   logic                          claim;
@@ -89,22 +87,21 @@ module synp_table
   logic                          op_waiting;
   logic                          op_reserved;
 
-  flow_key_t                     compare_key;
   logic                          hit;
   logic [WAY_BITS-1:0]           hit_way;
   entry_high_t                   entry_high;
   entry_low_t                    entry_low;
   logic                          filtered;
   logic                          write_next;
-  logic [WAYS-1:0]               bypass_next;
   logic [WAYS-1:0]               bypass;
-  logic [WAYS-1:0]               write_here_next;
+  logic [WAYS-1:0][2:0]          source;
   logic                          filter_write;
 
+  logic                          write_valid;
+  logic [WAY_BITS-1:0]           write_way;
+  logic [SET_BITS-1:0]           write_set;
   entry_high_t                   write_high;
   entry_low_t                    write_low;
-  entry_high_t                   bypass_high;
-  entry_low_t                    bypass_low;
 
   logic                          decision_valid;
   verdict_e                      decision_verdict;
@@ -119,15 +116,14 @@ module synp_table
   logic [5:0]                    held;
 
   logic [7:0]                    clear_address;
-  logic [WAYS-1:0][7:0]          ram_address;
+  logic                          clear_write;
+  logic [7:0]                    address_live;
+  logic [7:0]                    address_last;
+  logic [7:0]                    ram_address;
   logic [WAYS-1:0][1:0]          ram_enable;
   logic [WAYS-1:0][1:0]          ram_write;
   logic [WAYS-1:0][1:0][127:0]   read_high;
   logic [WAYS-1:0][1:0][63:0]    read_low;
-  logic [WAYS-1:0]               way_hit;
-  logic [WAYS-1:0]               way_used;
-  entry_high_t [WAYS-1:0]        way_high;
-  entry_low_t  [WAYS-1:0]        way_low;
 
   // FIELDS AT c7
   assign syn = front.cls == CLS_SYN;
@@ -194,8 +190,7 @@ module synp_table
       slot12 <= slot10;
       slot14 <= slot12;
       slot16 <= slot14;
-      set14 <= set_next;
-      filter_index <= set_next[5:0];
+      set14 <= claim ? op_set : key_hash(slot12.key);
       set16 <= set14;
     end
   end
@@ -205,7 +200,6 @@ module synp_table
   // whose MISS would make two messages in one slot.
   assign slot_free = !ctrl12.lookup && !(op_insert && ctrl12.client_syn);
   assign claim = op_valid && slot_free && !clearing;
-  assign set_next = claim ? op_set : key_hash(slot12.key);
   assign table14 = ctrl14.lookup || op14;
 
   // COOKIE AT c14
@@ -231,56 +225,37 @@ module synp_table
     end
   end
 
-  // WAYS
-  // Each way selects its bank and compares its key in the channel between its macros. The write
-  // in flight that c16 decides in this cycle is compared once, in the middle, and replaces the way
-  // that it writes when that way's set is the one being read.
-  assign compare_key = op14 ? op_key : slot14.key;
+  assign clear_write = clearing && !rst;
 
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      write_here_next[w] = write_next && hit_way == WAY_BITS'(w);
-      bypass_next[w] = write_here_next[w] && set16 == set14;
+  // MACRO ACCESS
+  // Reads at phase 0 (c14), writes at phase 1 (c17). A stalled cycle repeats the last address as a
+  // read, because the macro's read data is lost after a cycle without chip enable.
+  assign address_live = clear_write ? clear_address : (phase ? write_set[SET_BITS-1:1] : set14[SET_BITS-1:1]);
+  assign ram_address = advance ? address_live : address_last;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      address_last <= address_live;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && !phase) begin
-      bypass <= bypass_next;
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < 2; b++) begin
+        ram_write[w][b] = advance && (clear_write
+                          || (phase && write_valid && write_way == WAY_BITS'(w) && write_set[0] == b[0]));
+        ram_enable[w][b] = !advance || ram_write[w][b] || (!phase && table14 && set14[0] == b[0]);
+      end
     end
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    synp_table_way u_way (
-      .clk             (clk),
-      .rst             (rst),
-      .advance         (advance),
-      .phase           (phase),
-      .clearing        (clearing),
-      .clear_address   (clear_address),
-      .set_next        (set_next),
-      .reading         (table14),
-      .key_next        (compare_key),
-      .write_next      (write_next),
-      .write_here_next (write_here_next[w]),
-      .write_set_next  (set16),
-      .ram_address     (ram_address[w]),
-      .ram_enable      (ram_enable[w]),
-      .ram_write       (ram_write[w]),
-      .read_high       (read_high[w]),
-      .read_low        (read_low[w]),
-      .hit             (way_hit[w]),
-      .used            (way_used[w]),
-      .entry_high      (way_high[w]),
-      .entry_low       (way_low[w])
-    );
-
     for (genvar b = 0; b < 2; b++) begin : g_bank
       synp_sram_256x128 u_ram_high (
         .clk   (clk),
         .ce    (ram_enable[w][b]),
         .we    (ram_write[w][b]),
-        .addr  (ram_address[w]),
+        .addr  (ram_address),
         .wdata (write_high),
         .rdata (read_high[w][b])
       );
@@ -289,10 +264,27 @@ module synp_table
         .clk   (clk),
         .ce    (ram_enable[w][b]),
         .we    (ram_write[w][b]),
-        .addr  (ram_address[w]),
+        .addr  (ram_address),
         .wdata (write_low),
         .rdata (read_low[w][b])
       );
+    end
+  end
+
+  // WAY SOURCES FOR c15
+  // The write that c16 decides in this cycle is the one in flight during the compare, so its
+  // bypass is chosen here and registered with the bank select.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      bypass[w] = write_next && hit_way == WAY_BITS'(w) && set16 == set14;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && !phase) begin
+      for (int w = 0; w < WAYS; w++) begin
+        source[w] <= {bypass[w], !bypass[w] && set14[0], !bypass[w] && !set14[0]};
+      end
     end
   end
 
@@ -302,15 +294,13 @@ module synp_table
   ) u_lookup (
     .clk         (clk),
     .load        (advance && phase && table14),
-    .key         (compare_key),
+    .key         (op14 ? op_key : slot14.key),
     .epoch       (timebase.epoch),
-    .bypass      (bypass),
-    .way_hit     (way_hit),
-    .way_used    (way_used),
-    .way_high    (way_high),
-    .way_low     (way_low),
-    .write_high  (bypass_high),
-    .write_low   (bypass_low),
+    .source      (source),
+    .read_high   (read_high),
+    .read_low    (read_low),
+    .write_high  (write_high),
+    .write_low   (write_low),
     .hit         (hit),
     .way         (hit_way),
     .entry_high  (entry_high),
@@ -321,7 +311,7 @@ module synp_table
     .clk          (clk),
     .rst          (rst),
     .load         (advance && phase),
-    .read_index   (filter_index),
+    .read_index   (set14[5:0]),
     .slot         (timebase.slot),
     .filtered     (filtered),
     .write_enable (filter_write),
@@ -329,7 +319,9 @@ module synp_table
   );
 
   // UPDATE AT c16
-  synp_table_update u_update (
+  synp_table_update #(
+    .WAY_BITS (WAY_BITS)
+  ) u_update (
     .clk              (clk),
     .rst              (rst),
     .advance          (advance),
@@ -357,15 +349,18 @@ module synp_table
     .op_insert        (op_insert),
     .op_key           (op_key),
     .op_body          (op_body),
+    .set              (set16),
     .hit              (hit),
+    .way              (hit_way),
     .entry_high       (entry_high),
     .entry_low        (entry_low),
     .filtered         (filtered),
     .write_next       (write_next),
+    .write_valid      (write_valid),
+    .write_way        (write_way),
+    .write_set        (write_set),
     .write_high       (write_high),
     .write_low        (write_low),
-    .bypass_high      (bypass_high),
-    .bypass_low       (bypass_low),
     .decision_valid   (decision_valid),
     .decision_verdict (decision_verdict),
     .decision_build   (decision_build),

@@ -1,4 +1,4 @@
-// Bypass of the write in flight, victim choice and way select of the flow table.
+// Key compare, bypass of the write in flight, victim choice and way select of the flow table.
 module synp_table_lookup
   import synp_pkg::*;
 #(
@@ -10,14 +10,12 @@ module synp_table_lookup
   input  flow_key_t                     key,
   input  logic [3:0]                    epoch,
 
-  // WAY THAT THE WRITE IN FLIGHT REPLACES
-  input  logic [WAYS-1:0]               bypass,
+  // SOURCE OF EACH WAY: BANK 0, BANK 1 OR THE WRITE IN FLIGHT
+  input  logic [WAYS-1:0][2:0]          source,
 
-  // RESULTS OF THE WAYS
-  input  logic [WAYS-1:0]               way_hit,
-  input  logic [WAYS-1:0]               way_used,
-  input  entry_high_t [WAYS-1:0]        way_high,
-  input  entry_low_t  [WAYS-1:0]        way_low,
+  // REGISTERED READ DATA
+  input  logic [WAYS-1:0][1:0][127:0]   read_high,
+  input  logic [WAYS-1:0][1:0][63:0]    read_low,
   input  entry_high_t                   write_high,
   input  entry_low_t                    write_low,
 
@@ -28,10 +26,8 @@ module synp_table_lookup
   output entry_low_t                    entry_low
 );
 
-  logic                         write_used;
-  logic                         write_hit;
-  logic                         write_match;
-  logic [WAYS-1:0]              hit_kept;
+  entry_high_t [WAYS-1:0]       way_high;
+  entry_low_t  [WAYS-1:0]       way_low;
   logic [WAYS-1:0]              used;
   logic [WAYS-1:0]              match;
   logic [WAYS-1:0][3:0]         gap;
@@ -39,26 +35,24 @@ module synp_table_lookup
   logic [WAYS-1:0]              oldest;
   logic [WAYS-1:0]              victim;
   logic [WAYS-1:0]              select;
-  logic [WAYS-1:0]              take_way;
-  logic                         take_write;
   logic                         any_match;
   logic                         any_free;
   entry_high_t                  select_high;
   entry_low_t                   select_low;
   logic [WAY_BITS-1:0]          select_way;
 
-  // BYPASS
-  // The write in flight replaces one way of this set, so that way is judged by the written entry.
-  assign write_used = write_low.state != ST_INVALID;
-  assign write_hit = write_used && (write_high.key == key);
-  assign write_match = write_hit && (bypass != '0);
-
+  // BANK SELECT AND BYPASS
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      hit_kept[w] = way_hit[w] && !bypass[w];
-      match[w] = hit_kept[w] || (bypass[w] && write_hit);
-      used[w] = bypass[w] ? write_used : way_used[w];
-      gap[w] = epoch - (bypass[w] ? write_low.age : way_low[w].age);
+      way_high[w] = ({$bits(entry_high_t){source[w][0]}} & read_high[w][0])
+                  | ({$bits(entry_high_t){source[w][1]}} & read_high[w][1])
+                  | ({$bits(entry_high_t){source[w][2]}} & write_high);
+      way_low[w] = ({$bits(entry_low_t){source[w][0]}} & read_low[w][0])
+                 | ({$bits(entry_low_t){source[w][1]}} & read_low[w][1])
+                 | ({$bits(entry_low_t){source[w][2]}} & write_low);
+      used[w] = way_low[w].state != ST_INVALID;
+      match[w] = used[w] && (way_high[w].key == key);
+      gap[w] = epoch - way_low[w].age;
     end
   end
 
@@ -78,23 +72,19 @@ module synp_table_lookup
       end
     end
     any_free = |first_free;
+    any_match = |match;
     victim = any_free ? first_free : oldest;
+    select = any_match ? match : victim;
   end
 
   // WAY SELECT
-  // One-hot selects of the written entry and of each way's macro entry. A way's own hit drives
-  // its select directly, and only the victim waits for the other ways.
   always_comb begin
-    any_match = (hit_kept != '0) || write_match;
-    select = any_match ? match : victim;
-    take_way = hit_kept | ({WAYS{!any_match}} & victim & ~bypass);
-    take_write = write_match || (!any_match && (victim & bypass) != '0);
-    select_high = {$bits(entry_high_t){take_write}} & write_high;
-    select_low = {$bits(entry_low_t){take_write}} & write_low;
+    select_high = '0;
+    select_low = '0;
     select_way = '0;
     for (int w = 0; w < WAYS; w++) begin
-      select_high = select_high | ({$bits(entry_high_t){take_way[w]}} & way_high[w]);
-      select_low = select_low | ({$bits(entry_low_t){take_way[w]}} & way_low[w]);
+      select_high = select_high | ({$bits(entry_high_t){select[w]}} & way_high[w]);
+      select_low = select_low | ({$bits(entry_low_t){select[w]}} & way_low[w]);
       select_way = select_way | ({WAY_BITS{select[w]}} & WAY_BITS'(w));
     end
   end

@@ -1,6 +1,9 @@
 // Verdict, entry update and link message of one table slot.
 module synp_table_update
   import synp_pkg::*;
+#(
+  parameter int WAY_BITS = 2
+)
 (
   input  logic                   clk,
   input  logic                   rst,
@@ -35,19 +38,22 @@ module synp_table_update
   input  logic                   op_insert,
   input  flow_key_t              op_key,
   input  logic [95:0]            op_body,
+  input  logic [SET_BITS-1:0]    set,
 
   // LOOKUP RESULT
   input  logic                   hit,
+  input  logic [WAY_BITS-1:0]    way,
   input  entry_high_t            entry_high,
   input  entry_low_t             entry_low,
   input  logic                   filtered,
 
   // TABLE WRITE AT c17
   output logic                   write_next,
+  output logic                   write_valid,
+  output logic [WAY_BITS-1:0]    write_way,
+  output logic [SET_BITS-1:0]    write_set,
   output entry_high_t            write_high,
   output entry_low_t             write_low,
-  output entry_high_t            bypass_high,
-  output entry_low_t             bypass_low,
 
   // DECISION AT c17
   output logic                   decision_valid,
@@ -86,10 +92,6 @@ module synp_table_update
   logic         send_evict;
   logic         send_inserted;
   logic         write;
-  logic [31:0]  isn_inverted;
-  logic [31:0]  ts_inverted;
-  logic [31:0]  seq_sum;
-  logic [31:0]  ts_sum;
   logic [31:0]  seq_delta;
   logic [31:0]  ts_delta;
   entry_high_t  new_high;
@@ -145,29 +147,8 @@ module synp_table_update
   end
 
   // NEW ENTRY
-  // The differences use prefix adders, a - b = ~(~a + b), so the new entry is ready early enough
-  // to reach the write copies beside every way.
-  assign isn_inverted = ~isn;
-  assign ts_inverted = ~ts;
-
-  synp_prefix_adder #(
-    .WIDTH (32)
-  ) u_seq_delta (
-    .a   (isn_inverted),
-    .b   (entry_high.seq_delta),
-    .sum (seq_sum)
-  );
-
-  synp_prefix_adder #(
-    .WIDTH (32)
-  ) u_ts_delta (
-    .a   (ts_inverted),
-    .b   (entry_low.ts_delta),
-    .sum (ts_sum)
-  );
-
-  assign seq_delta = ~seq_sum;
-  assign ts_delta = (entry_low.ts_ok && ts_ok) ? ~ts_sum : 32'd0;
+  assign seq_delta = isn - entry_high.seq_delta;
+  assign ts_delta = (entry_low.ts_ok && ts_ok) ? ts - entry_low.ts_delta : 32'd0;
   assign insert_low = op_body[63:0];
 
   always_comb begin
@@ -235,20 +216,22 @@ module synp_table_update
   // The write data is cleared by reset because the table clear writes it to every word.
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_valid <= 1'b0;
       write_high <= '0;
       write_low <= '0;
-    end else if (update && write) begin
-      write_high <= new_high;
-      write_low <= new_low;
+    end else if (update) begin
+      write_valid <= write;
+      if (write) begin
+        write_high <= new_high;
+        write_low <= new_low;
+      end
     end
   end
 
-  // Copy of the write data for the bypass of the next compare, so that the long wires to the
-  // macros stay off the compare. It needs no reset, because the bypass takes it only after a write.
   always_ff @(posedge clk) begin
     if (update && write) begin
-      bypass_high <= new_high;
-      bypass_low <= new_low;
+      write_way <= way;
+      write_set <= set;
     end
   end
 
