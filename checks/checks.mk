@@ -1,0 +1,96 @@
+# INPUTS
+# The scan and cell checks read the final netlist, the layout checks the routed database. A CI run
+# passes the placed ones instead (CHECK_NETLIST=$(FLOW_BUILD)/3_3_place.v).
+CHECK_BUILD ?= $(FLOW_BUILD)/checks
+CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
+CHECK_START_DB ?= $(FLOW_BUILD)/2_2_scan.odb
+CHECK_ROUTED_DB ?= $(FLOW_BUILD)/6_final.odb
+CHECK_SPEF ?= $(CHECK_BUILD)/6_final.spef
+CHECK_THREADS ?= 2
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+OPENROAD_EXE ?= openroad
+VERILATOR ?= verilator
+TCLSH ?= tclsh
+
+# TARGETS
+SLVT_MAX_PCT = 25
+HOLD_MAX_PCT = 10
+SCAN_CHAINS = 16
+SCAN_SPREAD_PCT = 10
+UTIL_START_PCT = 52
+UTIL_TOLERANCE_PCT = 1
+CLOCK_INSERTION_PS = 250
+CLOCK_LINK_PS = 140
+CLOCK_MARGIN_PCT = 10
+
+export CHECK_LEFS
+
+# openroad_check SCRIPT, LOG, SUMMARY PATTERN, SETTINGS
+define openroad_check
+	@mkdir -p $(CHECK_BUILD)
+	$(4) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) $(1) > $(CHECK_BUILD)/$(2).log 2>&1; \
+	  status=$$?; grep -E '^$(3)' $(CHECK_BUILD)/$(2).log || tail -5 $(CHECK_BUILD)/$(2).log; exit $$status
+endef
+
+# CELLS
+check-slvt: $(CHECK_NETLIST)
+	$(TCLSH) checks/slvt_share.tcl $(CHECK_NETLIST) $(SLVT_MAX_PCT)
+
+check-hold: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/hold_buffers.tcl,hold,hold_buffer_area_pct,CHECK_DB=$(CHECK_ROUTED_DB) CHECK_LIMIT=$(HOLD_MAX_PCT))
+
+check-util: $(CHECK_START_DB)
+	$(call openroad_check,checks/utilization.tcl,utilization,utilization_pct,CHECK_DB=$(CHECK_START_DB) CHECK_TARGET=$(UTIL_START_PCT) CHECK_TOLERANCE=$(UTIL_TOLERANCE_PCT))
+
+# SCAN
+# The chain list that the trace writes gives the shift test each chain's length and polarity.
+check-scan: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_BUILD)
+	$(TCLSH) checks/scan_chains.tcl $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_SPREAD_PCT) $(CHECK_BUILD)/chains.txt
+
+$(CHECK_BUILD)/cells.v: checks/cell_models.tcl
+	@mkdir -p $(CHECK_BUILD)
+	$(TCLSH) checks/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(CHECK_BUILD)/shift/Vscan_shift_tb: $(CHECK_BUILD)/cells.v $(CHECK_NETLIST) checks/scan_shift_tb.sv $(wildcard tb/models/*.sv)
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(CHECK_BUILD)/shift \
+	  $(CHECK_BUILD)/cells.v $(wildcard tb/models/*.sv) $(CHECK_NETLIST) checks/scan_shift_tb.sv \
+	  > $(CHECK_BUILD)/shift_build.log 2>&1 || (tail -20 $(CHECK_BUILD)/shift_build.log; false)
+
+check-shift: check-scan $(CHECK_BUILD)/shift/Vscan_shift_tb
+	$(CHECK_BUILD)/shift/Vscan_shift_tb +chains=$(CHECK_BUILD)/chains.txt +verilator+rand+reset+2 \
+	  > $(CHECK_BUILD)/shift.log 2>&1; status=$$?; grep '^scan_shift' $(CHECK_BUILD)/shift.log; exit $$status
+
+# CLOCK TREE
+# Each corner is timed in a session of its own. Only the slow corner is held to the targets.
+$(CHECK_SPEF): $(CHECK_ROUTED_DB)
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_DB=$(CHECK_ROUTED_DB) CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_SPEF=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(CHECK_BUILD)/extract.log 2>&1 \
+	  || (tail -20 $(CHECK_BUILD)/extract.log; false)
+
+CLOCK_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF)
+CLOCK_ROWS = (group|registers|main|link|srams|config|clock_)
+CLOCK_TARGETS = CHECK_INSERTION=$(CLOCK_INSERTION_PS) CHECK_LINK=$(CLOCK_LINK_PS) CHECK_MARGIN=$(CLOCK_MARGIN_PCT)
+
+check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
+	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
+
+# X PROPAGATION
+# The simulator's run that writes the log is in the tools' make include.
+XPROP_LOG ?= $(CHECK_BUILD)/xprop.log
+
+$(CHECK_BUILD)/xprop.f: design.json checks/design_sources.tcl FORCE
+	@mkdir -p $(CHECK_BUILD)
+	$(TCLSH) checks/design_sources.tcl design.json $(wildcard tb/models/*.sv) checks/xprop_tb.sv > $@
+
+check-xprop: $(XPROP_LOG)
+	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)
+
+check-all: check-slvt check-hold check-util check-scan check-shift check-clock check-xprop
+
+FORCE:
+
+.PHONY: check-slvt check-hold check-util check-scan check-shift check-clock check-xprop check-all FORCE
