@@ -39,6 +39,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/synp.v
 write_register_record $out_dir/registers.txt
+write_hints $out_dir/hints
 
 # REPORTS
 report_results > $out_dir/results.rpt
