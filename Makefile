@@ -7,6 +7,7 @@ CONFIG = signoff/synp.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
 -include model/model.mk
 -include checks/checks.mk
 -include tools/checks.mk
