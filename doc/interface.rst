@@ -288,7 +288,10 @@ A completed handshake keeps the entry's SACK and timestamp flags; the timestamp
 delta is 0 unless both the entry and the SYN-ACK have timestamps. An INSERT
 writes its entry as sent, with the age set to the epoch.
 
-The core reset clears the cookie filter with the table.
+The table clear marks every filter entry with the current slot, because the
+flow manager may hold flows of any set whose cookies still check. For two
+slots after a core reset every client ACK with a valid cookie that misses is
+therefore punted.
 
 Cookie filter. When an established entry is displaced as a victim (not when it
 is closed or deleted), the set's filter entry
@@ -351,6 +354,14 @@ Rules:
 * The manager takes every ``flm_tx`` beat for which it has granted a credit and
   returns its credits, whether or not it can send on ``flm_rx``. It postpones
   INSERTs instead.
+* The manager drops the EVICT of a pending entry and does not complete that
+  handshake; the client's next ACK starts it again.
+* The manager returns at most one filtered client ACK of a flow (with metadata
+  bit 19) until ESTABLISHED or an EVICT of that flow arrives.
+* An operation taken into a slot reserves its two transmit beats beyond the
+  reservations already held, and ``hdr_in_ready`` counts them before it admits
+  the next header. The filter is read in the update cycle (c16). An operation
+  waits at most 263 slots (256 and the slots already in flight).
 * Messages of one direction keep the order of the slots that made them.
 
 Registers
