@@ -1,0 +1,197 @@
+Plan
+====
+
+Tuttlingen-SYNP is one slice of the scrubbing chip. It is the TCP SYN proxy and
+sequence translator for one 400GbE port, and the chip holds eight copies. The
+slice answers SYNs with cookie SYN-ACKs, opens the server connection only for a
+client that returns a valid cookie, and then translates sequence numbers and
+timestamps of the established flow in both directions. It is built in ASAP7 at
+1.2 GHz and closed at SS, 0.63 V, 100 C. The ports and registers are specified
+in the interface notes (Interface). This page covers the microarchitecture,
+floorplan, clocks, power and scan, with the sizes and margins behind them.
+
+Rate and latency
+----------------
+
+A minimum 400GbE frame takes 84 byte times on the wire (64 bytes, preamble and
+gap), so the port carries at most 400e9 / 672 = 595.2 Mpps. One header every two
+1.2 GHz cycles gives 600 Mpps, 0.79% above line rate. The flow-manager
+operations use slots that carry no table access; when none comes for 256 slots
+one slot is forced empty, which costs at most 1/257 and leaves 597.7 Mpps.
+
+The specification allows 25 cycles from input register to output register. We
+use 23, the same for every header, because every header follows one schedule.
+
+Pipeline
+--------
+
+The pipeline works in slots of two cycles. Beat 1 of a header is accepted only
+in the first cycle of a slot, and that cycle is the header's c0.
+
+========  =====================  ==========================================================
+Cycles    Unit                   Work
+========  =====================  ==========================================================
+c0-c1     capture                both beats and the metadata in registers, framing check
+c2-c3     field extraction       TCP window (60 bytes) and IPv4 fields at the offsets, key, class
+c3        delay-line write       the raw 1,024-bit header into four 64x256 macros
+c3-c6     option parser          40 option bytes walked in parallel
+c4-c11    cookie                 SipHash-2-4, eight SipRounds on four round units
+c12-c13   cookie check           ISN built for a SYN, cookie checked for an ACK
+c14       table read             one bank of every way (A cycle)
+c15       compare and bypass     four 96-bit key compares, write bypass, way select
+c16       update                 new entry, victim, link message, verdict
+c17       table write            one way (B cycle)
+c15-c22   builder                SYN-ACK, server SYN, server ACK or translation, checksums
+c20-c22   delay-line read        raw header back, merged with the rewritten fields
+c23-c24   egress                 two beats in the output registers
+========  =====================  ==========================================================
+
+Single-port macros never see a read and a write in one cycle, because every
+header starts in the same slot phase and each array's write and read are an odd
+number of cycles apart (delay line c3 and c20, table c14 and c17).
+
+The table is read after the cookie check, so one operation's read and write are
+three cycles apart. The next header reads two cycles later and compares in the
+cycle in which the previous write is in flight. The compare cycle therefore
+takes the in-flight entry through a bypass, and no second write can be pending.
+This is the loop that the known risk of the specification names: a delta
+written for one packet is seen by the same flow's next packet.
+
+The MAC runs for every TCP header, because the table lookup comes after it. Its
+message (4-tuple and slot, 13 bytes) fits one compression block and the final
+block, so eight SipRounds suffice. Each of four round units does two rounds of
+a header in consecutive cycles, so at one header per two cycles every unit is
+busy in every cycle. The client ISN is added outside the MAC.
+
+Stall
+-----
+
+The stall is the registered (``hdr_out_valid`` and not ``hdr_out_ready``). It
+freezes every pipeline register through the stage clock gates and pauses the
+slot phase. A one-beat skid register at the output takes the beat that was
+already moving. During a stall every SRAM repeats its last access as a read,
+with writes held off, because the macro model returns unknown data after a
+cycle with chip enable low.
+
+Flow table and link
+-------------------
+
+A way is two banks selected by set bit 0. A bank is one 256x128 macro (96-bit
+key and 32-bit sequence delta) and one 256x64 macro (timestamp delta, client
+window, state, age, window scales and flags). At four ways that is eight macros
+of each kind. An entry is 176 bits, so EVICT and INSERT take two link beats.
+
+Ownership of a flow moves only when a write lands. The manager inserts only
+established entries, always drains the block's transmit direction and returns
+its credits. The block reserves two transmit beats for every slot between
+capture and the update, so a message never waits for room. ESTABLISHED leaves
+after the server ACK of its own slot has left ``hdr_out``, so every earlier hold
+verdict of the flow has left first. Receivers grant credits 32 cycles after
+their own reset ends, so the two ends may leave reset up to 32 cycles apart.
+
+These rules were checked in two Murphi models before the table RTL was trusted
+(Model checking).
+
+Sizes
+-----
+
+The plan counted registers per stage and estimated cells from them. Trial
+synthesis of each unit at SS (runs/, Trial synthesis) replaced the estimates.
+
+=======================================  ============  ===============  ==========
+Unit                                     Cells (plan)  Cells (trial)    Registers
+=======================================  ============  ===============  ==========
+capture, extraction and options          11,000        21,900           5,140
+cookie pipeline and time base            13,000        14,100           1,580
+flow table, filter and link queues       12,000        14,700           5,750
+builder, delay-line fields and egress    17,500        31,100           8,570
+registers and counters                   3,500         4,100            910
+whole block (flat)                       57,000        86,200           22,300
+=======================================  ============  ===============  ==========
+
+Two things account for most of the difference. ASAP7's flops and scan flops
+have only an inverted output, and synthesis keeps each register's polarity for
+the equivalence proof, so about 17,000 inverters come with the registers. The
+byte placement of rewritten fields at any L3, L4 and option offset costs the
+builder about 11,500 cells of rotators and merges.
+
+``WAYS`` (package ``synp_pkg``) is the size parameter: 4 is planned, 3 to 5 are
+accepted. The way count moves the cell count by 0.5% per way, because the
+entries live in the macros, so it stays at 4. Capacity follows it and
+throughput does not.
+
+Floorplan
+---------
+
+The macros take 23,078 um2: eight 256x128 (16.72 x 84 um), eight 256x64
+(16.72 x 42 um) and four 64x256 (33.25 x 46.8 um). With 9,000 to 10,000 um2 of
+standard cells, 52% utilization (cells and macros over the core) gives a core
+of 62,000 to 63,000 um2, about 306 x 204 um at 1.5:1. The outline is fixed at
+RTL freeze from trial synthesis.
+
+* The flow table lies along the north edge. A bank column is a 256x128 macro
+  above a 256x64 macro (126 um). The two bank columns of a way face each other
+  across a pin channel, one of them mirrored, and the way's bank select and key
+  compare sit in that channel. A gap between ways 1 and 2 holds the hit select,
+  bypass and update, with the link queues below it and the link pins on the
+  north edge above it.
+* The delay line lies along the south edge as two facing pairs of 64x256
+  macros. The channels hold only hold buffers and drivers, because the write
+  data comes from the capture registers and the read data goes from the macro
+  outputs to the merge registers in the band above. The gap between the pairs
+  takes the clock entry.
+* The west strip holds capture, extraction, options and the cookie pipeline,
+  which continues into the band between the two macro rows. The east strip holds
+  the builder and the egress registers.
+* Header in is on the west edge, header out on the east. The flow link is on
+  the north edge over the gap between ways 1 and 2. Clock, resets, AXI and scan
+  are on the south edge, the clock between the delay-line pairs.
+* Macro pins are on one vertical edge (M4), so a macro is only R0 or mirrored.
+  Halos are 2 um.
+
+Clocks
+------
+
+``core_clk`` enters at the south edge and drives one tree, with the trunk on M5
+and above and an insertion of about 250 ps at SS. ``cfg_clk`` is a gated branch
+of it (the gate's enable is ``cfg_clken``) and is balanced with the rest.
+
+The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
+timed from the clock pin. Clock insertion to the ``flm_tx_`` output registers,
+their clock to output and the port buffer must fit in it. The registers take a
+branch at the root that runs straight north on M7 to one leaf level (about
+140 ps at SS), and the branch, the registers and the port buffers are SLVT.
+These registers are clocked apart for pin timing and are fed by a staging
+register on the main tree.
+
+SRAM clock pins are taken off before tree synthesis and joined to the register
+tree after it, 30 to 40 ps early. That gives the compare cycle time and gives
+the SRAM inputs (50 ps hold) their margin from skew rather than from buffers.
+
+Power
+-----
+
+Rails are on M1 and M2, straps on M5 and M6 reach the macros' M4 pins, and a
+mesh on M8 and M9 carries the current to the block's supply pins on M9.
+Signals use M1 to M7. For the static drop the macros count 3 mW for each
+256x128 and 64x256 and 2 mW for each 256x64 (52 mW in all). The limit is 2% of
+the supply on each rail; since the drops of the chip and the block add, the
+block keeps its own share well below that.
+
+Scan
+----
+
+Sixteen chains of equal length within 10% are stitched by location after
+global placement and shift at 100 MHz. Clock gates take ``scan_en`` on their
+test enable, so in shift mode ``cfg_clk`` equals ``core_clk``. The
+``flm_tx_`` output registers sit at the end of a chain.
+
+B0 timing ECO
+-------------
+
+B0 raises hold uncertainty to 10 ps and cuts the data transition limit to
+90 ps, within 4% of cells changed on the routed A0 database. A0 leaves room for
+it: density well below the router's limit beside every channel and port
+group, a repair slew target chosen from the trial runs' distribution of net
+slews, and a hold-repair margin chosen from the trial runs' hold-slack
+histogram.
