@@ -19,6 +19,7 @@ module synp_link_rx
   output logic [SET_BITS-1:0]    op_set,
   output logic [95:0]            op_body,
   input  logic                   op_claim,
+  input  logic                   op_shared,       // the claimed slot has a header
   input  logic                   op_done,
   output logic                   op_waiting,
   output logic                   op_reserved
@@ -53,6 +54,7 @@ module synp_link_rx
 
   logic                    staged;
   logic                    claimed;
+  logic                    covered;
   logic                    body_ready;
 
   // INPUT REGISTER
@@ -140,12 +142,14 @@ module synp_link_rx
     if (rst) begin
       staged <= 1'b0;
       claimed <= 1'b0;
+      covered <= 1'b0;
       body_ready <= 1'b0;
     end else if (op_done) begin
       staged <= 1'b0;
     end else if (stage_delete || insert_take) begin
       staged <= 1'b1;
       claimed <= 1'b0;
+      covered <= 1'b0;
       body_ready <= 1'b0;
     end else begin
       if (stage_body) begin
@@ -153,6 +157,7 @@ module synp_link_rx
       end
       if (op_claim) begin
         claimed <= 1'b1;
+        covered <= op_shared;
       end
     end
   end
@@ -170,6 +175,7 @@ module synp_link_rx
 
   assign op_valid = staged && !claimed && (!op_insert || body_ready);
   assign op_waiting = (staged && !claimed) || insert_want;
-  assign op_reserved = staged && op_insert;
+  // A claimed INSERT shares the two beats of its slot's header, which sends no message of its own.
+  assign op_reserved = staged && op_insert && !covered && !(op_claim && op_shared);
 
 endmodule

@@ -69,6 +69,7 @@ module synp_table
   logic [SET_BITS-1:0]           set16;
   logic                          table14;
   logic                          claim;
+  logic                          insert_slot;
   logic                          slot_free;
 
   logic                          enable15;
@@ -110,10 +111,11 @@ module synp_table
 
   logic                          tx_push;
   logic                          tx_two;
+  logic                          tx_hold;
   logic [106:0]                  tx_beat0;
   logic [95:0]                   tx_beat1;
-  logic                          est_push;
   logic [5:0]                    held;
+  logic                          sending;
 
   logic [7:0]                    clear_address;
   logic                          clear_write;
@@ -150,9 +152,10 @@ module synp_table
     front_slot.mgr_return = front.mgr_return;
     front_slot.ts_ok = front.ts_ok;
     front_slot.key = front.key;
+    // An ACK without timestamps leaves a cookie TSval of zero in its pending entry.
     if (front.cls == CLS_ACK) begin
       front_slot.isn = front.ack - 32'd1;
-      front_slot.ts = front.tsecr;
+      front_slot.ts = front.ts_ok ? front.tsecr : 32'd0;
     end else begin
       front_slot.isn = front.seq;
       front_slot.ts = front.tsval;
@@ -196,10 +199,16 @@ module synp_table
   end
 
   // MANAGER OPERATION CLAIM AT c13
-  // A staged operation takes a slot whose header needs no table. An INSERT avoids a client SYN,
-  // whose MISS would make two messages in one slot.
-  assign slot_free = !ctrl12.lookup && !(op_insert && ctrl12.client_syn);
+  // A staged operation takes a slot whose header needs no table. An INSERT avoids a client SYN only
+  // while ENABLE is clear, because its MISS would make two messages in one slot. The cookie record
+  // holds the header's ENABLE from c13, the same value that its decision uses in c16.
+  assign slot_free = !ctrl12.lookup && !(op_insert && ctrl12.client_syn && !cookie.enable);
   assign claim = op_valid && slot_free && !clearing;
+
+  // An INSERT is taken from the receive queue when the slot now at c11 looks free, so that it claims
+  // that slot two cycles later and its reservation rarely lasts longer. The ENABLE of the header
+  // before stands in for the one of a client SYN, which is only known at c13.
+  assign insert_slot = !ctrl10.lookup && (!ctrl10.client_syn || cookie.enable);
   assign table14 = ctrl14.lookup || op14;
 
   // COOKIE AT c14
@@ -367,9 +376,9 @@ module synp_table
     .decision_release (decision_release),
     .tx_push          (tx_push),
     .tx_two           (tx_two),
+    .tx_hold          (tx_hold),
     .tx_beat0         (tx_beat0),
     .tx_beat1         (tx_beat1),
-    .est_push         (est_push),
     .filter_write     (filter_write),
     .op_done          (op_done),
     .count_miss       (count_miss),
@@ -390,19 +399,17 @@ module synp_table
   synp_link_tx u_link_tx (
     .clk           (clk),
     .rst           (rst),
-    .advance       (advance),
-    .phase         (phase),
     .push          (tx_push),
     .push_two      (tx_two),
+    .push_hold     (tx_hold),
     .push_beat0    (tx_beat0),
     .push_beat1    (tx_beat1),
-    .est_push      (est_push),
-    .est_key       (slot16.key),
     .est_taken     (est_taken),
     .flm_tx_valid  (flm_tx_valid),
     .flm_tx_data   (flm_tx_data),
     .flm_rx_credit (flm_rx_credit),
-    .held          (held)
+    .held          (held),
+    .sending       (sending)
   );
 
   synp_link_rx u_link_rx (
@@ -419,6 +426,7 @@ module synp_table
     .op_set        (op_set),
     .op_body       (op_body),
     .op_claim      (advance && phase && claim),
+    .op_shared     (ctrl12.valid),
     .op_done       (op_done),
     .op_waiting    (op_waiting),
     .op_reserved   (op_reserved)
@@ -434,8 +442,10 @@ module synp_table
     .clearing     (clearing),
     .release_slot (advance && !phase && ctrl16.valid),
     .held         (held),
+    .sending      (sending),
     .op_reserved  (op_reserved),
     .insert_want  (insert_want),
+    .insert_slot  (insert_slot),
     .op_waiting   (op_waiting),
     .insert_take  (insert_take),
     .admit        (admit),

@@ -10,8 +10,10 @@ module synp_table_admit
   input  logic        clearing,
   input  logic        release_slot,
   input  logic [5:0]  held,
+  input  logic        sending,
   input  logic        op_reserved,
   input  logic        insert_want,
+  input  logic        insert_slot,
   input  logic        op_waiting,
   output logic        insert_take,
   output logic        admit,
@@ -32,21 +34,26 @@ module synp_table_admit
 
   // RESERVATION
   // Two beats for every header from c0 until its message is queued at the end of c16, two for a
-  // taken INSERT, plus every beat queued or deferred.
+  // taken INSERT until it shares a header's slot or is queued, plus every beat queued.
   assign reserved = 7'(held) + {2'b0, in_flight, 1'b0} + {5'b0, started_late, 1'b0} + {5'b0, op_reserved, 1'b0};
-  assign room_two = reserved <= 7'(TX_DEPTH - 2);
-  assign room_four = reserved <= 7'(TX_DEPTH - 4);
+  // A beat that leaves in this cycle is free in the next, and no beat enters at the end of a
+  // phase-1 cycle.
+  assign room_two = sending ? reserved <= 7'(TX_DEPTH - 1) : reserved <= 7'(TX_DEPTH - 2);
+  assign room_four = sending ? reserved <= 7'(TX_DEPTH - 3) : reserved <= 7'(TX_DEPTH - 4);
   assign slot_end = advance && phase;
 
-  // An INSERT is taken at the end of a slot, ahead of the header that the next slot may start.
-  assign insert_take = slot_end && insert_want && room_two && !clearing;
+  // An INSERT is taken at the end of a slot only when the header that the next slot may start
+  // fits beside it, so the manager never takes a header slot while the link drains.
+  assign insert_take = slot_end && insert_want && insert_slot && room_four && !clearing;
   assign force_slot = slot_end && op_waiting && wait_count == 8'(FORCE_SLOTS - 1);
 
   // The forced slot holds admit low until an empty phase-0 cycle has advanced.
   assign force_hold = force_slot || (forcing && !(advance && !phase));
 
-  // After a phase-0 cycle the count may still miss a header that started in it.
-  assign need_four = insert_take || (advance && !phase);
+  // Only a phase-0 cycle starts a header, so the count in the cycle before it is exact. A header
+  // that starts in a phase-0 cycle is covered by the two beats that let it in, and ready in the
+  // phase-1 cycle after it only takes a beat 0, which reserves nothing.
+  assign need_four = insert_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin

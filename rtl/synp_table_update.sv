@@ -64,9 +64,9 @@ module synp_table_update
   // LINK AND FILTER
   output logic                   tx_push,
   output logic                   tx_two,
+  output logic                   tx_hold,
   output logic [106:0]           tx_beat0,
   output logic [95:0]            tx_beat1,
-  output logic                   est_push,
   output logic                   filter_write,
   output logic                   op_done,
 
@@ -197,6 +197,9 @@ module synp_table_update
     end else if (send_evict) begin
       message = MSG_EVICT;
       message_key = entry_high.key;
+    end else if (completing) begin
+      message = MSG_ESTABLISHED;
+      message_key = key;
     end
     flags = '0;
     flags[FLAG_CLOSED] = closing;
@@ -206,9 +209,9 @@ module synp_table_update
   // Class and direction are only meaningful for a punted header, so other messages carry zeros there.
   assign tx_beat0 = {message, flags, send_miss ? cls : CLS_OTHER, send_miss && dir, message_key};
   assign tx_beat1 = {entry_high.seq_delta, entry_low};
-  assign tx_push = update && (send_miss || send_evict || send_inserted);
+  assign tx_push = update && (send_miss || send_evict || send_inserted || completing);
   assign tx_two = send_evict;
-  assign est_push = update && completing;
+  assign tx_hold = completing;
   assign filter_write = update && displacing && established;
   assign op_done = update && op;
 
