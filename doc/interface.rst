@@ -413,7 +413,9 @@ cookie's slot. While the core domain is in reset, all four entries take
 ``KEY_PTR``. Software keeps a replaced key for two slot lengths.
 
 A key write and a header that uses that key in the same cycle: the order is
-free, and the header's MAC uses either value.
+free, and the header's MAC uses either value. Likewise a header that is inside
+the block while ENABLE, WSCALE or an MSS entry changes, by a write or by
+``cfg_rst_n``, may use the old or the new value of that setting.
 
 Resets
 ------

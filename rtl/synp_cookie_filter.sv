@@ -10,7 +10,6 @@ module synp_cookie_filter (
   input  logic [5:0]  write_index
 );
 
-  logic [63:0]       used;
   logic [63:0][1:0]  taken_slot;
   logic [1:0]        entry_slot;
   logic [1:0]        previous_slot;
@@ -20,20 +19,16 @@ module synp_cookie_filter (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      filtered <= used[read_index] && (entry_slot == slot || entry_slot == previous_slot);
+      filtered <= entry_slot == slot || entry_slot == previous_slot;
     end
   end
 
+  // The reset marks every entry with slot 0, the slot at which the time base restarts, because
+  // the flow manager may hold displaced flows of any set whose cookies still check.
   always_ff @(posedge clk) begin
     if (rst) begin
-      used <= '0;
+      taken_slot <= '0;
     end else if (write_enable) begin
-      used[write_index] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
       taken_slot[write_index] <= slot;
     end
   end

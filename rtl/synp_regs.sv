@@ -167,17 +167,23 @@ module synp_regs
           config_q.ts_prescale[8*lane +: 8] <= w_data[8*lane +: 8];
         end
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        if (write_addr[11:4] == REG_KEY0[11:4] && w_strb[lane]) begin
-          config_q.key0[32*write_addr[3:2] + 8*lane +: 8] <= w_data[8*lane +: 8];
-        end
-        if (write_addr[11:4] == REG_KEY1[11:4] && w_strb[lane]) begin
-          config_q.key1[32*write_addr[3:2] + 8*lane +: 8] <= w_data[8*lane +: 8];
+      // Word offsets are constants here, because a write through a variable part-select of a
+      // wide register is read differently by different synthesis front ends.
+      for (int word = 0; word < 4; word++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (write_addr == REG_KEY0 + 12'(4 * word) && w_strb[lane]) begin
+            config_q.key0[32*word + 8*lane +: 8] <= w_data[8*lane +: 8];
+          end
+          if (write_addr == REG_KEY1 + 12'(4 * word) && w_strb[lane]) begin
+            config_q.key1[32*word + 8*lane +: 8] <= w_data[8*lane +: 8];
+          end
         end
       end
-      for (int lane = 0; lane < 2; lane++) begin
-        if (write_addr[11:5] == REG_MSS[11:5] && w_strb[lane]) begin
-          config_q.mss[write_addr[4:2]][8*lane +: 8] <= w_data[8*lane +: 8];
+      for (int index = 0; index < 8; index++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (write_addr == REG_MSS + 12'(4 * index) && w_strb[lane]) begin
+            config_q.mss[index][8*lane +: 8] <= w_data[8*lane +: 8];
+          end
         end
       end
     end
