@@ -81,9 +81,19 @@ module synp
   logic        count_insert;
   logic        count_forced;
   logic [NUM_COUNTERS-1:0][31:0] counters;
+  logic        link_valid;
+  logic [127:0] link_data;
+  logic        link_credit;
 
   // Chains are stitched after placement; the RTL ports stay unconnected.
   assign scan_out = '0;
+
+  // The link outputs are held low during scan shift, so that shift data never reaches the flow
+  // manager. Their registers are clocked early for the link budget, and would otherwise change the
+  // ports before the mean clock arrival that shift-mode hold is measured from.
+  assign flm_tx_valid = link_valid & ~scan_en;
+  assign flm_tx_data = link_data & {128{~scan_en}};
+  assign flm_tx_credit = link_credit & ~scan_en;
 
   // CLOCKS AND RESETS
   synp_clock_gate u_cfg_gate (
@@ -158,9 +168,9 @@ module synp
     .clearing      (clearing),
     .est_taken     (est_taken),
     .decision      (decision),
-    .flm_tx_valid  (flm_tx_valid),
-    .flm_tx_data   (flm_tx_data),
-    .flm_tx_credit (flm_tx_credit),
+    .flm_tx_valid  (link_valid),
+    .flm_tx_data   (link_data),
+    .flm_tx_credit (link_credit),
     .flm_rx_valid  (flm_rx_valid),
     .flm_rx_data   (flm_rx_data),
     .flm_rx_credit (flm_rx_credit),
