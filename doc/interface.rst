@@ -19,8 +19,8 @@ on ``core_clk``.
 
 Both resets are active low and asynchronous at the pin. Each is synchronized in
 its own domain by three register stages, so its effect starts three cycles
-after the pin falls and ends three cycles after the pin rises. Only the synchronized reset matters
-below.
+after the pin falls and ends three cycles after the pin rises. Only the
+synchronized reset matters below.
 
 Ports
 -----
@@ -48,8 +48,8 @@ Port                          Dir   Width  Function
 ``flm_rx_valid``              in    1      link beat from the flow manager
 ``flm_rx_data``               in    128    link beat
 ``flm_rx_credit``             in    1      one credit returned for the transmit queue
-``axi_awvalid`` .. ``axi_rresp``  --  --   AXI4-Lite slave, 12-bit address, 32-bit data, no PROT
-``scan_en``                   in    1      scan shift enable, low in functional mode
+``axi_*``                     both  --     AXI4-Lite slave, 12-bit address, 32-bit data, no PROT
+``scan_en``                   in    1      scan shift enable, low in functional mode; holds ``flm_tx_*`` low
 ``scan_in``                   in    16     scan chain inputs
 ``scan_out``                  out   16     scan chain outputs
 ============================  ====  =====  ==========================================================
@@ -146,15 +146,15 @@ runs past byte 127, or when an option is cut off by the end of the TCP header
 Option kind 0 ends the walk. Options are read from the first 40 bytes after the
 20-byte TCP header.
 
-================  ====  ======  ==================================================
-Option            Kind  Length  Used
-================  ====  ======  ==================================================
-MSS               2     4       value
-window scale      3     3       shift, values over 14 read as 14
-SACK-permitted    4     2       present
+================  ====  ==============  ==========================================
+Option            Kind  Length          Used
+================  ====  ==============  ==========================================
+MSS               2     4               value
+window scale      3     3               shift, values over 14 read as 14
+SACK-permitted    4     2               present
 SACK              5     10, 18, 26, 34  one to four blocks, edges translated
-timestamps        8     10      TSval and TSecr
-================  ====  ======  ==================================================
+timestamps        8     10              TSval and TSecr
+================  ====  ==============  ==========================================
 
 An option of a known kind with another length is skipped as unknown. Where a
 kind appears twice, the first is used.
