@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

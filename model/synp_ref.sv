@@ -196,8 +196,19 @@ package synp_ref;
   endfunction
 
   // HEADER BYTES
+  // A built TCP header that runs past byte 127 is cut there, but its checksum covers the bytes cut
+  // off, so a build keeps them aside while it runs.
+  bit [7:0] spill [128:255];
+  bit       spilling = 1'b0;
+
+  function automatic void spill_begin();
+    for (int k = 128; k < 256; k++) spill[k] = 8'h00;
+    spilling = 1'b1;
+  endfunction
+
   function automatic bit [7:0] get8(header_t h, int k);
-    if (k < 0 || k > 127) return 8'h00;
+    if (k < 0 || k > 255) return 8'h00;
+    if (k > 127) return spilling ? spill[k] : 8'h00;
     return h[8*k +: 8];
   endfunction
 
@@ -211,6 +222,7 @@ package synp_ref;
 
   function automatic void put8(ref header_t h, input int k, input bit [7:0] value);
     if (k >= 0 && k < 128) h[8*k +: 8] = value;
+    else if (spilling && k >= 128 && k < 256) spill[k] = value;
   endfunction
 
   function automatic void put16(ref header_t h, input int k, input bit [15:0] value);
@@ -471,6 +483,7 @@ package synp_ref;
     int l3;
     int l4;
     int opt;
+    spill_begin();
     o = h;
     l3 = f.l3_off;
     l4 = f.l4_off;
@@ -508,6 +521,7 @@ package synp_ref;
       put_nops(o, opt + 4, 16);
     end
     finish_checksums(o, l3, l4, f.ihl, 40);
+    spilling = 1'b0;
     return o;
   endfunction
 
@@ -516,6 +530,7 @@ package synp_ref;
     int l3;
     int l4;
     int opt;
+    spill_begin();
     o = h;
     l3 = f.l3_off;
     l4 = f.l4_off;
@@ -549,6 +564,7 @@ package synp_ref;
       put_nops(o, opt + 4, 16);
     end
     finish_checksums(o, l3, l4, f.ihl, 40);
+    spilling = 1'b0;
     return o;
   endfunction
 
@@ -557,6 +573,7 @@ package synp_ref;
     int l3;
     int l4;
     int tcp_length;
+    spill_begin();
     o = h;
     l3 = f.l3_off;
     l4 = f.l4_off;
@@ -576,6 +593,7 @@ package synp_ref;
       put_ts_option(o, l4 + 22, f.tsecr, f.tsval);
     end
     finish_checksums(o, l3, l4, f.ihl, tcp_length);
+    spilling = 1'b0;
     return o;
   endfunction
 
@@ -646,6 +664,14 @@ package synp_ref;
         filter_slot[i] = 2'd0;
       end
       for (int i = 0; i < NUM_COUNTERS; i++) counters[i] = '0;
+    endfunction
+
+    // The table clear stamps every filter entry, because the manager may hold flows of any set.
+    function void mark_filter(bit [1:0] slot);
+      for (int i = 0; i < 64; i++) begin
+        filter_valid[i] = 1'b1;
+        filter_slot[i] = slot;
+      end
     endfunction
 
     function synp_model copy();
@@ -761,7 +787,7 @@ package synp_ref;
             o.wr_high = high[index];
             o.wr_low = '0;
             o.msg_beats = 2;
-            o.msg[0] = head_beat(MSG_EVICT, 4'b1000, f.cls, f.dir, f.key);
+            o.msg[0] = head_beat(MSG_EVICT, 4'b1000, 2'd0, 1'b0, f.key);
             o.msg[1] = body_beat(high[index], low[index]);
           end else if (low[index].age != now.epoch) begin
             o.wr_valid = 1'b1;
@@ -788,7 +814,7 @@ package synp_ref;
           o.wr_high = high_new;
           o.wr_low = low_new;
           o.msg_beats = 1;
-          o.msg[0] = head_beat(MSG_ESTABLISHED, 4'd0, f.cls, f.dir, f.key);
+          o.msg[0] = head_beat(MSG_ESTABLISHED, 4'd0, 2'd0, 1'b0, f.key);
           o.msg_after_take = 1'b1;
         end else if (index >= 0) begin
           o.verdict = V_HOLD;
@@ -837,7 +863,7 @@ package synp_ref;
             o.wr_low = low_new;
             if (low[index].state != ST_INVALID) begin
               o.msg_beats = 2;
-              o.msg[0] = head_beat(MSG_EVICT, 4'd0, f.cls, f.dir, high[index].key);
+              o.msg[0] = head_beat(MSG_EVICT, 4'd0, 2'd0, 1'b0, high[index].key);
               o.msg[1] = body_beat(high[index], low[index]);
               if (low[index].state == ST_ESTABLISHED) begin
                 o.flt_valid = 1'b1;

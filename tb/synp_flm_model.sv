@@ -13,6 +13,7 @@ package synp_flm_model;
   typedef struct {
     bit [127:0] beat;
     int         op;                      // operation number on its last beat, else -1
+    longint     not_before;              // first cycle in which the beat may be sent
   } send_t;
 
   // The flow manager's end of the link: it takes the block's beats into a finite queue and returns their
@@ -23,15 +24,19 @@ package synp_flm_model;
     // SETTINGS FROM THE TEST
     int         depth = 24;              // receive queue, beats
     bit         hold = 1'b0;             // keep beats and their credits
+    int         drain_period = 1;        // cycles per beat taken from the queue
     bit         trace = 1'b0;
 
     // STATE
     bit         in_reset = 1'b1;
     longint     cycle = 0;
+    longint     reset_end = 0;           // first cycle out of reset
+    longint     last_take = 0;
     int         wait_count = 0;
     int         grants_left = 0;
     int         granted = 0;             // credits out at the block, not yet used
     int         credits = 0;             // credits for the block's receive queue
+    int         credits_total = 0;       // credits received since the reset
     bit [127:0] queue[$];
     bit [127:0] partial;
     bit         have_partial = 1'b0;
@@ -53,13 +58,15 @@ package synp_flm_model;
     endfunction
 
     // OPERATIONS FROM A TEST
-    function int insert(entry_high_t high, entry_low_t low);
+    function int insert(entry_high_t high, entry_low_t low, longint body_not_before = 0);
       send_t beat;
       beat.beat = synp_ref::head_beat(MSG_INSERT, 4'd0, 2'd0, 1'b0, high.key);
       beat.op = -1;
+      beat.not_before = 0;
       send_queue.push_back(beat);
       beat.beat = synp_ref::body_beat(high, low);
       beat.op = ops_sent;
+      beat.not_before = body_not_before;
       send_queue.push_back(beat);
       ops_sent++;
       return ops_sent - 1;
@@ -69,6 +76,7 @@ package synp_flm_model;
       send_t beat;
       beat.beat = synp_ref::head_beat(MSG_DELETE, 4'd0, 2'd0, 1'b0, key);
       beat.op = ops_sent;
+      beat.not_before = 0;
       send_queue.push_back(beat);
       ops_sent++;
       return ops_sent - 1;
@@ -87,6 +95,7 @@ package synp_flm_model;
         grants_left = 0;
         granted = 0;
         credits = 0;
+        credits_total = 0;
         queue.delete();
         have_partial = 1'b0;
         send_queue.delete();
@@ -95,7 +104,8 @@ package synp_flm_model;
       end
       if (in_reset) begin
         in_reset = 1'b0;
-        wait_count = CREDIT_WAIT;
+        reset_end = cycle;
+        wait_count = CREDIT_WAIT - 1;
         grants_left = depth;
       end
 
@@ -114,6 +124,7 @@ package synp_flm_model;
       // Credits from the block
       if (vif.flm_tx_credit === 1'b1) begin
         credits++;
+        credits_total++;
         if (credits > RX_DEPTH) error($sformatf("%0d credits for a receive queue of %0d", credits, RX_DEPTH));
       end else if (vif.flm_tx_credit !== 1'b0) begin
         error("flm_tx_credit unknown");
@@ -131,9 +142,10 @@ package synp_flm_model;
       if (!in_reset && vif.flm_rst_n === 1'b1) begin
 
         // Take one beat and return its credit
-        if (!hold && queue.size() > 0) begin
+        if (!hold && queue.size() > 0 && cycle - last_take >= drain_period) begin
           take_beat(queue.pop_front());
           grants_left++;
+          last_take = cycle;
         end
         if (wait_count > 0) begin
           wait_count--;
@@ -144,7 +156,7 @@ package synp_flm_model;
         end
 
         // Send one beat when a credit is held
-        if (send_queue.size() > 0 && credits > 0) begin
+        if (send_queue.size() > 0 && credits > 0 && cycle >= send_queue[0].not_before) begin
           credits--;
           sending = 1'b1;
           vif.flm_rx_data = send_queue[0].beat;

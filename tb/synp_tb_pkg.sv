@@ -236,6 +236,7 @@ package synp_tb_pkg;
     int          odd_ts;                 // NOPs ahead of the timestamps
     int          steps;
     verdict_e    last_verdict;
+    int          last_path;
     header_t     last_out;
 
     function new(int id_in);
@@ -590,7 +591,21 @@ package synp_tb_pkg;
     int          mix_last_flow = -1;
     longint      mix_next_op = 0;
     bit          mix_forge = 1'b0;      // handshake ACKs with cookies made by the bench
-    int          forced_expected = 0;   // -1 for at least one
+    int          forced_min = 0;
+    int          forced_max = 0;
+    longint      clear_end = 0;         // first cycle with hdr_in_ready high after the clear
+    longint      op_done_cycle [int];
+
+    // Manager policy: it returns one filtered ACK of a flow until ESTABLISHED or EVICT of that flow,
+    // and none of a flow whose deltas it holds.
+    bit          mgr_held [bit [95:0]];
+    bit          mgr_returned [bit [95:0]];
+
+    // Directed output stalls: ready low for a while at one beat of one header
+    int          stall_seq [$];
+    int          stall_beat [$];
+    int          stall_length [$];
+    int          stall_left = 0;
 
     // CHECKS
     function void fail(string text);
@@ -738,9 +753,8 @@ package synp_tb_pkg;
         group_inflight[g] = 0;
         group_locked[g] = 0;
       end
-      foreach (flows[i]) begin
-        flows[i].restart(rng);
-      end
+      foreach (flows[i]) restart_flow(flows[i]);
+      mgr_returned.delete();
       clear_seen = 1'b0;
       credits_seen = 0;
       phase_known = 1'b0;
@@ -860,26 +874,18 @@ package synp_tb_pkg;
       end
 
       if (r.group >= 0) group_inflight[r.group]--;
-      if (r.flow >= 0 && r.flow < flows.size()) flow_result(flows[r.flow], r.step, verdict_e'(seen_meta[63:60]), seen, seen_meta);
+      if (r.flow >= 0 && r.flow < flows.size()) begin
+        flows[r.flow].last_path = chosen.path;
+        flow_result(flows[r.flow], r.step, verdict_e'(seen_meta[63:60]), seen, seen_meta);
+      end
     endfunction
 
     // LINK MESSAGES
-    // The class and direction fields are defined for the punted header of a MISS only.
-    // A pending entry of a client without timestamps has no cookie TSval, so its timestamp field is not compared.
     function bit message_equal(bit [1:0][127:0] want, int beats, message_t m);
-      link_head_t head;
-      link_body_t body;
-      bit [127:0] mask;
-      head = want[0];
-      mask = '1;
-      if (head.msg_type != MSG_MISS) mask[119:117] = 3'b000;
       if (m.count != beats) return 1'b0;
-      if ((m.beats[0] & mask) != (want[0] & mask)) return 1'b0;
+      if (m.beats[0] != want[0]) return 1'b0;
       if (beats == 1) return 1'b1;
-      body = want[1];
-      mask = '1;
-      if (body.low.state == ST_PENDING && !body.low.ts_ok) mask[63:32] = '0;
-      return (m.beats[1] & mask) == (want[1] & mask);
+      return m.beats[1] == want[1];
     endfunction
 
     // Each message seen is matched with the first equal one expected. One found further back left out of order.
@@ -920,7 +926,9 @@ package synp_tb_pkg;
       op_expect_t x;
       op = ops_pending.pop_front();
       op_done[op.id] = 1'b1;
+      op_done_cycle[op.id] = cycle;
       if (!op.is_insert) return;
+      mgr_held.delete(op.high.key);
       if (op.msg_seen) begin
         check_op_message(op.id, op.msg, o);
         if (op.hm_before != hm_generated) begin
@@ -958,6 +966,7 @@ package synp_tb_pkg;
       outcome_t o;
       time_t at;
       op = ops_pending.pop_front();
+      op_done_cycle[op.id] = cycle;
       if (trace) note($sformatf("operation %0d applied", op.id));
       at = op_time(flm.op_sent_cycle.exists(op.id) ? flm.op_sent_cycle[op.id] : 0);
       if (op.is_insert) o = model.insert(op.high, op.low, at);
@@ -965,11 +974,12 @@ package synp_tb_pkg;
       model.commit(o);
       op_done[op.id] = 1'b1;
       if (op.group >= 0) group_locked[op.group]--;
+      if (op.is_insert) mgr_held.delete(op.high.key);
       if (op.flow >= 0) begin
         if (op.is_insert) begin
           flows[op.flow].state = FS_ESTABLISHED;
         end else begin
-          flows[op.flow].restart(rng);
+          restart_flow(flows[op.flow]);
         end
       end
       return o;
@@ -1029,9 +1039,9 @@ package synp_tb_pkg;
       end
     endfunction
 
-    function int issue_insert(entry_high_t high, entry_low_t low, bit evidence, int flow);
+    function int issue_insert(entry_high_t high, entry_low_t low, bit evidence, int flow, longint body_not_before = 0);
       op_t op;
-      op.id = flm.insert(high, low);
+      op.id = flm.insert(high, low, body_not_before);
       if (trace) note($sformatf("INSERT %0d of %h, %s", op.id, high.key, evidence ? "evidence" : "locked"));
       op.is_insert = 1'b1;
       op.high = high;
@@ -1064,6 +1074,35 @@ package synp_tb_pkg;
       return op.id;
     endfunction
 
+    // MANAGER POLICY
+    function bit manager_returns(flow_key_t key);
+      if (mgr_held.exists(key) || mgr_returned.exists(key)) return 1'b0;
+      mgr_returned[key] = 1'b1;
+      return 1'b1;
+    endfunction
+
+    function void manager_learns(message_t m);
+      link_head_t head;
+      link_body_t body;
+      head = m.beats[0];
+      body = m.beats[1];
+      case (head.msg_type)
+        MSG_ESTABLISHED: mgr_returned.delete(head.key);
+        MSG_EVICT: begin
+          mgr_returned.delete(head.key);
+          if (body.low.state == ST_ESTABLISHED && !head.flags[FLAG_CLOSED]) mgr_held[head.key] = 1'b1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A flow that starts over is a new connection, so the manager forgets the old one.
+    function void restart_flow(tb_flow f);
+      mgr_held.delete(f.key);
+      mgr_returned.delete(f.key);
+      f.restart(rng);
+    endfunction
+
     // FLOW RESULTS
     function void flow_result(tb_flow f, int step, verdict_e verdict, logic [1023:0] seen, logic [63:0] seen_meta);
       front_t out;
@@ -1085,19 +1124,27 @@ package synp_tb_pkg;
           if (verdict == V_TO_SERVER) begin
             f.state = FS_PENDING;
             f.return_next = 1'b0;
-          end else if (verdict == V_PUNT && !f.return_next) begin
+          end else if (verdict == V_PUNT && !f.return_next && manager_returns(f.key)) begin
             f.return_next = 1'b1;
           end else begin
-            f.restart(rng);
+            restart_flow(f);
           end
         end
+
+        // A pending entry that was displaced loses its SYN-ACK and early data, and the manager
+        // drops both, so the client's next ACK starts the server handshake again.
         STEP_SERVER_SYNACK: begin
           if (verdict == V_TO_SERVER) f.state = FS_ESTABLISHED;
-          else f.restart(rng);
+          else if (verdict == V_PUNT) f.state = FS_SYNACKED;
+          else restart_flow(f);
         end
-        STEP_EARLY_DATA: if (verdict != V_HOLD) f.restart(rng);
-        STEP_CLIENT_DATA, STEP_SERVER_DATA: if (verdict != V_TRANSLATED && verdict != V_HOLD) f.restart(rng);
-        STEP_RST: f.restart(rng);
+        STEP_EARLY_DATA: begin
+          if (verdict == V_TO_SERVER) f.state = FS_PENDING;
+          else if (verdict == V_PUNT) f.state = FS_SYNACKED;
+          else if (verdict != V_HOLD) restart_flow(f);
+        end
+        STEP_CLIENT_DATA, STEP_SERVER_DATA: if (verdict != V_TRANSLATED && verdict != V_HOLD) restart_flow(f);
+        STEP_RST: restart_flow(f);
         default: ;
       endcase
     endfunction
@@ -1378,7 +1425,7 @@ package synp_tb_pkg;
     function void sample_axi();
       if (!armed) return;
       if (cfg_rst_now) begin
-        if (cfg_rst_last && (vif.axi_awready === 1'b1 || vif.axi_wready === 1'b1 || vif.axi_arready === 1'b1)) begin
+        if (vif.axi_awready === 1'b1 || vif.axi_wready === 1'b1 || vif.axi_arready === 1'b1) begin
           fail("AXI ready high during the register reset");
         end
         return;
@@ -1414,7 +1461,8 @@ package synp_tb_pkg;
       if (presenting && vif.hdr_in_valid === 1'b1 && vif.hdr_in_ready !== 1'b1 && !core_rst_last) ready_low_streak++;
       else ready_low_streak = 0;
 
-      // Outputs are in reset for the cycle after one in reset.
+      // No beat is accepted while the core is in reset. Outputs are in reset from the cycle after the first.
+      if (core_rst_now && vif.hdr_in_ready === 1'b1) fail("hdr_in_ready high in the first cycle of the core reset");
       if (core_rst_last) begin
         if (vif.hdr_out_valid === 1'b1) fail("hdr_out_valid high during the core reset");
         if (vif.hdr_in_ready === 1'b1) fail("hdr_in_ready high during the core reset");
@@ -1435,7 +1483,7 @@ package synp_tb_pkg;
 
       // Receive credits start 32 cycles after the reset and come one a cycle.
       if (vif.flm_tx_credit === 1'b1 && credits_seen < RX_DEPTH) begin
-        if (credits_seen == 0 && cycle - core_reset_end < CREDIT_WAIT) begin
+        if (credits_seen == 0 && cycle - core_reset_end != CREDIT_WAIT) begin
           fail($sformatf("first receive credit %0d cycles after the core reset", cycle - core_reset_end));
         end
         if (credits_seen > 0 && cycle != last_credit_cycle + 1) fail("receive credits after the reset not in consecutive cycles");
@@ -1447,6 +1495,8 @@ package synp_tb_pkg;
       if (!clear_seen) begin
         if (vif.hdr_in_ready === 1'b1) begin
           clear_seen = 1'b1;
+          clear_end = cycle;
+          model.mark_filter(timebase.now.slot);
           if (resets_seen > 0 && cycle - core_reset_end < CLEAR_CYCLES) begin
             fail($sformatf("hdr_in_ready rose %0d cycles after the core reset ended, before the table clear",
                            cycle - core_reset_end));
@@ -1490,6 +1540,7 @@ package synp_tb_pkg;
         link_head_t head;
         m = flm.received.pop_front();
         head = m.beats[0];
+        manager_learns(m);
         if (head.msg_type == MSG_INSERTED || (head.msg_type == MSG_EVICT && head.flags[FLAG_INSERTED])) begin
           op_message(m);
         end else begin
@@ -1668,6 +1719,17 @@ package synp_tb_pkg;
         2: begin
           vif.hdr_out_ready = sink_saw_valid;
         end
+        4: begin
+          if (stall_left == 0 && stall_seq.size() > 0 && inflight.size() > 0 && vif.hdr_out_valid === 1'b1 &&
+              inflight[0].seq == stall_seq[0] && out_beat == stall_beat[0]) begin
+            stall_left = stall_length[0];
+            void'(stall_seq.pop_front());
+            void'(stall_beat.pop_front());
+            void'(stall_length.pop_front());
+          end
+          vif.hdr_out_ready = (stall_left == 0);
+          if (stall_left > 0) stall_left--;
+        end
         default: vif.hdr_out_ready = 1'b0;
       endcase
     endfunction
@@ -1830,10 +1892,9 @@ package synp_tb_pkg;
         if (resp != 2'b00) begin
           fail($sformatf("%s counter answered %0d", names[i], resp));
         end else if (i == CNT_FORCED) begin
-          if (forced_expected >= 0 && data != forced_expected) begin
-            fail($sformatf("FORCED counter %0d %s, expected %0d", data, when, forced_expected));
+          if (data < forced_min || data > forced_max) begin
+            fail($sformatf("FORCED counter %0d %s, expected %0d to %0d", data, when, forced_min, forced_max));
           end
-          if (forced_expected < 0 && data == 0) fail($sformatf("FORCED counter 0 %s, expected at least 1", when));
         end else if (data != model.counters[i]) begin
           fail($sformatf("%s counter %0d %s, expected %0d", names[i], data, when, model.counters[i]));
         end
@@ -1858,6 +1919,19 @@ package synp_tb_pkg;
       end else begin
         vif.core_rst_n = 1'b1;
         tick(skew);
+        vif.flm_rst_n = 1'b1;
+      end
+    endtask
+
+    // The manager's reset ends skew cycles after the block's, which the synchronizer delays by three.
+    task automatic release_skewed(int skew);
+      if (skew < 0) begin
+        vif.flm_rst_n = 1'b1;
+        tick(-skew - 3);
+        vif.core_rst_n = 1'b1;
+      end else begin
+        vif.core_rst_n = 1'b1;
+        tick(skew + 3);
         vif.flm_rst_n = 1'b1;
       end
     endtask
@@ -2001,6 +2075,13 @@ package synp_tb_pkg;
       end
     endtask
 
+    task automatic expect_path(int id, verdict_e want, int path, string what);
+      if (flows[id].last_verdict != want || flows[id].last_path != path) begin
+        fail($sformatf("%s: verdict %0d (%s), expected %0d (%s)", what, flows[id].last_verdict, path_name(flows[id].last_path),
+                       want, path_name(path)));
+      end
+    endtask
+
     task automatic expect_verdict(int id, verdict_e want, string what);
       if (flows[id].last_verdict != want) begin
         fail($sformatf("%s: verdict %0d, expected %0d", what, flows[id].last_verdict, want));
@@ -2020,10 +2101,16 @@ package synp_tb_pkg;
       end
     endtask
 
+    // A handshake ACK that the filter punts is returned once by the manager.
+    task automatic send_ack(int id);
+      step_and_wait(id, STEP_ACK);
+      if (flows[id].last_verdict == V_PUNT && flows[id].return_next) step_and_wait(id, STEP_ACK);
+    endtask
+
     task automatic handshake(int id);
       step_and_wait(id, STEP_SYN);
       expect_verdict(id, V_REFLECT, "SYN");
-      step_and_wait(id, STEP_ACK);
+      send_ack(id);
       expect_verdict(id, V_TO_SERVER, "handshake ACK");
       step_and_wait(id, STEP_SERVER_SYNACK);
       expect_verdict(id, V_TO_SERVER, "server SYN-ACK");
@@ -2089,7 +2176,7 @@ package synp_tb_pkg;
       flows[a].mss = 16'd1400;
       step_and_wait(a, STEP_SYN);
       expect_verdict(a, V_REFLECT, "SYN");
-      step_and_wait(a, STEP_ACK);
+      send_ack(a);
       expect_verdict(a, V_TO_SERVER, "ACK");
       step_and_wait(a, STEP_EARLY_DATA);
       expect_verdict(a, V_HOLD, "early client data");
@@ -2151,7 +2238,7 @@ package synp_tb_pkg;
       flows[d].ws = 8'd14;
       flows[d].mss = 16'd1460;
       step_and_wait(d, STEP_SYN);
-      step_and_wait(d, STEP_ACK);
+      send_ack(d);
       flows[d].state = FS_SYNACKED;
       step_and_wait(d, STEP_ACK);
       expect_verdict(d, V_HOLD, "ACK on a pending entry");
@@ -2198,7 +2285,7 @@ package synp_tb_pkg;
       for (int i = 0; i < 6; i++) begin
         burst[i] = new_flow(-1);
         step_and_wait(burst[i], STEP_SYN);
-        step_and_wait(burst[i], STEP_ACK);
+        send_ack(burst[i]);
       end
       for (int i = 0; i < 6; i++) flow_step(burst[i], STEP_SERVER_SYNACK);
       for (int i = 0; i < 6; i++) begin
@@ -2211,14 +2298,16 @@ package synp_tb_pkg;
       set = 411;
       d = new_flow(set);
       step_and_wait(d, STEP_SYN);
-      step_and_wait(d, STEP_ACK);
+      send_ack(d);
       for (int i = 1; i < WAYS; i++) begin
         id = new_flow(set);
         step_and_wait(id, STEP_SYN);
-        step_and_wait(id, STEP_ACK);
+        send_ack(id);
       end
       e = new_flow(set);
       forge_cookie(e, 1'b1);
+      step_and_wait(e, STEP_ACK);
+      expect_verdict(e, V_PUNT, "handshake ACK in the filter after the reset");
       flow_step(d, STEP_SERVER_SYNACK);
       flow_step(e, STEP_ACK);
       while (flows[d].waiting || flows[e].waiting) tick();
@@ -2282,8 +2371,53 @@ package synp_tb_pkg;
       tick(100);
       flm.hold = 1'b0;
       tick(2000);
+
+      // A slow manager still takes every beat and returns its credits.
+      flm.drain_period = 10;
+      guard = 0;
+      for (int i = 0; i < 1500; i++) begin
+        tick();
+        if (ready_low_streak > 0) guard++;
+      end
+      if (guard == 0) fail("hdr_in_ready never fell with a slow manager");
+      flm.drain_period = 1;
+      tick(200);
       mix_on = 1'b0;
+      drain();
+      inserts_into_held_queue();
       final_checks();
+    endtask
+
+    // INSERTs that displace entries, taken in empty slots while a held transmit queue fills up
+    task automatic inserts_into_held_queue();
+      int id;
+      int guard;
+      entry_high_t high;
+      for (int set = 0; set < 4; set++) fill_set(430 + set, WAYS);
+      for (int round = 0; round < 8; round++) begin
+        flm.hold = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+          id = new_flow(430 + (round + i) % 4);
+          high.key = flows[id].key;
+          high.seq_delta = rng.next32();
+          void'(issue_insert(high, random_entry(), 1'b0, id));
+        end
+        for (int i = 0; i < 24; i++) begin
+          packet_t p;
+          p = new_packet(rng);
+          p.dir = 1'b1;
+          p.flags = F_ACK;
+          options.clear();
+          queue_packet(p, -1, STEP_OTHER, (i % 3 == round % 3) ? 2 + round % 2 : 0);
+        end
+        guard = 0;
+        while (ready_low_streak < 64 && guard < 2000) begin
+          tick();
+          guard++;
+        end
+        flm.hold = 1'b0;
+        drain();
+      end
     endtask
 
     // Data of one flow at full rate while the manager inserts or deletes it.
@@ -2319,7 +2453,8 @@ package synp_tb_pkg;
       entry_low_t low;
       longint drops;
       start(1'b1, 24'h124f7f, 16'h0400);
-      forced_expected = 1;
+      forced_min = 1;
+      forced_max = 1;
 
       // INSERT and DELETE with traffic of the same flow
       f = new_flow(-1);
@@ -2342,7 +2477,7 @@ package synp_tb_pkg;
       expect_verdict(f, V_TRANSLATED, "client data after INSERT over an entry");
       g = new_flow(-1);
       step_and_wait(g, STEP_SYN);
-      step_and_wait(g, STEP_ACK);
+      send_ack(g);
       expect_verdict(g, V_TO_SERVER, "handshake ACK");
       high.key = flows[g].key;
       high.seq_delta = rng.next32();
@@ -2439,7 +2574,7 @@ package synp_tb_pkg;
       int z;
       int w;
       int set;
-      start(1'b1, 24'd9, 16'd128);
+      start(1'b1, 24'd9, 16'd256);
       for (int i = 0; i < 4; i++) a[i] = new_flow(-1);
       for (int i = 0; i < 2; i++) b[i] = new_flow(-1);
       c = new_flow(-1);
@@ -2450,55 +2585,27 @@ package synp_tb_pkg;
       for (int i = 0; i < 4; i++) step_and_wait(a[i], STEP_SYN);
       reg_write(REG_KEY_PTR, 32'd1);
 
-      // Slot 1, cookies of slot 0 under key 0
+      // Slot 1, cookies of slot 0 under key 0, in the filter stamped by the clear
       wait_slot(1);
       status_check(1'b0);
       for (int i = 0; i < 2; i++) begin
         step_and_wait(a[i], STEP_ACK);
-        expect_verdict(a[i], V_TO_SERVER, "ACK of the slot before the rollover");
+        expect_path(a[i], V_PUNT, P_FILTERED, "ACK one slot after the core reset");
+        step_and_wait(a[i], STEP_ACK);
+        expect_verdict(a[i], V_TO_SERVER, "returned ACK of the slot before the rollover");
       end
       for (int i = 0; i < 2; i++) step_and_wait(b[i], STEP_SYN);
 
-      // Slot 2, slot 0 expired, key 0 replaced for slot 3
+      // Slot 2, slot 0 expired, the stamp of the clear no longer recent, key 0 replaced for slot 3
       wait_slot(2);
       step_and_wait(a[2], STEP_ACK);
-      expect_verdict(a[2], V_PUNT, "ACK of an expired slot");
+      expect_path(a[2], V_PUNT, P_MISS, "ACK of an expired slot");
       step_and_wait(b[0], STEP_ACK);
-      expect_verdict(b[0], V_TO_SERVER, "ACK of the slot before, key 1");
+      expect_path(b[0], V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK of the slot before, key 1");
       for (int i = 0; i < 4; i++) reg_write(REG_KEY0 + 12'(4 * i), rng.next32());
       reg_write(REG_KEY_PTR, 32'd0);
 
-      // Slot 3, late and forged cookies
-      wait_slot(3);
-      status_check(1'b0);
-      flows[b[1]].return_next = 1'b1;
-      step_and_wait(b[1], STEP_ACK);
-      expect_verdict(b[1], V_PUNT, "ACK two slots late");
-      step_and_wait(c, STEP_SYN);
-      x = new_flow(-1);
-      forge_cookie(x, 1'b1);
-      flows[x].cookie[31:30] = timebase.now.slot + 2'd1;
-      step_and_wait(x, STEP_ACK);
-      step_and_wait(x, STEP_ACK);
-      expect_verdict(x, V_PUNT, "cookie of a future slot");
-      y = new_flow(-1);
-      forge_cookie(y, 1'b0);
-      flows[y].cookie[5] = ~flows[y].cookie[5];
-      step_and_wait(y, STEP_ACK);
-      step_and_wait(y, STEP_ACK);
-      expect_verdict(y, V_PUNT, "cookie with a wrong MAC");
-      y = new_flow(-1);
-      forge_cookie(y, 1'b1);
-      step_and_wait(y, STEP_ACK);
-      expect_verdict(y, V_TO_SERVER, "cookie made by the bench");
-
-      // Slot 4, the new key 0
-      wait_slot(4);
-      step_and_wait(c, STEP_ACK);
-      expect_verdict(c, V_TO_SERVER, "ACK under the new key 0");
-      step_and_wait(c, STEP_SERVER_SYNACK);
-
-      // Filter after a displaced established flow, for two slots
+      // Filter after a displaced established flow
       set = 333;
       for (int i = 0; i < WAYS; i++) begin
         w = new_flow(set);
@@ -2511,22 +2618,48 @@ package synp_tb_pkg;
       w = new_flow(set + 64);
       step_and_wait(w, STEP_SYN);
       step_and_wait(w, STEP_ACK);
-      expect_verdict(w, V_PUNT, "ACK under the filter");
+      expect_path(w, V_PUNT, P_FILTERED, "ACK under the filter");
       step_and_wait(w, STEP_ACK);
       expect_verdict(w, V_TO_SERVER, "ACK returned by the manager");
       x = new_flow(set + 128);
       step_and_wait(x, STEP_SYN);
-      wait_slot(5);
-      step_and_wait(x, STEP_ACK);
-      expect_verdict(x, V_PUNT, "ACK under the filter one slot later");
       y = new_flow(set + 192);
+
+      // Slot 3, late and forged cookies
+      wait_slot(3);
+      status_check(1'b0);
+      step_and_wait(b[1], STEP_ACK);
+      expect_path(b[1], V_PUNT, P_MISS, "ACK two slots late");
+      step_and_wait(c, STEP_SYN);
+      step_and_wait(x, STEP_ACK);
+      expect_path(x, V_PUNT, P_FILTERED, "ACK under the filter one slot later");
       step_and_wait(y, STEP_SYN);
-      wait_slot(6);
+      z = new_flow(5);
+      forge_cookie(z, 1'b1);
+      flows[z].cookie[31:30] = timebase.now.slot + 2'd1;
+      step_and_wait(z, STEP_ACK);
+      expect_path(z, V_PUNT, P_MISS, "cookie of a future slot");
+      z = new_flow(6);
+      forge_cookie(z, 1'b0);
+      flows[z].cookie[5] = ~flows[z].cookie[5];
+      step_and_wait(z, STEP_ACK);
+      expect_path(z, V_PUNT, P_MISS, "cookie with a wrong MAC");
+      z = new_flow(7);
+      forge_cookie(z, 1'b1);
+      step_and_wait(z, STEP_ACK);
+      expect_verdict(z, V_TO_SERVER, "cookie made by the bench");
+
+      // Slot 4 wraps to slot 0, the new key 0. The stamp of the clear is recent again, and the
+      // displaced flow's stamp of slot 2 is not.
+      wait_slot(4);
+      send_ack(c);
+      expect_verdict(c, V_TO_SERVER, "ACK under the new key 0");
+      step_and_wait(c, STEP_SERVER_SYNACK);
       step_and_wait(y, STEP_ACK);
-      expect_verdict(y, V_TO_SERVER, "ACK after the filter expired");
+      expect_path(y, V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK after the filter of a displaced flow expired");
       status_check(1'b0);
 
-      // Traffic across two more boundaries
+      // Traffic across another boundary
       add_flows(48, 16, 40);
       mix_first_flow = flows.size() - 48;
       mix_last_flow = flows.size() - 1;
@@ -2580,9 +2713,83 @@ package synp_tb_pkg;
       expect_verdict(id, V_REFLECT, "SYN offered in the first cycle after the core reset");
     endtask
 
+    // The manager sends INSERTs as soon as the block's credits come, so they arrive during the clear.
+    // The second one's body is held until the clear has ended.
+    task automatic inserts_in_clear();
+      int f;
+      int g;
+      int op_f;
+      int op_g;
+      int guard;
+      entry_high_t high;
+      while (flm.in_reset || core_rst_now) tick();
+      f = new_flow(-1);
+      high.key = flows[f].key;
+      high.seq_delta = rng.next32();
+      op_f = issue_insert(high, random_entry(), 1'b0, f);
+      g = new_flow(-1);
+      high.key = flows[g].key;
+      high.seq_delta = rng.next32();
+      op_g = issue_insert(high, random_entry(), 1'b0, g, core_reset_end + CLEAR_CYCLES + 6);
+      guard = 0;
+      while (!(op_done.exists(op_f) && op_done.exists(op_g)) && guard < 3000) begin
+        tick();
+        guard++;
+      end
+      if (!op_done.exists(op_f) || !op_done.exists(op_g)) begin
+        fail("INSERTs sent during the table clear never answered");
+        return;
+      end
+      if (!clear_seen || op_done_cycle[op_f] <= clear_end || op_done_cycle[op_g] <= clear_end) begin
+        fail($sformatf("INSERTs answered at cycles %0d and %0d, but the clear ended at %0d", op_done_cycle[op_f],
+                       op_done_cycle[op_g], clear_end));
+      end
+      client_data_wait(f, 1'b0);
+      expect_verdict(f, V_TRANSLATED, "data of a flow inserted during the clear");
+      client_data_wait(g, 1'b1);
+      expect_verdict(g, V_TRANSLATED, "data of a flow whose INSERT straddled the end of the clear");
+    endtask
+
+    // Punted headers of flows that nobody knows
+    function void queue_misses(int count);
+      packet_t p;
+      for (int i = 0; i < count; i++) begin
+        p = new_packet(rng);
+        p.dir = 1'b1;
+        p.flags = F_ACK;
+        options.clear();
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+    endfunction
+
+    // Every receive credit reaches the manager, and the block uses every credit that the manager granted.
+    task automatic link_credits_after_reset(int skew);
+      longint later;
+      int guard;
+      if (flm.reset_end - core_reset_end != skew) begin
+        fail($sformatf("link ends left reset %0d cycles apart, expected %0d", flm.reset_end - core_reset_end, skew));
+      end
+      later = (flm.reset_end > core_reset_end) ? flm.reset_end : core_reset_end;
+      while (cycle < later + CREDIT_WAIT + RX_DEPTH + 8) tick();
+      if (flm.credits_total < RX_DEPTH) begin
+        fail($sformatf("manager counted %0d receive credits after a release %0d cycles apart", flm.credits_total, skew));
+      end
+      wait_ready();
+      flm.hold = 1'b1;
+      queue_misses(60);
+      guard = 0;
+      while (ready_low_streak < 64 && guard < 4000) begin
+        tick();
+        guard++;
+      end
+      if (ready_low_streak < 64) fail("hdr_in_ready never fell with the manager holding its credits");
+      else if (flm.granted != 0) fail($sformatf("block stopped with %0d granted credits unused", flm.granted));
+      flm.hold = 1'b0;
+    endtask
+
     task automatic test_core_reset();
       int skews [3];
-      skews = '{0, -16, 16};
+      skews = '{0, -CREDIT_WAIT, CREDIT_WAIT};
       start(1'b1, 24'h124f7f, 16'h0400);
       add_flows(96, 32, 21);
       mix_first_flow = 0;
@@ -2595,11 +2802,13 @@ package synp_tb_pkg;
         vif.flm_rst_n = 1'b0;
         tick(6 + rng.range(0, 6));
         fork
-          release_core(skews[r]);
+          release_skewed(skews[r]);
           first_access_after_core_reset();
+          inserts_in_clear();
         join
+        link_credits_after_reset(skews[r]);
         mix_on = 1'b0;
-        note($sformatf("core reset with the manager released %0d cycles apart done", skews[r]));
+        note($sformatf("core reset with the manager released %0d cycles after the block done", skews[r]));
       end
       mix_for(1500);
       mix_op_period = 0;
@@ -2649,6 +2858,405 @@ package synp_tb_pkg;
       final_checks();
     endtask
 
+
+    // CASES OF THE PROTOCOL MODELS
+    task automatic wait_flow(int id);
+      int guard;
+      guard = 0;
+      while (flows[id].waiting && guard < 4000) begin
+        tick();
+        guard++;
+      end
+      if (flows[id].waiting) begin
+        fail($sformatf("flow %0d never came out", id));
+        flows[id].waiting = 1'b0;
+      end
+    endtask
+
+    // Established entries of new flows in one set, written by the manager
+    task automatic fill_set(int set, int count);
+      int id;
+      entry_high_t high;
+      for (int i = 0; i < count; i++) begin
+        id = new_flow(set);
+        high.key = flows[id].key;
+        high.seq_delta = rng.next32();
+        void'(issue_insert(high, random_entry(), 1'b0, id));
+        drain();
+      end
+    endtask
+
+    task automatic forced_check(int want, string when);
+      bit [31:0] data;
+      bit [1:0] resp;
+      axi_read(REG_COUNTERS + 12'(4 * CNT_FORCED), data, resp);
+      if (resp != 2'b00 || data != want) fail($sformatf("FORCED counter %0d %s, expected %0d", data, when, want));
+    endtask
+
+    // A client segment that still acknowledges the cookie, as a probe
+    function packet_t cookie_segment(int id, bit [31:0] cookie, bit [31:0] client_isn);
+      packet_t p;
+      p = flows[id].client_packet(rng);
+      p.seq = client_isn + 32'd1;
+      p.ack = cookie + 32'd1;
+      p.flags = F_ACK | F_PSH;
+      options.clear();
+      return p;
+    endfunction
+
+    // Two filtered ACKs of one flow: the manager returns the first only.
+    task automatic case_two_returns(int probe_id);
+      int f;
+      int g;
+      packet_t p;
+      entry_high_t high;
+      f = new_flow(101);
+      step_and_wait(f, STEP_SYN);
+      expect_verdict(f, V_REFLECT, "SYN");
+      flows[f].ack(rng, options, p);
+      flows[f].waiting = 1'b1;
+      queue_packet(p, f, STEP_OTHER, 0);
+      flows[f].ack(rng, options, p);
+      flows[probe_id].waiting = 1'b1;
+      queue_packet(p, probe_id, STEP_OTHER, 0);
+      wait_flow(f);
+      wait_flow(probe_id);
+      expect_path(f, V_PUNT, P_FILTERED, "first of two ACKs after the core reset");
+      expect_path(probe_id, V_PUNT, P_FILTERED, "second of two ACKs after the core reset");
+      if (!manager_returns(flows[f].key)) fail("manager refused to return the first filtered ACK");
+      if (manager_returns(flows[f].key)) fail("manager would return a second filtered ACK of one flow");
+      flows[f].return_next = 1'b1;
+      step_and_wait(f, STEP_ACK);
+      expect_verdict(f, V_TO_SERVER, "returned ACK");
+      step_and_wait(f, STEP_SERVER_SYNACK);
+      expect_verdict(f, V_TO_SERVER, "server SYN-ACK");
+      drain();
+
+      // The flow is displaced, and the manager holds it.
+      fill_set(101, WAYS - 1);
+      g = new_flow(101);
+      high.key = flows[g].key;
+      high.seq_delta = rng.next32();
+      void'(issue_insert(high, random_entry(), 1'b0, g));
+      drain();
+      if (!mgr_held.exists(flows[f].key)) fail("no EVICT of the established flow displaced by an INSERT");
+      p = cookie_segment(f, flows[f].cookie, flows[f].client_isn);
+      p.flags = F_ACK;
+      probe(probe_id, p);
+      expect_path(probe_id, V_PUNT, P_FILTERED, "second ACK sent again after the displacement");
+      if (manager_returns(flows[f].key)) fail("manager would return an ACK of a flow that it holds");
+      for (int i = 0; i < 3; i++) begin
+        flows[f].client_data(rng, options, 1'b1, p);
+        probe(probe_id, p);
+        expect_verdict(probe_id, V_PUNT, "data of a flow that the manager holds");
+      end
+
+      // The manager puts it back.
+      high.key = flows[f].key;
+      high.seq_delta = rng.next32();
+      void'(issue_insert(high, random_entry(), 1'b0, f));
+      drain();
+      client_data_wait(f, 1'b1);
+      expect_verdict(f, V_TRANSLATED, "data after the manager inserted the flow again");
+    endtask
+
+    // A flow displaced before a core reset still has a valid cookie after it.
+    task automatic case_filter_after_reset(int probe_id);
+      int f;
+      int g;
+      bit [31:0] cookie;
+      bit [31:0] client_isn;
+      packet_t p;
+      entry_high_t high;
+      f = new_flow(202);
+      handshake(f);
+      fill_set(202, WAYS - 1);
+      g = new_flow(202);
+      high.key = flows[g].key;
+      high.seq_delta = rng.next32();
+      void'(issue_insert(high, random_entry(), 1'b0, g));
+      drain();
+      cookie = flows[f].cookie;
+      client_isn = flows[f].client_isn;
+      vif.core_rst_n = 1'b0;
+      vif.flm_rst_n = 1'b0;
+      tick(10);
+      release_skewed(0);
+      wait_ready();
+      tick(4);
+      p = cookie_segment(f, cookie, client_isn);
+      probe(probe_id, p);
+      expect_path(probe_id, V_PUNT, P_FILTERED, "client segment with the cookie of a flow displaced before the core reset");
+    endtask
+
+    // ESTABLISHED behind a held segment at a stalled output, with a message behind it.
+    task automatic case_established_behind_hold(int probe_id);
+      int f;
+      packet_t p;
+      f = new_flow(-1);
+      step_and_wait(f, STEP_SYN);
+      send_ack(f);
+      expect_verdict(f, V_TO_SERVER, "handshake ACK");
+      sink_mode = 3;
+      flows[f].client_data(rng, options, 1'b0, p);
+      flows[probe_id].waiting = 1'b1;
+      queue_packet(p, probe_id, STEP_OTHER, 0);
+      flow_step(f, STEP_SERVER_SYNACK);
+      queue_misses(2);
+      tick(80);
+      sink_mode = 0;
+      wait_flow(probe_id);
+      wait_flow(f);
+      expect_verdict(probe_id, V_HOLD, "client data on the pending entry");
+      expect_verdict(f, V_TO_SERVER, "server SYN-ACK behind the held segment");
+      drain();
+    endtask
+
+    // INSERT into a full set under back-to-back client SYNs that ENABLE clear punts
+    task automatic case_insert_beside_punts(int forced_before);
+      int id;
+      int op;
+      int guard;
+      entry_high_t high;
+      reg_write(REG_CTRL, {24'd0, settings.wscale, 3'd0, 1'b0});
+      fill_set(303, WAYS);
+      for (int i = 0; i < 600; i++) filler_syn();
+      tick(40);
+      id = new_flow(303);
+      high.key = flows[id].key;
+      high.seq_delta = rng.next32();
+      op = issue_insert(high, random_entry(), 1'b0, id);
+      drain();
+      forced_check(forced_before + 1, "after an INSERT that only a forced slot could take");
+
+      // A DELETE may take the slot of a punted SYN, so it needs no forced slot.
+      for (int i = 0; i < 600; i++) filler_syn();
+      tick(40);
+      void'(issue_delete(high.key, 1'b0, id));
+      drain();
+      forced_check(forced_before + 1, "after a DELETE beside punted SYNs");
+      flows[id].state = FS_ESTABLISHED;
+      client_data_wait(id, 1'b0);
+      expect_verdict(id, V_PUNT, "data of a flow deleted beside punted SYNs");
+
+      // ENABLE changes while an INSERT waits behind client SYNs.
+      for (int i = 0; i < 300; i++) filler_syn();
+      tick(20);
+      id = new_flow(303);
+      high.key = flows[id].key;
+      high.seq_delta = rng.next32();
+      op = issue_insert(high, random_entry(), 1'b0, id);
+      for (int i = 0; i < 6; i++) begin
+        reg_write(REG_CTRL, {24'd0, settings.wscale, 3'd0, i[0]});
+        tick(rng.range(5, 30));
+      end
+      reg_write(REG_CTRL, {24'd0, settings.wscale, 3'd0, 1'b0});
+      drain();
+      if (!op_done.exists(op)) fail("INSERT behind client SYNs with ENABLE changing never answered");
+
+      // The same with a slow manager, so that the transmit queue fills to its reservations.
+      flm.drain_period = 4;
+      for (int i = 0; i < 300; i++) filler_syn();
+      tick(100);
+      id = new_flow(303);
+      high.key = flows[id].key;
+      high.seq_delta = rng.next32();
+      op = issue_insert(high, random_entry(), 1'b0, id);
+      guard = 0;
+      while (!op_done.exists(op) && guard < 6000) begin
+        tick();
+        guard++;
+      end
+      if (!op_done.exists(op)) fail("INSERT beside punted SYNs never answered with a slow manager");
+      flm.drain_period = 1;
+      drain();
+      reg_write(REG_CTRL, {24'd0, settings.wscale, 3'd0, 1'b1});
+    endtask
+
+    // INSERT into an empty way, taken from a client SYN's slot, and a header of its flow in the next slot
+    task automatic case_insert_bypass();
+      int f;
+      longint base;
+      packet_t p;
+      entry_high_t high;
+      entry_low_t low;
+      f = new_flow(404);
+      high.key = flows[f].key;
+      high.seq_delta = rng.next32();
+      low = random_entry();
+      base = accepted_headers;
+      for (int i = 0; i < 40; i++) begin
+        filler_syn();
+        if (i % 2 == 0) flows[f].client_data(rng, options, rng.chance(50), p);
+        else flows[f].server_data(rng, options, p);
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+      while (accepted_headers < base + 12) tick();
+      void'(issue_insert(high, low, 1'b1, -1));
+      drain();
+    endtask
+
+    // Forced slot for an INSERT while every slot needs the table
+    task automatic case_forced_insert(int forced_before);
+      int list [$];
+      int id;
+      int op;
+      longint waited;
+      entry_high_t high;
+      packet_t p;
+      for (int i = 0; i < 24; i++) begin
+        id = new_flow(200 + 3 * i);
+        list.push_back(id);
+        high.key = flows[id].key;
+        high.seq_delta = rng.next32();
+        void'(issue_insert(high, random_entry(), 1'b0, id));
+      end
+      drain();
+      for (int i = 0; i < 700; i++) begin
+        flows[list[i % 24]].client_data(rng, options, 1'b0, p);
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+      tick(40);
+      id = new_flow(300);
+      high.key = flows[id].key;
+      high.seq_delta = rng.next32();
+      op = issue_insert(high, random_entry(), 1'b0, id);
+      drain();
+      if (!op_done.exists(op) || !flm.op_sent_cycle.exists(op)) begin
+        fail("INSERT under table traffic never answered");
+      end else begin
+        waited = op_done_cycle[op] - flm.op_sent_cycle[op];
+        if (waited > 2 * 263 + 64) fail($sformatf("INSERT under table traffic answered %0d cycles after it was sent", waited));
+      end
+      forced_check(forced_before + 1, "after an INSERT under table traffic");
+    endtask
+
+    // Two client ACKs of one flow in consecutive slots: the second hits the pending entry.
+    task automatic case_ack_bypass(int probe_id);
+      int f;
+      packet_t p;
+      f = new_flow(113);
+      step_and_wait(f, STEP_SYN);
+      flow_step(f, STEP_ACK);
+      flows[f].ack(rng, options, p);
+      flows[probe_id].waiting = 1'b1;
+      queue_packet(p, probe_id, STEP_OTHER, 0);
+      wait_flow(f);
+      wait_flow(probe_id);
+      expect_path(f, V_TO_SERVER, P_SERVER_SYN_BUILT, "first of two ACKs in consecutive slots");
+      expect_path(probe_id, V_HOLD, P_HOLD, "second of two ACKs in consecutive slots");
+    endtask
+
+    // An established entry displaced in one slot and a filtered ACK of its filter entry in the next
+    task automatic case_filter_next_slot();
+      int a;
+      int b;
+      fill_set(505, WAYS);
+      a = new_flow(505);
+      forge_cookie(a, 1'b1);
+      b = new_flow(505 - 64);
+      forge_cookie(b, 1'b0);
+      flow_step(a, STEP_ACK);
+      flow_step(b, STEP_ACK);
+      wait_flow(a);
+      wait_flow(b);
+      expect_path(a, V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK that displaces an established entry");
+      expect_path(b, V_PUNT, P_FILTERED, "ACK of the same filter entry in the next slot");
+    endtask
+
+    // A pending entry is displaced and the manager drops its EVICT and the punted SYN-ACK.
+    task automatic case_evicted_pending();
+      int f;
+      int g;
+      f = new_flow(406);
+      step_and_wait(f, STEP_SYN);
+      step_and_wait(f, STEP_ACK);
+      expect_path(f, V_TO_SERVER, P_SERVER_SYN_BUILT, "handshake ACK");
+      step_and_wait(f, STEP_EARLY_DATA);
+      expect_verdict(f, V_HOLD, "early client data");
+      fill_set(406, WAYS - 1);
+      g = new_flow(406);
+      forge_cookie(g, 1'b1);
+      step_and_wait(g, STEP_ACK);
+      expect_path(g, V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK that displaces the pending entry");
+      step_and_wait(f, STEP_SERVER_SYNACK);
+      expect_path(f, V_PUNT, P_MISS, "server SYN-ACK of the displaced pending entry");
+      step_and_wait(f, STEP_ACK);
+      expect_path(f, V_TO_SERVER, P_SERVER_SYN_BUILT, "client ACK after the pending entry was displaced");
+      step_and_wait(f, STEP_SERVER_SYNACK);
+      expect_verdict(f, V_TO_SERVER, "repeated server SYN-ACK");
+      client_data_wait(f, 1'b1);
+      expect_verdict(f, V_TRANSLATED, "client data after the handshake started again");
+    endtask
+
+    // Output stalls that fall right after the table read of a header behind
+    task automatic case_stall_after_read();
+      int e;
+      int f;
+      int base;
+      packet_t p;
+      entry_high_t high;
+      e = new_flow(307);
+      high.key = flows[e].key;
+      high.seq_delta = rng.next32();
+      void'(issue_insert(high, random_entry(), 1'b0, e));
+      drain();
+      sink_mode = 4;
+      base = next_seq;
+      for (int k = 0; k < 8; k++) begin
+        stall_seq.push_back(base + 3 + 4 * k);
+        stall_beat.push_back(k % 2);
+        stall_length.push_back(1 + k / 2);
+      end
+      for (int i = 0; i < 40; i++) begin
+        if (i % 8 == 5) begin
+          f = new_flow(-1);
+          forge_cookie(f, rng.chance(50));
+          flows[f].ack(rng, options, p);
+        end else if (i % 2 == 0) begin
+          flows[e].client_data(rng, options, rng.chance(50), p);
+        end else begin
+          flows[e].server_data(rng, options, p);
+        end
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+      drain();
+      if (stall_seq.size() != 0) fail($sformatf("%0d directed output stalls never applied", stall_seq.size()));
+      stall_seq.delete();
+      stall_beat.delete();
+      stall_length.delete();
+      sink_mode = 0;
+    endtask
+
+    task automatic test_protocol();
+      int probe_id;
+      int forced;
+      start(1'b1, 24'd9, 16'd256);
+      probe_id = probe_flow();
+
+      // Slot 0 after the power-on reset, every filter entry recent
+      case_two_returns(probe_id);
+      case_filter_after_reset(probe_id);
+
+      // Slot 0 after a core reset
+      case_established_behind_hold(probe_id);
+      case_insert_bypass();
+      forced = 0;
+      case_forced_insert(forced);
+      forced++;
+      case_insert_beside_punts(forced);
+      forced++;
+
+      // Slot 2, the stamps of the clear no longer recent
+      while (timebase.now.slot != 2'd2 || timebase.cycles_to_slot(settings) < 1500) tick();
+      case_ack_bypass(probe_id);
+      case_filter_next_slot();
+      case_evicted_pending();
+      case_stall_after_read();
+      forced_min = forced;
+      forced_max = forced + 5;
+      final_checks();
+    endtask
 
     // Options and framing corner cases.
     task automatic framing_probe(int id, packet_t p, verdict_e want, string what, int gap = 0);
@@ -2816,8 +3424,30 @@ package synp_tb_pkg;
       p.l3 = 18;
       p.ihl = 6;
       framing_probe(id, p, V_REFLECT, "IPv4 options");
-      p.l3 = 14;
+      p.l3 = 15;
       p.ihl = 5;
+      framing_probe(id, p, V_REFLECT, "odd L3 offset");
+      p.l3 = 33;
+      framing_probe(id, p, V_REFLECT, "L3 offset 33");
+      p.l3 = 14;
+
+      // Offsets past the header: a TCP header there is malformed, and a header that is not TCP passes.
+      p = flows[id].client_packet(rng);
+      p.flags = F_ACK;
+      p.l4 = 80;
+      options.clear();
+      build_packet(rng, p, options, h, meta);
+      meta[15:8] = 8'd140;
+      flows[id].waiting = 1'b1;
+      queue_header(h, meta, id, STEP_OTHER, 0);
+      while (flows[id].waiting) tick();
+      expect_verdict(id, V_DROP, "L4 offset past the header");
+      meta[7:0] = 8'd200;
+      meta[17] = 1'b0;
+      flows[id].waiting = 1'b1;
+      queue_header(h, meta, id, STEP_OTHER, 0);
+      while (flows[id].waiting) tick();
+      expect_verdict(id, V_PASS, "L3 offset past the header, not TCP");
 
       // Gaps between the beats
       p = flows[id].client_packet(rng);
@@ -2897,6 +3527,109 @@ package synp_tb_pkg;
       for (int i = 0; i < 8; i++) options.raw(8'(i));
       options.pad();
       framing_probe(id, p, V_TRANSLATED, "server FIN with SACK");
+
+      // Timestamps and SACK blocks at every place in the options of translated segments
+      for (int pad = 0; pad <= 30; pad++) begin
+        for (int side = 0; side < 2; side++) begin
+          p = side ? flows[est].server_packet(rng) : flows[est].client_packet(rng);
+          p.flags = F_ACK;
+          for (int i = 0; i < 8; i++) edges[i] = rng.next32();
+          options.clear();
+          for (int i = 0; i < pad; i++) options.nop();
+          if (pad % 3 == 2 && pad <= 22) options.sack(1, edges);
+          else options.timestamps(rng.next32(), rng.next32());
+          if (options.bytes.size() <= 30 && pad % 2 == 0) options.sack(1, edges);
+          options.pad();
+          queue_packet(p, -1, STEP_OTHER, 0);
+        end
+      end
+      for (int pad = 0; pad <= 6; pad++) begin
+        p = flows[est].client_packet(rng);
+        p.flags = F_ACK;
+        for (int i = 0; i < 8; i++) edges[i] = rng.next32();
+        options.clear();
+        for (int i = 0; i < pad; i++) options.nop();
+        options.sack(4, edges);
+        options.pad();
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+      drain();
+
+      // L3 offsets and IPv4 header lengths of reflected SYNs, back to back
+      for (int l3 = 0; l3 <= 66; l3++) begin
+        p = flows[id].client_packet(rng);
+        p.flags = F_SYN;
+        p.l3 = l3;
+        p.ihl = (l3 <= 48) ? 5 + l3 % 11 : 5;
+        options.clear();
+        options.mss(16'(rng.range(500, 9000)));
+        options.pad();
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+
+      // IPv4 headers of fifteen words, all ones, so the header sum carries far
+      for (int i = 0; i < 4; i++) begin
+        p = flows[id].client_packet(rng);
+        p.flags = F_SYN;
+        p.l3 = 14 + i;
+        p.ihl = 15;
+        p.src_ip = 32'hffff_ffff;
+        p.dst_ip = 32'hffff_fff0 | 32'(i);
+        options.clear();
+        options.mss(16'd1460);
+        options.pad();
+        build_packet(rng, p, options, h, meta);
+        for (int k = p.l3; k < p.l3 + 60; k++) begin
+          if (k < p.l3 + 10 || k >= p.l3 + 12) put8(h, k, (k < p.l3 + 12) ? get8(h, k) | 8'hf0 : 8'hff);
+        end
+        put8(h, p.l3, 8'h4f);
+        put8(h, p.l3 + 9, 8'd6);
+        put16(h, p.l3 + 10, ip_checksum(h, p.l3, 15));
+        queue_header(h, meta, -1, STEP_OTHER, 0);
+      end
+
+      // TCP header ends around byte 128
+      for (int l4 = 100; l4 <= 112; l4++) begin
+        p = flows[id].client_packet(rng);
+        p.flags = F_ACK;
+        p.l4 = l4;
+        p.doff = (l4 % 2 == 0) ? 5 : 6;
+        options.clear();
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+      drain();
+
+      // Framing errors between good headers, back to back
+      for (int i = 0; i < 12; i++) begin
+        p = flows[id].client_packet(rng);
+        p.flags = F_SYN;
+        options.clear();
+        options.mss(16'd1400);
+        options.pad();
+        build_packet(rng, p, options, h, meta);
+        case (i % 4)
+          0: queue_beat(h[511:0], meta, 1'b1, 0);
+          1: begin
+            queue_beat(h[511:0], meta, 1'b0, 0);
+            queue_beat(h[1023:512], meta, 1'b0, 0);
+            queue_beat(h[1023:512], meta, 1'b1, 0);
+          end
+          default: queue_header(h, meta, -1, STEP_OTHER, 0);
+        endcase
+      end
+      drain();
+
+      // Enough headers to carry a counter past bit 13
+      for (int i = 0; i < 8300; i++) begin
+        p = new_packet(rng);
+        p.tcp = 1'b0;
+        options.clear();
+        queue_packet(p, -1, STEP_OTHER, 0);
+        if (i % 64 == 63) begin
+          while (in_queue.size() > 64) tick();
+        end
+      end
+      drain();
 
       final_checks();
     endtask
@@ -3043,6 +3776,7 @@ package synp_tb_pkg;
         "cfg_reset": test_cfg_reset();
         "framing": test_framing();
         "registers": test_registers();
+        "protocol": test_protocol();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
