@@ -22,13 +22,14 @@ proc driver {net} {
   return ""
 }
 
-# A buffer placed by hand, on a net of its own.
+# A buffer placed by hand, driving a net of its own. The net's name differs from the buffer's, since
+# parasitics files can't tell a net's node from an instance's pin of the same name.
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_output]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -101,12 +102,12 @@ detailed_placement
 puts "CTS [dict size $link_registers] link registers on [llength $link_sinks] branch sinks, [llength $srams] SRAM clock pins off the tree"
 
 # REGISTER TREE
-# SLVT buffers keep the insertion delay near the plan's, and the skew limit keeps the port registers
-# near the mean arrival that the port budgets count from.
+# SLVT buffers keep the insertion delay near the plan's. The tool's own options bound the skew, to
+# keep the port registers near the mean arrival that the port budgets count from.
 estimate_parasitics -placement
 set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -max_skew 30
+clock_tree_synthesis {*}[tool_step tree_options]
 set root_net [[$block findBTerm core_clk] getNet]
 
 # LINK BRANCH
@@ -220,7 +221,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {abs($miss) > 5} {
       lassign [location $pin] x y
       lassign [tree_source $x $y [expr {$arrival - $miss}]] arrival output
-      set input [[$block findInst [[$pin getNet] getName]] findITerm A]
+      set input [[[driver [$pin getNet]] getInst] findITerm A]
       $input disconnect
       $input connect [$output getNet]
     }

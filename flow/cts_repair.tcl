@@ -1,11 +1,15 @@
 set input_db 4_1_cts.odb
 set corners {slow fast}
-# Port budgets now count from the tree's mean arrival, so the constraints are read behind the tree.
-set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-# SETUP REPAIR
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the registers' mean clock arrival, which the constraints can find
+# only once the wires are estimated. So they are read again here.
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# SETUP REPAIR
 set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin
 

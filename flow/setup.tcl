@@ -30,7 +30,15 @@ if {$input_db eq ""} {
 } else {
   read_db $::env(FLOW_BUILD)/$input_db
 }
-read_sdc $::env(SDC_FUNC)
+
+# CONSTRAINTS
+# The functional constraints hold scan_en at 0. The flow leaves it free, so that its port gets a
+# buffer and its net a tree like any other, and shift paths get hold repair too.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+}
+read_constraints
 
 # CELLS
 # Repairs keep to the cells that synthesis may use, and bring in no flop without scan.
