@@ -26,7 +26,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
-early: $(FLOW_BUILD)/3_3_place.def
+early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_place.def
 
 # LANDING CHECKS

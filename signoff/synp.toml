@@ -122,3 +122,14 @@ sources.VSS = [
   ["M9", 288.36, 194.0], ["M9", 288.36, 200.0], ["M9", 288.36, 206.0],
   ["M9", 331.56, 194.0], ["M9", 331.56, 200.0], ["M9", 331.56, 206.0],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]"]
+reason = "every write completes with OKAY, and a read ends with OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "flm_rx_data[96]", "flm_rx_data[97]", "flm_rx_data[98]", "flm_rx_data[99]", "flm_rx_data[100]", "flm_rx_data[101]", "flm_rx_data[102]", "flm_rx_data[103]", "flm_rx_data[104]", "flm_rx_data[105]", "flm_rx_data[106]", "flm_rx_data[107]", "flm_rx_data[108]", "flm_rx_data[109]", "flm_rx_data[110]", "flm_rx_data[111]", "flm_rx_data[112]", "flm_rx_data[113]", "flm_rx_data[114]", "flm_rx_data[115]", "flm_rx_data[116]", "flm_rx_data[117]", "flm_rx_data[118]", "flm_rx_data[119]", "flm_rx_data[120]", "flm_rx_data[121]", "flm_rx_data[122]", "flm_rx_data[123]", "hdr_in_meta[60]", "hdr_in_meta[61]", "hdr_in_meta[62]", "hdr_in_meta[63]"]
+reason = "addresses are word aligned, link beat 0 carries zeros in bits 123 to 96, and the verdict field of the input metadata is ignored"
