@@ -2388,27 +2388,37 @@ package synp_tb_pkg;
       final_checks();
     endtask
 
-    // INSERTs that displace entries, taken in empty slots while a held transmit queue fills up
+    // A returned handshake ACK with a cookie made by the bench
+    function void queue_returned_ack(int set);
+      int id;
+      packet_t p;
+      id = new_flow(set);
+      forge_cookie(id, rng.chance(50));
+      flows[id].return_next = 1'b1;
+      flows[id].ack(rng, options, p);
+      queue_packet(p, -1, STEP_OTHER, 0);
+    endfunction
+
+    // INSERTs that displace entries, taken in empty slots while a held transmit queue fills up with
+    // EVICTs of pending entries
     task automatic inserts_into_held_queue();
       int id;
       int guard;
       entry_high_t high;
       for (int set = 0; set < 4; set++) fill_set(430 + set, WAYS);
-      for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 4 * WAYS; i++) queue_returned_ack(440 + i % 4);
+      drain();
+      for (int round = 0; round < 10; round++) begin
         flm.hold = 1'b1;
-        for (int i = 0; i < 3; i++) begin
-          id = new_flow(430 + (round + i) % 4);
-          high.key = flows[id].key;
-          high.seq_delta = rng.next32();
-          void'(issue_insert(high, random_entry(), 1'b0, id));
-        end
-        for (int i = 0; i < 24; i++) begin
-          packet_t p;
-          p = new_packet(rng);
-          p.dir = 1'b1;
-          p.flags = F_ACK;
-          options.clear();
-          queue_packet(p, -1, STEP_OTHER, (i % 3 == round % 3) ? 2 + round % 2 : 0);
+        queue_misses(TX_DEPTH + 10 + round);
+        tick(120);
+        id = new_flow(430 + round % 4);
+        high.key = flows[id].key;
+        high.seq_delta = rng.next32();
+        void'(issue_insert(high, random_entry(), 1'b0, id));
+        for (int i = 0; i < 8; i++) begin
+          queue_returned_ack(440 + i % 4);
+          if (i % 2 == 1) in_queue[in_queue.size() - 1].gap = 2;
         end
         guard = 0;
         while (ready_low_streak < 64 && guard < 2000) begin
