@@ -1,4 +1,4 @@
-set input_db 5_2_route.odb
+set input_db 5_3_route_repair.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # ANTENNAS
@@ -10,4 +10,4 @@ if {$violations > 0} {
   error "antenna violations: see $reports/antenna.rpt"
 }
 
-write_db $::env(FLOW_BUILD)/5_3_antenna.odb
+write_db $::env(FLOW_BUILD)/5_4_antenna.odb

@@ -57,15 +57,31 @@ set link_registers {}
 foreach port [get_ports flm_tx_*] {
   lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
   set x [expr {double($pin_x) / $dbu}]
-  foreach cell [get_fanin -to $port -only_cells -flat] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
-  }
+  set registers {}
   foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
     set register [$block findInst [get_full_name $cell]]
+    if {$register ne "NULL"} {
+      lappend registers $register
+    }
+  }
+
+  # The cells between the registers and the pin: in the port's fan-in and in the registers' fan-out,
+  # which leaves out the scan_en tree that also reaches the port.
+  set ahead {}
+  foreach register $registers {
+    foreach cell [get_fanout -from [sta_pin [$register findITerm QN]] -only_cells -flat] {
+      dict set ahead [get_full_name $cell] 1
+    }
+  }
+  foreach cell [get_fanin -to $port -only_cells -flat] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]]} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
+    }
+  }
+
+  foreach register $registers {
+    $register setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
     dict set link_registers $register 1
     regsub {_ASAP7_75t_\w+$} [[$register getMaster] getName] _ASAP7_75t_SL master
     $register swapMaster [[ord::get_db] findMaster $master]

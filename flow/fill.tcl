@@ -1,4 +1,4 @@
-set input_db 5_3_antenna.odb
+set input_db 5_4_antenna.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # FILL

@@ -9,8 +9,12 @@ write_def $::env(FLOW_BUILD)/6_final.def
 write_verilog -remove_cells [get_lib_cells FILLER*] $::env(FLOW_BUILD)/6_final.v
 
 # REPORTS
-# Timing on the extracted wires, as a check of the flow; sign-off extracts and times afresh.
+# Timing on the extracted wires, as a check of the flow; sign-off extracts and times afresh. The
+# timer takes the wires through a parasitics file.
+set spef $::env(FLOW_BUILD)/6_final.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the registers' mean clock arrival, which the constraints can find

@@ -74,8 +74,9 @@ $(eval $(call stage,4_1_cts.odb,cts,$(FLOW_BUILD)/3_4_place_repair.odb))
 $(eval $(call stage,4_2_cts_repair.odb,cts_repair,$(FLOW_BUILD)/4_1_cts.odb))
 $(eval $(call stage,5_1_global_route.odb,global_route,$(FLOW_BUILD)/4_2_cts_repair.odb))
 $(eval $(call stage,5_2_route.odb,detailed_route,$(FLOW_BUILD)/5_1_global_route.odb))
-$(eval $(call stage,5_3_antenna.odb,antenna,$(FLOW_BUILD)/5_2_route.odb))
-$(eval $(call stage,6_1_fill.odb,fill,$(FLOW_BUILD)/5_3_antenna.odb))
+$(eval $(call stage,5_3_route_repair.odb,route_repair,$(FLOW_BUILD)/5_2_route.odb))
+$(eval $(call stage,5_4_antenna.odb,antenna,$(FLOW_BUILD)/5_3_route_repair.odb))
+$(eval $(call stage,6_1_fill.odb,fill,$(FLOW_BUILD)/5_4_antenna.odb))
 $(eval $(call stage,6_final.odb,final,$(FLOW_BUILD)/6_1_fill.odb))
 
 # Files that a stage writes beside its database.
@@ -110,7 +111,7 @@ place: $(FLOW_BUILD)/3_3_place.odb $(FLOW_BUILD)/3_3_place.def
 place_repair: $(FLOW_BUILD)/3_4_place_repair.odb
 cts: $(FLOW_BUILD)/4_2_cts_repair.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
-route: $(FLOW_BUILD)/5_3_antenna.odb
+route: $(FLOW_BUILD)/5_4_antenna.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/layout.png

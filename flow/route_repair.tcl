@@ -1,0 +1,40 @@
+set input_db 5_2_route.odb
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+# PARASITICS OF THE ROUTES
+# The timer takes the extracted wires through a parasitics file.
+set spef $::env(FLOW_BUILD)/5_2_route.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_constraints
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON THE ROUTES
+# Nets that the router led around the crowded band south of the delay line carry far more wire
+# than their global routes, and their slews go over the limit. They are repaired on the extracted
+# wires, with the same margins as before, and the touched nets are routed again.
+global_route -start_incremental
+repair_design -slew_margin 25
+set setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_placement -verbose
+
+# REPORTS
+set report [open $reports/route_repair_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "ROUTE $violations violations left by the router"
+
+write_db $::env(FLOW_BUILD)/5_3_route_repair.odb
