@@ -96,6 +96,24 @@ module synp_egress
   assign hdr_out_last = out_tag.last;
 
   // TAKEN HEADERS
+  // The counters sit beside the register file, across the die from the output ports, so the
+  // taken beat is registered here first and counted a cycle later.
+  logic       taken;
+  tag_t       taken_tag;
+  logic [3:0] taken_verdict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= take;
+    end
+    if (take) begin
+      taken_tag <= out_tag;
+      taken_verdict <= hdr_out_meta[63:60];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       est_taken <= 1'b0;
@@ -104,11 +122,11 @@ module synp_egress
       count_framing <= 1'b0;
     end else begin
       est_taken <= take && out_tag.last && out_tag.est_release;
-      count_valid <= take && !out_tag.last;
-      if (take && !out_tag.last) begin
-        count_verdict <= verdict_e'(hdr_out_meta[63:60]);
+      count_valid <= taken && !taken_tag.last;
+      if (taken && !taken_tag.last) begin
+        count_verdict <= verdict_e'(taken_verdict);
       end
-      count_framing <= take && !out_tag.last && out_tag.framing_err;
+      count_framing <= taken && !taken_tag.last && taken_tag.framing_err;
     end
   end
 
