@@ -431,5 +431,6 @@ reset. Keys, MSS table and settings keep their values.
 ``cfg_rst_n`` alone: keys, MSS table and settings return to their reset values,
 so ENABLE is clear, every SYN and every ACK that misses is punted, and
 established flows are still translated. The AXI port accepts nothing
-(``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the reset ends.
+(``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the reset ends,
+and the three readies are high in the first ``cfg_clk`` cycle after it.
 Counters keep their values.

@@ -509,6 +509,7 @@ package synp_tb_pkg;
     bit [2:0]    cfg_sync = 3'b000;
     bit          cfg_rst_now = 1'b1;
     bit          cfg_rst_last = 1'b1;
+    longint      cfg_reset_end = 0;      // first cfg_clk cycle with the register domain out of reset
     int          resets_seen = 0;
     time_t       history [HISTORY];
 
@@ -1403,6 +1404,7 @@ package synp_tb_pkg;
         cfg_rst_last = cfg_rst_now;
         cfg_rst_now = ~cfg_sync[2];
         cfg_sync = {cfg_sync[1:0], vif.cfg_rst_n === 1'b1};
+        if (cfg_rst_last && !cfg_rst_now) cfg_reset_end = cycle;
         sample_axi();
       end
 
@@ -2861,6 +2863,23 @@ package synp_tb_pkg;
       reg_check(REG_MSS, 32'd536, "MSS0 after the register reset");
       reg_check(REG_SLOT_LEN, 32'h400, "SLOT_LEN after the register reset");
       reg_check(REG_MSS + 12'd28, 32'd9000, "MSS7 written in the first cycle after the register reset");
+
+      // Punted SYNs past bit 13 of the MISS and PUNT counters
+      mix_on = 1'b0;
+      drain();
+      for (int i = 0; i < 8300; i++) begin
+        filler_syn();
+        if (i % 64 == 63) begin
+          while (in_queue.size() > 64) tick();
+        end
+      end
+      drain();
+      if (model.counters[CNT_MISS] < 32'd8192 || model.counters[int'(V_PUNT)] < 32'd8192) begin
+        fail($sformatf("only %0d MISS and %0d PUNT events, too few to reach bit 13", model.counters[CNT_MISS],
+                       model.counters[int'(V_PUNT)]));
+      end
+      counters_check("after the punted SYNs");
+      mix_on = 1'b1;
       tick(800);
       reg_write(REG_CTRL, {24'd0, 4'd11, 3'd0, 1'b1});
       tick(800);
@@ -3759,16 +3778,47 @@ package synp_tb_pkg;
       mix_for(800);
       drain();
 
-      // Register reset alone keeps the counters.
-      vif.cfg_rst_n = 1'b0;
-      image_reset();
-      new_version(cycle + 2);
-      tick(20);
-      vif.cfg_rst_n = 1'b1;
-      tick(12);
+      // Register reset alone, with a write and a read offered through it
+      // The second pass ends its reset one cfg_clk cycle later relative to the offer, so a ready that
+      // toggles under the reset is late in one of them.
+      reg_write(REG_KEY_PTR, 32'h1);
+      for (int pass = 0; pass < 2; pass++) begin
+        bit [11:0] write_addr;
+        bit [11:0] read_addr;
+        bit [31:0] want;
+        write_addr = pass ? REG_KEY0 + 12'd4 : REG_MSS + 12'd8;
+        read_addr = pass ? REG_CTRL : REG_KEY1;
+        vif.cfg_rst_n = 1'b0;
+        image_reset();
+        new_version(cycle + 2);
+        want = image_read(read_addr);
+        while (!cfg_rst_now) tick();
+        tick(2);
+        fork
+          axi_write(write_addr, 32'h1234_5678 + 32'(pass), 4'hf, wresp);
+          axi_read(read_addr, data, resp);
+          begin
+            tick(10 + 2 * pass);
+            vif.cfg_rst_n = 1'b1;
+          end
+        join
+        if (wresp != 2'b00) fail($sformatf("write to %h offered through the register reset answered %0d", write_addr,
+                                           wresp));
+        if (resp != 2'b00 || data != want) begin
+          fail($sformatf("read of %h offered through the register reset returned %h (%0d), expected %h", read_addr, data,
+                         resp, want));
+        end
+        if (aw_cycle != cfg_reset_end || w_cycle != cfg_reset_end || ar_cycle != cfg_reset_end) begin
+          fail($sformatf("transfers offered through the register reset taken %0d, %0d and %0d cycles after it ended",
+                         aw_cycle - cfg_reset_end, w_cycle - cfg_reset_end, ar_cycle - cfg_reset_end));
+        end
+      end
       counters_check("after the register reset");
-      reg_check(REG_CTRL, 32'h70, "CTRL after the register reset");
-      reg_check(REG_MSS + 12'd20, 32'd1452, "MSS5 after the register reset");
+      for (int i = 1; i < 24; i++) begin
+        bit [11:0] addr;
+        addr = 12'(4 * i);
+        if (reg_mask(addr) != 0) reg_check(addr, image_read(addr), $sformatf("register %h after the register reset", addr));
+      end
       final_checks();
     endtask
 
