@@ -13,9 +13,9 @@ include tools/equiv.mk
 -include tools/checks.mk
 
 help:
-	@echo "make test      checks run on every landing (lock, bench, mutants, flow through placement, equivalence, early sign-off)"
+	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
-	@echo "make signoff   every stage to GDS, ECO included, then the sign-off command and the project's own checks"
+	@echo "make signoff   every stage to GDS, then the whole sign-off command and the project's own checks"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
 # FUNCTION
@@ -23,13 +23,19 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_place.def
 
+# WHOLE SIGN-OFF
+# The sign-off command runs first, and the project's own checks run even where it fails.
+signoff: layout
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff; status=$$?; \
+	  $(MAKE) check-all && exit $$status
+
 # LANDING CHECKS
 test: mutants place check_floorplan equiv early
 
-.PHONY: help bench mutants early test
+.PHONY: help bench mutants early signoff test
