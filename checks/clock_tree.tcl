@@ -45,30 +45,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outputs are gated off in shift mode, so the walk goes through that gate and any buffers, up
+# to four cells deep, and stops at the registers.
 foreach port [$block getBTerms] {
   if {![string match flm_tx_* [$port getName]]} {
     continue
   }
-  set net [$port getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
+  set nets [list [$port getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+          continue
+        }
         set driver [$pin getInst]
+        if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+          lappend members(link) "[$driver getName]/CLK"
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
-      lappend members(link) "[$driver getName]/CLK"
-      break
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+    set nets $next
   }
 }
 set members(link) [lsort -unique $members(link)]
