@@ -506,9 +506,11 @@ package synp_tb_pkg;
     bit          core_rst_last = 1'b1;   // and in the cycle before
     longint      core_reset_end = 0;     // first cycle with the core out of reset
     bit          clear_seen = 1'b0;
-    bit [2:0]    cfg_sync = 3'b000;
-    bit          cfg_rst_now = 1'b1;
-    bit          cfg_rst_last = 1'b1;
+    bit          cfg_armed = 1'b0;
+    int          cfg_pin_low_edges = 0;
+    bit [2:0]    cfg_sync = 3'b111;      // claims no reset until the pin has been sampled
+    bit          cfg_rst_now = 1'b0;
+    bit          cfg_rst_last = 1'b0;
     longint      cfg_reset_end = 0;      // first cfg_clk cycle with the register domain out of reset
     int          resets_seen = 0;
     time_t       history [HISTORY];
@@ -1387,12 +1389,14 @@ package synp_tb_pkg;
       last_edge_cfg = cfg_edge_now;
 
       // Core reset as the block sees it
+      // Synchronizer and registers power up unknown, so each domain is judged only once its pin has been low
+      // for five of its clock edges. Three fill the synchronizer and the fourth clocks the registers under it.
       core_rst_last = core_rst_now;
       core_rst_now = ~core_sync[2];
       core_sync = {core_sync[1:0], vif.core_rst_n === 1'b1};
       if (vif.core_rst_n !== 1'b1) pin_low_cycles++;
       else pin_low_cycles = 0;
-      if (pin_low_cycles >= 4) armed = 1'b1;
+      if (pin_low_cycles >= 5) armed = 1'b1;
       if (core_rst_last && !core_rst_now) core_reset_end = cycle;
       if (core_rst_last) timebase.reset(settings.key_ptr);
       else timebase.step(settings);
@@ -1404,6 +1408,9 @@ package synp_tb_pkg;
         cfg_rst_last = cfg_rst_now;
         cfg_rst_now = ~cfg_sync[2];
         cfg_sync = {cfg_sync[1:0], vif.cfg_rst_n === 1'b1};
+        if (vif.cfg_rst_n !== 1'b1) cfg_pin_low_edges++;
+        else cfg_pin_low_edges = 0;
+        if (cfg_pin_low_edges >= 5) cfg_armed = 1'b1;
         if (cfg_rst_last && !cfg_rst_now) cfg_reset_end = cycle;
         sample_axi();
       end
@@ -1425,7 +1432,7 @@ package synp_tb_pkg;
 
     // Events stay set until the AXI task that waits for them takes them.
     function void sample_axi();
-      if (!armed) return;
+      if (!armed || !cfg_armed) return;
       if (cfg_rst_now) begin
         if (vif.axi_awready === 1'b1 || vif.axi_wready === 1'b1 || vif.axi_arready === 1'b1) begin
           fail("AXI ready high during the register reset");
