@@ -124,10 +124,17 @@ Floorplan
 ---------
 
 The macros take 23,078 um2: eight 256x128 (16.72 x 84 um), eight 256x64
-(16.72 x 42 um) and four 64x256 (33.25 x 46.8 um). With 9,000 to 10,000 um2 of
-standard cells, 52% utilization (cells and macros over the core) gives a core
-of 62,000 to 63,000 um2, about 306 x 204 um at 1.5:1. The outline is fixed at
-RTL freeze from trial synthesis.
+(16.72 x 42 um) and four 64x256 (33.25 x 46.8 um). The outline is fixed at
+RTL freeze, from the synthesis of the frozen RTL. Its cells take 15,126 um2,
+with every flop counted as the scan flop that replaces it. Cells and macros
+together at 52% utilization need a core of
+
+  (15,126 + 23,078) / 0.52 = 73,470 um2,
+
+which at 1.5:1 is 332.0 x 221.3 um. In whole ASAP7 sites (0.054 um) and rows
+(0.27 um) that is 6,148 sites by 820 rows, a core of 331.99 x 221.40 um
+(73,503 um2), with 2.16 um from core to die on every side. The floorplan
+measured 51.7% at the start.
 
 * The flow table lies along the north edge. A bank column is a 256x128 macro
   above a 256x64 macro (126 um). The two bank columns of a way face each other
