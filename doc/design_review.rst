@@ -68,7 +68,7 @@ First review
      - Flow-link outputs miss their budget from a far clock pin.
      - serious
      - Clock pin under the link gap, a branch north on M7, SLVT branch and registers.
-     - routed timing of ``flm_tx_*`` at SS in sign-off (runs, Clock tree 01 and Route 01)
+     - routed timing of ``flm_tx_*`` at SS in the whole sign-off of Route 02 (output setup -12.8 ps on 84 outputs, open) with the branch's insertion from the clock check (151.1 ps at SS against 154 ps)
    * - R11
      - One SipRound per cycle needs SLVT, and five units exceed the cell estimate.
      - serious
@@ -83,7 +83,7 @@ First review
      - B0 hold fixes exhaust the 4% ECO budget.
      - serious
      - Early SRAM clocks; A0 hold margin from the hold-slack histogram.
-     - A0 hold-slack histogram (runs, Clock tree 01); B0 cell count
+     - A0 hold-slack histogram at SS and FF (runs, Clock tree 01 and Route 02: no endpoint under 10 ps in the final views, worst +10.4 ps at FF in the whole sign-off); B0 cell count not yet run
    * - R14
      - The link clock branch is longer than planned.
      - minor
