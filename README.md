@@ -97,7 +97,7 @@ Verilator 5, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, bench and mutants in the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
+| `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
 | `make place` | RTL to the placed database under build/synp |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
 | `make model` | the Murphi models (outside CI) |
