@@ -62,7 +62,10 @@ Open items stand in signoff/pending with their reasons. Also open: an ECO
 on the routed database for the last setup and slew misses, and one mutant
 (the table's write enable held high in the write phase) that survives because
 it rewrites each word with the value it already holds, which no port can show.
-The RTL is frozen (see below).
+Known weaknesses: only the PASS, PUNT and MISS counters are driven past
+8,192 events by the bench; the flow-link transmit queue holds 24 beats against
+27 in the worst case; throughput loses about one slot in 5,000 when manager
+operations come at six times the planned rate. The RTL is frozen (see below).
 
 ## RTL freeze
 
