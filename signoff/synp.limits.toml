@@ -92,3 +92,14 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"
+min = 75900
+max = 75925
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
