@@ -28,6 +28,12 @@ module synp_table_lookup
 
   entry_high_t [WAYS-1:0]       way_high;
   entry_low_t  [WAYS-1:0]       way_low;
+  logic [WAYS-1:0]              from_write;
+  logic                         write_used;
+  logic                         write_match;
+  logic [WAYS-1:0]              read_used;
+  logic [WAYS-1:0]              read_match;
+  logic                         select_write;
   logic [WAYS-1:0]              used;
   logic [WAYS-1:0]              match;
   logic [WAYS-1:0][3:0]         gap;
@@ -42,17 +48,23 @@ module synp_table_lookup
   logic [WAY_BITS-1:0]          select_way;
 
   // BANK SELECT AND BYPASS
+  // The write in flight is compared with the key once, beside its registers, and only the one-bit
+  // result goes to the ways. Each way compares its own read data where that data lies. The source
+  // of a way is one-hot, so a way that takes the write reads nothing from its banks.
   always_comb begin
+    write_used = write_low.state != ST_INVALID;
+    write_match = write_used && (write_high.key == key);
     for (int w = 0; w < WAYS; w++) begin
+      from_write[w] = source[w][2];
       way_high[w] = ({$bits(entry_high_t){source[w][0]}} & read_high[w][0])
-                  | ({$bits(entry_high_t){source[w][1]}} & read_high[w][1])
-                  | ({$bits(entry_high_t){source[w][2]}} & write_high);
+                  | ({$bits(entry_high_t){source[w][1]}} & read_high[w][1]);
       way_low[w] = ({$bits(entry_low_t){source[w][0]}} & read_low[w][0])
-                 | ({$bits(entry_low_t){source[w][1]}} & read_low[w][1])
-                 | ({$bits(entry_low_t){source[w][2]}} & write_low);
-      used[w] = way_low[w].state != ST_INVALID;
-      match[w] = used[w] && (way_high[w].key == key);
-      gap[w] = epoch - way_low[w].age;
+                 | ({$bits(entry_low_t){source[w][1]}} & read_low[w][1]);
+      read_used[w] = way_low[w].state != ST_INVALID;
+      read_match[w] = read_used[w] && (way_high[w].key == key);
+      used[w] = from_write[w] ? write_used : read_used[w];
+      match[w] = from_write[w] ? write_match : read_match[w];
+      gap[w] = epoch - (from_write[w] ? write_low.age : way_low[w].age);
     end
   end
 
@@ -78,15 +90,19 @@ module synp_table_lookup
   end
 
   // WAY SELECT
+  // The write in flight joins the selected entry at the last gate, not through the ways.
   always_comb begin
     select_high = '0;
     select_low = '0;
     select_way = '0;
+    select_write = |(select & from_write);
     for (int w = 0; w < WAYS; w++) begin
-      select_high = select_high | ({$bits(entry_high_t){select[w]}} & way_high[w]);
-      select_low = select_low | ({$bits(entry_low_t){select[w]}} & way_low[w]);
+      select_high = select_high | ({$bits(entry_high_t){select[w] && !from_write[w]}} & way_high[w]);
+      select_low = select_low | ({$bits(entry_low_t){select[w] && !from_write[w]}} & way_low[w]);
       select_way = select_way | ({WAY_BITS{select[w]}} & WAY_BITS'(w));
     end
+    select_high = select_high | ({$bits(entry_high_t){select_write}} & write_high);
+    select_low = select_low | ({$bits(entry_low_t){select_write}} & write_low);
   end
 
   always_ff @(posedge clk) begin
