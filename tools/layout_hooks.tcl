@@ -10,6 +10,10 @@ set_signoff_parts -noise_cures 0
 # repairs would otherwise take out a port buffer that costs time.
 set_opt_config -keep_port_buffers 1
 
+# The block has room (about half the core is free after routing), so setup repair may spend more area
+# on a near miss than the tool's default price allows.
+set_opt_config -area_per_period 20
+
 # CLOCK TREE
 # The tree builder's skew limit keeps the port registers within the sign-off's 5% of the period
 # around the mean arrival.
@@ -21,4 +25,20 @@ proc ::tool::tree_options {} {
 # Worst path of each register that misses, to see whether logic, wire or skew is at fault.
 proc ::tool::report_misses {file} {
   report_failing_paths -format tsv -file $file
+}
+
+# LAYERS OF CHOSEN NETS
+# The flow names nets that are to stay on a range of layers, such as a clock branch that runs straight
+# across the block.
+proc ::tool::net_layers {nets range} {
+  set_net_routing -layers $range {*}$nets
+}
+
+# REPAIR ON THE ROUTED DESIGN
+# Rounds of extraction, repair of slew, setup and hold, and routing of the touched nets, each round
+# kept only where it gains. Runs after the flow's own repair round on the routes.
+proc ::tool::routed_repair {setup_margin hold_margin slew_margin rules} {
+  repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin] -extract_args [list -ext_model_file $rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }

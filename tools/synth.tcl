@@ -31,7 +31,10 @@ set_flatten_separator /
 set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# The flow-link output registers are timed from the clock pin over a short branch of their own, where
+# a clock gate's delay would come out of the output budget. They keep their enables as multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 \
+  -except {u_table/u_link_tx/flm_tx_data u_table/u_link_tx/flm_tx_valid}
 read_rtl -top synp $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
