@@ -178,12 +178,59 @@ the SRAM inputs (50 ps hold) their margin from skew rather than from buffers.
 Power
 -----
 
-Rails are on M1 and M2, straps on M5 and M6 reach the macros' M4 pins, and a
-mesh on M8 and M9 carries the current to the block's supply pins on M9.
-Signals use M1 to M7. For the static drop the macros count 3 mW for each
-256x128 and 64x256 and 2 mW for each 256x64 (52 mW in all). The limit is 2% of
-the supply on each rail; since the drops of the chip and the block add, the
-block keeps its own share well below that.
+The block draws about 200 mW in the bench's sustained workload at TT (sign-off's
+power check, which counts the macros at 3 mW for each 256x128 and 64x256 and
+2 mW for each 256x64). At 0.7 V that is 286 mA on each rail, or about
+3.8 uA/um2 over the standard-cell area.
+
+The chip feeds the block from a bump array above it. We take columns 43.2 um
+apart (four M9 strap pitches) and rows 25 um apart, with the two rails in
+alternate rows, so that each rail has one bump in 43.2 x 50 um. The array is
+centred on the die, which gives 8 columns, 5 VDD rows and 4 VSS rows: 40 VDD
+and 32 VSS bumps, 7.1 mA and 8.9 mA each. A pad is 16 um wide and lands on the
+nearest M9 strap of its rail. Sign-off models it as three feed points 6 um
+apart on that strap (``flow/bumps.py`` prints them for the configuration). The
+drop from the bumps into the package is the chip's share and is not counted
+here.
+
+==========  ==========  ==========  ==========  =============  ===========
+Layer       Direction   Width (um)  Pitch (um)  Sheet (ohm/sq) Ohm per um
+==========  ==========  ==========  ==========  =============  ===========
+M1, M2      rails       0.018       0.54        1.27, 0.83     70, 46
+M5          vertical    0.12        5.4         0.46           3.9
+M6          horizontal  0.288       5.4         0.38           1.3
+M7          vertical    0.544       10.8        0.40           0.74
+M8          horizontal  2.0         10.8        0.40           0.20
+M9          vertical    2.0         10.8        0.40           0.20
+==========  ==========  ==========  ==========  =============  ===========
+
+The pitch is that of one rail; the other rail's strap lies half a pitch away.
+The sheet resistances are sign-off's. M5 and M6 cross the macros' M4 supply
+pins, M7 joins M6 to M8 at every crossing, and M8 and M9 stay free of signals.
+
+The estimate per rail, from the cell rows up:
+
+* a rail segment of 5.4 um between M5 straps carries 11 uA, so the rails and
+  the M2 to M5 via stacks lose under 1 mV;
+* an M6 strap between two M7 straps carries 0.22 mA over 10.8 um (0.4 mV),
+  and an M7 strap between two M8 straps the same (0.4 mV);
+* around a bump, the M8 and M9 mesh has an effective sheet resistance of
+  0.40 x 10.8 / 2.0 = 2.2 ohm per square on each layer. Spreading from the
+  pad (8 um) to half the distance to the next bump (25 um) gives about
+  0.2 ohm, or 1.5 to 2 mV at 7 to 9 mA.
+
+That is 3 to 4 mV in the open rows. The macros take up a quarter of the core
+and leave the cells beside them fed from one side, so we expect two to three
+times that near them, and sign-off's figure decides. The limit is 2% (14 mV)
+on each rail.
+
+The first grid had M7 straps at 21.6 um and 1.6 um straps on M8 and M9 at
+21.6 um, with the bumps on every other strap of a coarser array. Its drop was
+3.3% on VDD and 3.6% on VSS, spread evenly over the core (10 to 17 mV) with the
+worst at the west edge, 40 um from the nearest VDD bump. The mesh, not the
+lower layers, set the drop, so the M7, M8 and M9 pitches were halved and the
+M8 and M9 straps widened to the layers' 2 um limit. The record is in the runs'
+folder (Route 03).
 
 Scan
 ----

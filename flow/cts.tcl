@@ -53,7 +53,61 @@ foreach inst [$block getInsts] {
 # the pins, and the clock gates that serve only them go onto the branch with them, in SLVT.
 set core [$block getCoreArea]
 set top [expr {double([$core yMax]) / $dbu - 1.0}]
+
+# Placement put buffers and inverter pairs between these registers and their port buffers. Each
+# costs more of the pin budget than the load that it takes off, so they are bypassed and removed.
+proc bypass_repeaters {sink} {
+  set net [$sink getNet]
+  set chain {}
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} {
+      break
+    }
+    set inst [$source getInst]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $loads != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  set inverters [llength [lsearch -all [lmap inst $chain { [$inst getMaster] getName }] INV*]]
+  if {[llength $chain] == 0 || $inverters % 2 != 0} {
+    return 0
+  }
+  $sink disconnect
+  $sink connect $net
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [llength $chain]
+}
+
+set removed 0
+foreach port [get_ports flm_tx_*] {
+  set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
+  incr removed [bypass_repeaters [$port_buffer findITerm A]]
+  set gate [driver [[$port_buffer findITerm A] getNet]]
+  if {$gate ne "" && ![string match SDF* [[[$gate getInst] getMaster] getName]]} {
+    foreach iterm [[$gate getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        incr removed [bypass_repeaters $iterm]
+      }
+    }
+  }
+}
+puts "CTS $removed repeaters removed from the link outputs"
+
 set link_registers {}
+set link_kept {}
 foreach port [get_ports flm_tx_*] {
   lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
   set x [expr {double($pin_x) / $dbu}]
@@ -66,25 +120,47 @@ foreach port [get_ports flm_tx_*] {
   }
 
   # The cells between the registers and the pin: in the port's fan-in and in the registers' fan-out,
-  # which leaves out the scan_en tree that also reaches the port.
+  # which leaves out the scan_en tree that also reaches the port. A register that feeds itself back
+  # is not one of them.
   set ahead {}
   foreach register $registers {
     foreach cell [get_fanout -from [sta_pin [$register findITerm QN]] -only_cells -flat] {
       dict set ahead [get_full_name $cell] 1
     }
   }
+  foreach register $registers {
+    dict unset ahead [string map {\\ ""} [$register getName]]
+  }
+  # They are sized for the pin here and kept so: the port buffer drives the pin's load, and the gate
+  # between it and the register gets the next size up.
   foreach cell [get_fanin -to $port -only_cells -flat] {
     set inst [$block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]]} {
+    if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]] && [lsearch -exact $link_kept $inst] < 0} {
+      set master [[$inst getMaster] getName]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
+      if {[string match BUF* $master]} {
+        set master BUFx6f_ASAP7_75t_SL
+      } elseif {[regexp {^(NOR2|NAND2|INV)x1_} $master -> kind]} {
+        set master ${kind}x2_ASAP7_75t_SL
+      } else {
+        regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_SL master
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend link_kept $inst
     }
   }
 
   foreach register $registers {
+    if {[dict exists $link_registers $register]} {
+      continue
+    }
     $register setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
     dict set link_registers $register 1
-    regsub {_ASAP7_75t_\w+$} [[$register getMaster] getName] _ASAP7_75t_SL master
+    # The strongest scan flop of the kit, in SLVT: its clock to output is the largest term of the
+    # budget that the register itself decides.
+    regsub {^SDFHx\d_ASAP7_75t_\w+$} [[$register getMaster] getName] SDFHx4_ASAP7_75t_SL master
     $register swapMaster [[ord::get_db] findMaster $master]
+    lappend link_kept $register
   }
 }
 
@@ -110,6 +186,20 @@ dict for {gate places} $gates {
   $gate setLocation [expr {round($x)}] [expr {round($top * $dbu)}]
   $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 }
+
+# CLOCK GATES
+# Synthesis maps every clock gate to the smallest one, which the tree builder then has to buffer on
+# its way to eight registers. A gate one size up in SLVT drives them itself, and the legal placement
+# below makes room for it.
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    incr gates_sized
+  }
+}
+puts "CTS $gates_sized clock gates sized up"
+
 set link_sinks [dict keys $link_sinks]
 foreach pin $link_sinks {
   $pin disconnect
@@ -119,16 +209,20 @@ puts "CTS [dict size $link_registers] link registers on [llength $link_sinks] br
 
 # REGISTER TREE
 # SLVT buffers keep the insertion delay near the plan's. The tool's own options bound the skew, to
-# keep the port registers near the mean arrival that the port budgets count from.
+# keep the port registers near the mean arrival that the port budgets count from. Leaf clusters stay
+# within 40 um, so that none reaches across a macro, where its wire would go round.
+# The leaves aim at 4/5 of the clock path's limit. Routes in the delay line's channels go round its
+# macros and came out up to 15 ps slower than estimated, so the tree aims at 36 ps, not 48.
 estimate_parasitics -placement
-set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL
+set_max_transition -clock_path 45 [all_clocks]
+set_cts_config -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_max_diameter 40
 clock_tree_synthesis {*}[tool_step tree_options]
 set root_net [[$block findBTerm core_clk] getNet]
 
 # LINK BRANCH
-# From a buffer at the clock pin straight north to a repeater halfway, then one leaf level of
-# buffers, each over a group of the branch's sinks in the west-to-east order.
+# From a buffer at the clock pin straight north to a repeater halfway and a hub among the sinks, then
+# one leaf level of buffers, each over a group of the branch's sinks in the west-to-east order.
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
 set pin_x [expr {double($pin_x) / $dbu}]
 set pin_y [expr {double($pin_y) / $dbu}]
@@ -139,8 +233,14 @@ foreach pin $link_sinks {
 set placed [lsort -real -index 0 $placed]
 set sinks_y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] / [llength $placed]}]
 
-set trunk [add_buffer link_clock_root BUFx16f_ASAP7_75t_SL $pin_x [expr {$pin_y + 2}] $root_net]
-set trunk [add_buffer link_clock_repeater BUFx16f_ASAP7_75t_SL $pin_x [expr {($pin_y + $sinks_y) / 2}] $trunk]
+set trunk [add_buffer link_clock_root BUFx24_ASAP7_75t_SL $pin_x [expr {$pin_y + 2}] $root_net]
+set branch_nets [list $trunk]
+set trunk [add_buffer link_clock_repeater BUFx24_ASAP7_75t_SL $pin_x [expr {($pin_y + $sinks_y) / 2}] $trunk]
+lappend branch_nets $trunk
+# A hub among the sinks drives the leaves over short wires, so that the long trunk wire ends on one
+# input rather than on every leaf.
+set sinks_x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 0 }]] / [llength $placed]}]
+set trunk [add_buffer link_clock_hub BUFx24_ASAP7_75t_SL $sinks_x [expr {$sinks_y - 4}] $trunk]
 set group_size 8
 set groups [expr {int(ceil(double([llength $placed]) / $group_size))}]
 set group_size [expr {int(ceil(double([llength $placed]) / $groups))}]
@@ -152,6 +252,15 @@ for {set group 0} {$group < $groups} {incr group} {
   foreach entry $members {
     [lindex $entry 2] connect $leaf
   }
+}
+
+# The two trunk nets run straight north on M7, the least resistive vertical layer that signals use,
+# with M6 for the short runs across to the leaves.
+tool_step net_layers [lmap net $branch_nets { $net getName }] M6-M7
+
+# The repairs leave the link registers and the cells ahead of their pins as sized here.
+foreach inst $link_kept {
+  $inst setDoNotTouch 1
 }
 
 # SRAM CLOCKS
@@ -245,6 +354,81 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   set sram_buffers $moved
 }
+
+# CLUSTERS ACROSS MACROS
+# A leaf net whose loads lie on both sides of a macro is routed over or round it, and the loads
+# beyond the macro then see slow edges. Those loads get a buffer of their own beside them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  }
+}
+
+proc macro_between {x1 y1 x2 y2} {
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 > $left && $bx2 < $right && $by2 > $bottom && $by1 < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [location $source] source_x source_y
+  set far {west {} east {}}
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [location $iterm] x y
+    if {[macro_between $source_x $source_y $x $y]} {
+      dict lappend far [expr {$x < $source_x ? "west" : "east"}] [list $x $y [sta_pin $iterm]]
+    } else {
+      incr near
+    }
+  }
+  if {$near == 0} {
+    continue
+  }
+
+  # The new buffer stands at the load nearest the middle of its group, where there is room.
+  dict for {side loads} $far {
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap entry $loads { lindex $entry 0 }]] / [llength $loads]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap entry $loads { lindex $entry 1 }]] / [llength $loads]}]
+    set place [lindex [lsort -real -index 0 [lmap entry $loads {
+      list [expr {abs([lindex $entry 0] - $mean_x) + abs([lindex $entry 1] - $mean_y)}] {*}[lrange $entry 0 1]
+    }]] 0]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap entry $loads { lindex $entry 2 }] \
+      -location [lrange $place 1 2] -buffer_name clock_across -net_name clock_across_net
+    incr split_nets
+  }
+
+  # The wire to the new buffers still crosses the macro, so its driver gets the largest tree cell.
+  set master [[[$source getInst] getMaster] getName]
+  if {[llength [dict get $far west]] + [llength [dict get $far east]] > 0 && ![regexp {^BUFx(16f|24)_} $master]} {
+    [$source getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  }
+}
+puts "CTS $split_nets clock nets split at a macro"
 
 # LEGAL PLACEMENT
 global_connect

@@ -3,10 +3,19 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
 # VIEWS
-# The netlist leaves out the fillers, which have no function and no pins but supplies.
+# The netlist leaves out the fillers, which have no function and no pins but supplies. They have no
+# timing view, so they are found by their masters' class.
 write_db $::env(FLOW_BUILD)/6_final.odb
 write_def $::env(FLOW_BUILD)/6_final.def
-write_verilog -remove_cells [get_lib_cells FILLER*] $::env(FLOW_BUILD)/6_final.v
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fillers $::env(FLOW_BUILD)/6_final.v
 
 # REPORTS
 # Timing on the extracted wires, as a check of the flow; sign-off extracts and times afresh. The

@@ -10,15 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 that also cross the macros' M4 supply pins, and a mesh on
 # M8 and M9 that carries the current. The block's supply pins are the M9 straps. M6 and M8 both run
-# west to east, so a sparse set of M7 straps joins them.
+# west to east, so M7 straps join them at every M8 crossing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -29,6 +29,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# ROUNDS ON THE ROUTES
+# Routing the touched nets again lengthens some of them, and the buffers that the repairs put in can
+# then miss the slew limit. Rounds of extraction, repair (slew last, with the same margin) and
+# routing follow, where the router offers them.
+tool_step routed_repair $setup_margin $hold_margin 25 $::env(PLATFORM_DIR)/rcx_patterns.rules
+drt::check_drc -output_file $reports/route_repair_drc.rpt
 check_placement -verbose
 
 # REPORTS

@@ -54,73 +54,85 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pin and enter through three-stage synchronizers"
 
 # POWER
-# The block is fed from the chip's bumps above it. Each rail's bumps stand about 45 by 50 um apart, on
-# every other M9 strap of that rail, with the two rails' bumps set between each other. A bump's pad
-# is 16 um wide, so it feeds its strap at three points 6 um apart.
+# The block is fed from the chip's power bumps above it: columns 43.2 um apart, rows 25 um apart,
+# the rails in alternate rows, centred on the die. A pad is 16 um wide and feeds the nearest M9 strap
+# of its rail at three points 6 um apart. The points are printed by flow/bumps.py.
 [power]
 sources.VDD = [
-  ["M9", 39.96, 19.0], ["M9", 39.96, 25.0], ["M9", 39.96, 31.0],
-  ["M9", 83.16, 19.0], ["M9", 83.16, 25.0], ["M9", 83.16, 31.0],
-  ["M9", 126.36, 19.0], ["M9", 126.36, 25.0], ["M9", 126.36, 31.0],
-  ["M9", 169.56, 19.0], ["M9", 169.56, 25.0], ["M9", 169.56, 31.0],
-  ["M9", 212.76, 19.0], ["M9", 212.76, 25.0], ["M9", 212.76, 31.0],
-  ["M9", 255.96, 19.0], ["M9", 255.96, 25.0], ["M9", 255.96, 31.0],
-  ["M9", 299.16, 19.0], ["M9", 299.16, 25.0], ["M9", 299.16, 31.0],
-  ["M9", 39.96, 69.0], ["M9", 39.96, 75.0], ["M9", 39.96, 81.0],
-  ["M9", 83.16, 69.0], ["M9", 83.16, 75.0], ["M9", 83.16, 81.0],
-  ["M9", 126.36, 69.0], ["M9", 126.36, 75.0], ["M9", 126.36, 81.0],
-  ["M9", 169.56, 69.0], ["M9", 169.56, 75.0], ["M9", 169.56, 81.0],
-  ["M9", 212.76, 69.0], ["M9", 212.76, 75.0], ["M9", 212.76, 81.0],
-  ["M9", 255.96, 69.0], ["M9", 255.96, 75.0], ["M9", 255.96, 81.0],
-  ["M9", 299.16, 69.0], ["M9", 299.16, 75.0], ["M9", 299.16, 81.0],
-  ["M9", 39.96, 119.0], ["M9", 39.96, 125.0], ["M9", 39.96, 131.0],
-  ["M9", 83.16, 119.0], ["M9", 83.16, 125.0], ["M9", 83.16, 131.0],
-  ["M9", 126.36, 119.0], ["M9", 126.36, 125.0], ["M9", 126.36, 131.0],
-  ["M9", 169.56, 119.0], ["M9", 169.56, 125.0], ["M9", 169.56, 131.0],
-  ["M9", 212.76, 119.0], ["M9", 212.76, 125.0], ["M9", 212.76, 131.0],
-  ["M9", 255.96, 119.0], ["M9", 255.96, 125.0], ["M9", 255.96, 131.0],
-  ["M9", 299.16, 119.0], ["M9", 299.16, 125.0], ["M9", 299.16, 131.0],
-  ["M9", 39.96, 169.0], ["M9", 39.96, 175.0], ["M9", 39.96, 181.0],
-  ["M9", 83.16, 169.0], ["M9", 83.16, 175.0], ["M9", 83.16, 181.0],
-  ["M9", 126.36, 169.0], ["M9", 126.36, 175.0], ["M9", 126.36, 181.0],
-  ["M9", 169.56, 169.0], ["M9", 169.56, 175.0], ["M9", 169.56, 181.0],
-  ["M9", 212.76, 169.0], ["M9", 212.76, 175.0], ["M9", 212.76, 181.0],
-  ["M9", 255.96, 169.0], ["M9", 255.96, 175.0], ["M9", 255.96, 181.0],
-  ["M9", 299.16, 169.0], ["M9", 299.16, 175.0], ["M9", 299.16, 181.0],
+  ["M9", 12.96, 6.86], ["M9", 12.96, 12.86], ["M9", 12.96, 18.86],
+  ["M9", 56.16, 6.86], ["M9", 56.16, 12.86], ["M9", 56.16, 18.86],
+  ["M9", 99.36, 6.86], ["M9", 99.36, 12.86], ["M9", 99.36, 18.86],
+  ["M9", 142.56, 6.86], ["M9", 142.56, 12.86], ["M9", 142.56, 18.86],
+  ["M9", 185.76, 6.86], ["M9", 185.76, 12.86], ["M9", 185.76, 18.86],
+  ["M9", 228.96, 6.86], ["M9", 228.96, 12.86], ["M9", 228.96, 18.86],
+  ["M9", 272.16, 6.86], ["M9", 272.16, 12.86], ["M9", 272.16, 18.86],
+  ["M9", 315.36, 6.86], ["M9", 315.36, 12.86], ["M9", 315.36, 18.86],
+  ["M9", 12.96, 56.86], ["M9", 12.96, 62.86], ["M9", 12.96, 68.86],
+  ["M9", 56.16, 56.86], ["M9", 56.16, 62.86], ["M9", 56.16, 68.86],
+  ["M9", 99.36, 56.86], ["M9", 99.36, 62.86], ["M9", 99.36, 68.86],
+  ["M9", 142.56, 56.86], ["M9", 142.56, 62.86], ["M9", 142.56, 68.86],
+  ["M9", 185.76, 56.86], ["M9", 185.76, 62.86], ["M9", 185.76, 68.86],
+  ["M9", 228.96, 56.86], ["M9", 228.96, 62.86], ["M9", 228.96, 68.86],
+  ["M9", 272.16, 56.86], ["M9", 272.16, 62.86], ["M9", 272.16, 68.86],
+  ["M9", 315.36, 56.86], ["M9", 315.36, 62.86], ["M9", 315.36, 68.86],
+  ["M9", 12.96, 106.86], ["M9", 12.96, 112.86], ["M9", 12.96, 118.86],
+  ["M9", 56.16, 106.86], ["M9", 56.16, 112.86], ["M9", 56.16, 118.86],
+  ["M9", 99.36, 106.86], ["M9", 99.36, 112.86], ["M9", 99.36, 118.86],
+  ["M9", 142.56, 106.86], ["M9", 142.56, 112.86], ["M9", 142.56, 118.86],
+  ["M9", 185.76, 106.86], ["M9", 185.76, 112.86], ["M9", 185.76, 118.86],
+  ["M9", 228.96, 106.86], ["M9", 228.96, 112.86], ["M9", 228.96, 118.86],
+  ["M9", 272.16, 106.86], ["M9", 272.16, 112.86], ["M9", 272.16, 118.86],
+  ["M9", 315.36, 106.86], ["M9", 315.36, 112.86], ["M9", 315.36, 118.86],
+  ["M9", 12.96, 156.86], ["M9", 12.96, 162.86], ["M9", 12.96, 168.86],
+  ["M9", 56.16, 156.86], ["M9", 56.16, 162.86], ["M9", 56.16, 168.86],
+  ["M9", 99.36, 156.86], ["M9", 99.36, 162.86], ["M9", 99.36, 168.86],
+  ["M9", 142.56, 156.86], ["M9", 142.56, 162.86], ["M9", 142.56, 168.86],
+  ["M9", 185.76, 156.86], ["M9", 185.76, 162.86], ["M9", 185.76, 168.86],
+  ["M9", 228.96, 156.86], ["M9", 228.96, 162.86], ["M9", 228.96, 168.86],
+  ["M9", 272.16, 156.86], ["M9", 272.16, 162.86], ["M9", 272.16, 168.86],
+  ["M9", 315.36, 156.86], ["M9", 315.36, 162.86], ["M9", 315.36, 168.86],
+  ["M9", 12.96, 206.86], ["M9", 12.96, 212.86], ["M9", 12.96, 218.86],
+  ["M9", 56.16, 206.86], ["M9", 56.16, 212.86], ["M9", 56.16, 218.86],
+  ["M9", 99.36, 206.86], ["M9", 99.36, 212.86], ["M9", 99.36, 218.86],
+  ["M9", 142.56, 206.86], ["M9", 142.56, 212.86], ["M9", 142.56, 218.86],
+  ["M9", 185.76, 206.86], ["M9", 185.76, 212.86], ["M9", 185.76, 218.86],
+  ["M9", 228.96, 206.86], ["M9", 228.96, 212.86], ["M9", 228.96, 218.86],
+  ["M9", 272.16, 206.86], ["M9", 272.16, 212.86], ["M9", 272.16, 218.86],
+  ["M9", 315.36, 206.86], ["M9", 315.36, 212.86], ["M9", 315.36, 218.86],
 ]
 sources.VSS = [
-  ["M9", 29.16, 44.0], ["M9", 29.16, 50.0], ["M9", 29.16, 56.0],
-  ["M9", 72.36, 44.0], ["M9", 72.36, 50.0], ["M9", 72.36, 56.0],
-  ["M9", 115.56, 44.0], ["M9", 115.56, 50.0], ["M9", 115.56, 56.0],
-  ["M9", 158.76, 44.0], ["M9", 158.76, 50.0], ["M9", 158.76, 56.0],
-  ["M9", 201.96, 44.0], ["M9", 201.96, 50.0], ["M9", 201.96, 56.0],
-  ["M9", 245.16, 44.0], ["M9", 245.16, 50.0], ["M9", 245.16, 56.0],
-  ["M9", 288.36, 44.0], ["M9", 288.36, 50.0], ["M9", 288.36, 56.0],
-  ["M9", 331.56, 44.0], ["M9", 331.56, 50.0], ["M9", 331.56, 56.0],
-  ["M9", 29.16, 94.0], ["M9", 29.16, 100.0], ["M9", 29.16, 106.0],
-  ["M9", 72.36, 94.0], ["M9", 72.36, 100.0], ["M9", 72.36, 106.0],
-  ["M9", 115.56, 94.0], ["M9", 115.56, 100.0], ["M9", 115.56, 106.0],
-  ["M9", 158.76, 94.0], ["M9", 158.76, 100.0], ["M9", 158.76, 106.0],
-  ["M9", 201.96, 94.0], ["M9", 201.96, 100.0], ["M9", 201.96, 106.0],
-  ["M9", 245.16, 94.0], ["M9", 245.16, 100.0], ["M9", 245.16, 106.0],
-  ["M9", 288.36, 94.0], ["M9", 288.36, 100.0], ["M9", 288.36, 106.0],
-  ["M9", 331.56, 94.0], ["M9", 331.56, 100.0], ["M9", 331.56, 106.0],
-  ["M9", 29.16, 144.0], ["M9", 29.16, 150.0], ["M9", 29.16, 156.0],
-  ["M9", 72.36, 144.0], ["M9", 72.36, 150.0], ["M9", 72.36, 156.0],
-  ["M9", 115.56, 144.0], ["M9", 115.56, 150.0], ["M9", 115.56, 156.0],
-  ["M9", 158.76, 144.0], ["M9", 158.76, 150.0], ["M9", 158.76, 156.0],
-  ["M9", 201.96, 144.0], ["M9", 201.96, 150.0], ["M9", 201.96, 156.0],
-  ["M9", 245.16, 144.0], ["M9", 245.16, 150.0], ["M9", 245.16, 156.0],
-  ["M9", 288.36, 144.0], ["M9", 288.36, 150.0], ["M9", 288.36, 156.0],
-  ["M9", 331.56, 144.0], ["M9", 331.56, 150.0], ["M9", 331.56, 156.0],
-  ["M9", 29.16, 194.0], ["M9", 29.16, 200.0], ["M9", 29.16, 206.0],
-  ["M9", 72.36, 194.0], ["M9", 72.36, 200.0], ["M9", 72.36, 206.0],
-  ["M9", 115.56, 194.0], ["M9", 115.56, 200.0], ["M9", 115.56, 206.0],
-  ["M9", 158.76, 194.0], ["M9", 158.76, 200.0], ["M9", 158.76, 206.0],
-  ["M9", 201.96, 194.0], ["M9", 201.96, 200.0], ["M9", 201.96, 206.0],
-  ["M9", 245.16, 194.0], ["M9", 245.16, 200.0], ["M9", 245.16, 206.0],
-  ["M9", 288.36, 194.0], ["M9", 288.36, 200.0], ["M9", 288.36, 206.0],
-  ["M9", 331.56, 194.0], ["M9", 331.56, 200.0], ["M9", 331.56, 206.0],
+  ["M9", 18.36, 31.86], ["M9", 18.36, 37.86], ["M9", 18.36, 43.86],
+  ["M9", 61.56, 31.86], ["M9", 61.56, 37.86], ["M9", 61.56, 43.86],
+  ["M9", 104.76, 31.86], ["M9", 104.76, 37.86], ["M9", 104.76, 43.86],
+  ["M9", 147.96, 31.86], ["M9", 147.96, 37.86], ["M9", 147.96, 43.86],
+  ["M9", 191.16, 31.86], ["M9", 191.16, 37.86], ["M9", 191.16, 43.86],
+  ["M9", 234.36, 31.86], ["M9", 234.36, 37.86], ["M9", 234.36, 43.86],
+  ["M9", 277.56, 31.86], ["M9", 277.56, 37.86], ["M9", 277.56, 43.86],
+  ["M9", 320.76, 31.86], ["M9", 320.76, 37.86], ["M9", 320.76, 43.86],
+  ["M9", 18.36, 81.86], ["M9", 18.36, 87.86], ["M9", 18.36, 93.86],
+  ["M9", 61.56, 81.86], ["M9", 61.56, 87.86], ["M9", 61.56, 93.86],
+  ["M9", 104.76, 81.86], ["M9", 104.76, 87.86], ["M9", 104.76, 93.86],
+  ["M9", 147.96, 81.86], ["M9", 147.96, 87.86], ["M9", 147.96, 93.86],
+  ["M9", 191.16, 81.86], ["M9", 191.16, 87.86], ["M9", 191.16, 93.86],
+  ["M9", 234.36, 81.86], ["M9", 234.36, 87.86], ["M9", 234.36, 93.86],
+  ["M9", 277.56, 81.86], ["M9", 277.56, 87.86], ["M9", 277.56, 93.86],
+  ["M9", 320.76, 81.86], ["M9", 320.76, 87.86], ["M9", 320.76, 93.86],
+  ["M9", 18.36, 131.86], ["M9", 18.36, 137.86], ["M9", 18.36, 143.86],
+  ["M9", 61.56, 131.86], ["M9", 61.56, 137.86], ["M9", 61.56, 143.86],
+  ["M9", 104.76, 131.86], ["M9", 104.76, 137.86], ["M9", 104.76, 143.86],
+  ["M9", 147.96, 131.86], ["M9", 147.96, 137.86], ["M9", 147.96, 143.86],
+  ["M9", 191.16, 131.86], ["M9", 191.16, 137.86], ["M9", 191.16, 143.86],
+  ["M9", 234.36, 131.86], ["M9", 234.36, 137.86], ["M9", 234.36, 143.86],
+  ["M9", 277.56, 131.86], ["M9", 277.56, 137.86], ["M9", 277.56, 143.86],
+  ["M9", 320.76, 131.86], ["M9", 320.76, 137.86], ["M9", 320.76, 143.86],
+  ["M9", 18.36, 181.86], ["M9", 18.36, 187.86], ["M9", 18.36, 193.86],
+  ["M9", 61.56, 181.86], ["M9", 61.56, 187.86], ["M9", 61.56, 193.86],
+  ["M9", 104.76, 181.86], ["M9", 104.76, 187.86], ["M9", 104.76, 193.86],
+  ["M9", 147.96, 181.86], ["M9", 147.96, 187.86], ["M9", 147.96, 193.86],
+  ["M9", 191.16, 181.86], ["M9", 191.16, 187.86], ["M9", 191.16, 193.86],
+  ["M9", 234.36, 181.86], ["M9", 234.36, 187.86], ["M9", 234.36, 193.86],
+  ["M9", 277.56, 181.86], ["M9", 277.56, 187.86], ["M9", 277.56, 193.86],
+  ["M9", 320.76, 181.86], ["M9", 320.76, 187.86], ["M9", 320.76, 193.86],
 ]
 
 # STRUCTURE

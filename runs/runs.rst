@@ -1,0 +1,41 @@
+Runs
+====
+
+Every layout of the whole RTL so far. Timing is the flow's own report at the
+last stage reached (SS for setup, SS and FF for hold, extracted wires from
+detailed routing on), not sign-off's. "GR edges" counts the global-routing
+edges over their adjusted capacity after repair (none over the real
+capacity in any routed layout), "DRC" the router's violations, and "Area" the
+flow's design area (standard cells and macros). Rows from Route 03 on were
+printed by ``runs/run_row.py`` from the build folder; earlier rows are typed
+in from their records, and "not read" marks a figure that the record lacks.
+A commit holds the RTL and every setting of its run.
+
+=========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
+Run        Record       Stage reached    WNS (ps)  TNS (ps)   Hold (ps)  GR edges  DRC    Area     Commit
+=========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
+P1         Placement 01 placement repair -386.2    -128,800   +10.8      not run   n/a    not read a06c03f
+P1 fixed   Placement 01 placement repair +7.3      0          not run    not run   n/a    not read a06c03f
+T1 stock   Clock 01     clock tree       -194.9    not read   -48.2      not run   n/a    41,991   7ae7239
+T1         Clock 01     clock tree       +21.5     0          +5.1       not run   n/a    43,635   7ae7239
+R1         Route 01     final            +9.0 (s)  not read   +7.9 (s)   3,556     0      44,195   7ae7239
+R2 A       Route 02     final            -47.3     -4,029     +6.0       not read  0      not read fd06969
+R2 B       Route 02     detailed route   not read  not read   not read   not read  7,449  not read fd06969
+R2 C       Route 02     global route     -287      not read   not read   not read  n/a    not read fd06969
+R2 D       Route 02     final            -48.40    -1,140.72  10.60      2603      0      43463    c7630a4
+R3 A       Route 03     final            -0.42     -0.42      6.21       3104      0      43167    a59545c
+R3 B       Route 03     final            -2.65     -26.21     9.28       not read  0      not read a59545c
+R3 C       Route 03     final            -9.41     -45.93     9.23       3154      0      42619    a59545c
+R3 D2      Route 03     placement repair -186.08   -51,123.83 not run    not run   n/a    not read a59545c
+R3 E       Route 03     final            -2.27     -2.27      9.47       3018      0      42603    a59545c
+R3 F       Route 03     final            3.02      0.00       5.91       4065      0      42893    a59545c
+R3 G       Route 03     final            3.08      0.00       6.10       4139      0      42682    a59545c
+R3 H       Route 03     final            0.04      0.00       9.17       4810      0      42846    a59545c
+R3 I       Route 03     final            -0.08     -0.08      9.69       4497      0      42786    a59545c
+R3 J       Route 03     final            0.86      0.00       9.69       3588      0      42856    a59545c
+=========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
+
+(s) sign-off's figure, where the record gives no flow figure. Layouts B to J
+of Route 03 differ from their commit only in the flow scripts that the
+record describes for each; the flow that they led to is committed after
+them, and its layout is the one in the README.
