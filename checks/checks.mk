@@ -39,6 +39,10 @@ check-slvt: $(CHECK_NETLIST)
 check-hold: $(CHECK_ROUTED_DB)
 	$(call openroad_check,checks/hold_buffers.tcl,hold,hold_buffer_area_pct,CHECK_DB=$(CHECK_ROUTED_DB) CHECK_LIMIT=$(HOLD_MAX_PCT))
 
+# Placed cells by class, against the specification's estimate. A figure, not a pass or fail.
+check-cells: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/cell_classes.tcl,cells,cells,CHECK_DB=$(CHECK_ROUTED_DB))
+
 check-util: $(CHECK_START_DB)
 	$(call openroad_check,checks/utilization.tcl,utilization,utilization_pct,CHECK_DB=$(CHECK_START_DB) CHECK_TARGET=$(UTIL_START_PCT) CHECK_TOLERANCE=$(UTIL_TOLERANCE_PCT))
 
@@ -89,8 +93,8 @@ $(CHECK_BUILD)/xprop.f: design.json checks/design_sources.tcl FORCE
 check-xprop: $(XPROP_LOG)
 	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)
 
-check-all: check-slvt check-hold check-util check-scan check-shift check-clock check-xprop
+check-all: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-util check-scan check-shift check-clock check-xprop check-all FORCE
+.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all FORCE
