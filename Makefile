@@ -7,6 +7,7 @@ CONFIG = signoff/synp.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/equiv.mk
 -include model/model.mk
 -include checks/checks.mk
@@ -16,6 +17,7 @@ help:
 	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
 	@echo "make signoff   every stage to GDS, then the whole sign-off command and the project's own checks"
+	@echo "make views     hand-off views of the routed database (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
 # FUNCTION
