@@ -9,6 +9,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tools/equiv.mk
+include flow/eco.mk
+include tools/equiv_b0.mk
 -include model/model.mk
 -include checks/checks.mk
 -include tools/checks.mk

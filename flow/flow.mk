@@ -18,7 +18,8 @@ LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 RTL_SOURCES = rtl/synp_pkg.sv $(filter-out rtl/synp_pkg.sv,$(wildcard rtl/*.sv))
 SDC_FUNC = constraints/synp_func.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
+# The B0 stepping's constraints belong to its ECO stage alone.
+SDC_FILES = $(filter-out constraints/synp_b0_%,$(wildcard constraints/*.sdc))
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synp.v
 
