@@ -42,3 +42,10 @@ proc ::tool::routed_repair {setup_margin hold_margin slew_margin rules} {
     -design_args [list -slew_margin $slew_margin] -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# HOLD REPAIR OF AN ECO
+# The tool's hold repair also pads ends that meet hold narrowly, which took some 2,100 buffers on
+# the routed A0 design. An ECO repairs only the ends that miss the margin.
+proc ::tool::eco_hold_options {} {
+  return {-hold_missed_only}
+}
