@@ -1,7 +1,8 @@
 # SETTINGS
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 CONFIG = signoff/synp.toml
+CONFIG_B0 = signoff/synp_b0.toml
 
 .DEFAULT_GOAL := help
 
@@ -18,8 +19,8 @@ include tools/equiv_b0.mk
 help:
 	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
-	@echo "make signoff   every stage to GDS, then the whole sign-off command and the project's own checks"
-	@echo "make views     hand-off views of the routed database (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff   every stage to GDS and the B0 ECO, then the sign-off command on both and the project's own checks"
+	@echo "make views     hand-off views of the A0 and B0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
 # FUNCTION
@@ -35,9 +36,11 @@ early: place
 
 # WHOLE SIGN-OFF
 # The sign-off command runs first, and the project's own checks run even where it fails.
-signoff: layout
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff; status=$$?; \
-	  $(MAKE) check-all && exit $$status
+# A0 is judged first, then the B0 ECO, one whole run at a time.
+signoff: layout eco
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff; a0=$$?; \
+	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) --out build/signoff_b0; b0=$$?; \
+	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 && exit $$((a0 || b0))
 
 # LANDING CHECKS
 test: mutants place check_floorplan equiv early

@@ -56,9 +56,15 @@ $(VIEWS_DIR)/synp_%.lib: $(call views_source,6_final.odb) $(VIEWS_DIR)/synp.spef
 	$(call views_session,views_liberty,liberty_$*,VIEWS_CORNER=$*)
 
 # TARGETS
-views: $(VIEWS)
+# views writes both steppings' views, A0's from the flow and B0's from its ECO. views_of writes those
+# of the database in FLOW_BUILD alone.
+views_of: $(VIEWS)
+
+views: final gds eco
+	$(MAKE) views_of
+	$(MAKE) views_of FLOW_BUILD=$(ECO_BUILD) VIEWS_CONSTRAINTS=constraints/synp_b0
 
 clean_views:
 	rm -rf $(VIEWS_DIR)
 
-.PHONY: views clean_views
+.PHONY: views views_of clean_views
