@@ -21,6 +21,8 @@ report_worst_slack -min
 # than their global routes, and their slews go over the limit. They are repaired on the extracted
 # wires, with the same margins as before, and the touched nets are routed again.
 global_route -start_incremental
+source [file join [file dirname [info script]] link_paths.tcl]
+puts "ROUTE [link_bypass_all $block] buffers taken off the link output paths"
 repair_design -slew_margin 25
 set setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
