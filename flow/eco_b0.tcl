@@ -94,8 +94,33 @@ proc lock_cells {} {
   }
 }
 
+# Violations of a router report, and the signal nets that they name
+proc router_violations {file} {
+  global block
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  list [regexp -all -line {^violation type:} $text] [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 proc route_round {round start extra} {
-  global block reports a0_status
+  global block reports a0_status unforced
   set now [cell_states $block]
   set changed {}
   foreach inst [standard_cells $block] {
@@ -124,15 +149,32 @@ proc route_round {round start extra} {
       }
     }
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  destroy_wires [dict values $nets]
   puts "ECO round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
   detailed_route -output_drc $reports/eco_drc_$round.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+  # A round whose forced layers leave router violations is taken back. Its nets get the full
+  # layer range again and are routed once more, with the nets that share a violation with them,
+  # and no later round forces them.
+  lassign [router_violations $reports/eco_drc_$round.rpt] violations crowded
+  if {$violations > 0 && [llength $extra] > 0} {
+    puts "ECO round $round: $violations router violations, forced layers of [llength $extra] nets taken back"
+    set names [lmap net $extra { $net getName }]
+    tool_step net_layers $names M2-M7
+    foreach name $names {
+      dict set unforced $name 1
+    }
+    global_route -start_incremental
+    destroy_wires [concat $extra $crowded]
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_${round}_back.rpt
+    detailed_route -output_drc $reports/eco_drc_${round}_back.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    lassign [router_violations $reports/eco_drc_${round}_back.rpt] violations
+  }
+  puts "ECO round $round: $violations router violations"
+  if {$violations > 0} {
+    error "ECO round $round left $violations router violations"
+  }
 
   set spef $::env(ECO_BUILD)/eco_round_$round.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -192,22 +234,118 @@ set ::clock_tree_built 1
 read_constraints
 report_b0 before
 
+# DELAY-LINE MACROS
+# The M7 straps at a 10.8 um pitch leave few tracks over the delay-line macros. Nets forced onto
+# M5 to M7 next to them left shorts on M6 and end-of-line faults at the macros' pin edges and in
+# the channel along the south edge, which the router did not clear. Nets with a macro pin, and
+# nets whose pins come within 5 um of a delay-line macro, therefore keep the full layer range.
+set delay_line {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_back/u_delay/* [string map {\\ {}} [$inst getName]]]} {
+    set box [$inst getBBox]
+    lappend delay_line [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc sta_pin {iterm} {
+  get_pins [pin_pattern [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc near_delay_line {net} {
+  global delay_line dbu
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  set span [pin_span $net]
+  if {$span eq ""} {
+    return 0
+  }
+  lassign $span x0 y0 x1 y1
+  set keep_off [expr {5 * $dbu}]
+  foreach macro $delay_line {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 < $mx1 + $keep_off && $x1 > $mx0 - $keep_off && $y0 < $my1 + $keep_off && $y1 > $my0 - $keep_off} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net with pins on both sides of a delay-line macro goes round its north end on the A0 routes,
+# 100 to 180 um of wire for a span of about 40 um. Its driver stands at the pin edge already, so
+# such a net near the slew limit gets one buffer above the middle of the macro, which halves the
+# detour. repair_design does not see these detours and leaves the nets as they are. The buffer
+# adds about 12 ps to the paths from the delay line to the egress registers, so a net that still
+# meets the limit keeps its route where its setup slack is under 25 ps.
+proc across_delay_line {net} {
+  global delay_line
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return {}
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  if {$slew <= 90 && [get_property [sta_pin $driver] slack_max] < 25} {
+    return {}
+  }
+  set span [pin_span $net]
+  if {$span eq ""} {
+    return {}
+  }
+  lassign $span x0 y0 x1 y1
+  foreach macro $delay_line {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 <= $mx0 && $x1 >= $mx1 && $y0 < $my1 && $y1 > $my0} {
+      return $macro
+    }
+  }
+  return {}
+}
+
 # ROUNDS OF SLEW AND HOLD REPAIR
 # A data net near the slew limit on the A0 routes runs around the crowded band south of the delay
 # line from a driver of the largest size, and buffering it cost up to 190 ps of setup on the paths
-# from the delay line to the egress registers. Such nets are routed again on M5 to M7 instead,
-# which changes no cell. Nets that this pushes near the limit get the same in the next round.
-# repair_design takes what the last round but one still finds, and the last round routes again
-# the nets near the limit after it.
+# from the delay line to the egress registers. Such nets away from the delay line are routed again
+# on M5 to M7 instead, which changes no cell. Nets that this pushes near the limit get the same in
+# the next round. repair_design takes what is still near the limit in the last round, or as soon
+# as no net is left to force.
 set hold_margin 5
 set slew_margin 8
-set rounds 6
+set rounds 3
+set unforced [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set start [cell_states $block]
   set nets [slow_nets $reports/eco_round_${round}_slew.rpt $slew_margin]
   if {$round > 1 && [llength $nets] == 0} {
     break
   }
+  set forced [lmap net $nets { if {[dict exists $unforced [$net getName]] || [near_delay_line $net]} continue; set net }]
+  set last [expr {$round == $rounds || [llength $forced] == 0}]
   global_route -start_incremental
   lock_cells
 
@@ -227,20 +365,45 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   puts "ECO round $round: [llength $nets] nets within $slew_margin% of the slew limit or over it"
-  if {[llength $nets] > 0} {
-    tool_step net_layers [lmap net $nets { $net getName }] M5-M7
+  set across 0
+  foreach net $nets {
+    set macro [across_delay_line $net]
+    if {$macro ne ""} {
+      # 3 um above the macro clears its 2 um halo
+      lassign $macro mx0 my0 mx1 my1
+      set x [expr {($mx0 + $mx1) / 2.0 / $dbu}]
+      set y [expr {$my1 / $dbu + 3.0}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [pin_pattern [string map {\\ {}} [$net getName]]]] \
+        -location [list $x $y] -buffer_name macro_hop -net_name macro_hop_net
+      incr across
+    }
   }
-  if {$round == $rounds - 1 && [llength $nets] > 0} {
+  puts "ECO round $round: $across nets across the delay line buffered above it"
+  mark_new slew_buffer
+  if {$last} {
+    set forced {}
     repair_design -slew_margin $slew_margin
     mark_new slew_buffer
+
+    # Setup by the wire estimates of the new nets
+    if {[sta::worst_slack_cmd max] < 0} {
+      repair_timing -setup
+      mark_new setup_buffer
+    }
+  } else {
+    puts "ECO round $round: [llength $forced] of them forced onto M5 to M7"
+    tool_step net_layers [lmap net $forced { $net getName }] M5-M7
   }
-  set spef [route_round $round $start $nets]
+  set spef [route_round $round $start $forced]
   report_b0 round_$round
+  if {$last} {
+    break
+  }
 }
 
 # CHANGES BY CLASS
 set changes [open $reports/eco_changes.tsv w]
-set classes [dict create slew_buffer 0 hold_buffer 0 resized 0 moved 0]
+set classes [dict create slew_buffer 0 setup_buffer 0 hold_buffer 0 resized 0 moved 0]
 dict for {name state} [cell_states $block] {
   if {[dict exists $a0_cells $name]} {
     set before [lindex [dict get $a0_cells $name] 0]
