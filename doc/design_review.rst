@@ -63,12 +63,12 @@ First review
      - Registers in the delay-line channels need 110% of the rows.
      - serious
      - No registers in the channels; 20 um channels with hold buffers only.
-     - placement runs; floorplan check (keep-outs and channels)
+     - placement runs; floorplan check (keep-outs and channels). Not met by the layout: the routed A0 of Route 03 has 956 delay-line registers in the channels between the macros, which no blockage keeps out; their clock wires go round the macros (runs, Route 03 and B0 ECO 01)
    * - R10
      - Flow-link outputs miss their budget from a far clock pin.
      - serious
      - Clock pin under the link gap, a branch north on M7, SLVT branch and registers.
-     - routed timing of ``flm_tx_*`` at SS in the whole sign-off of Route 02 (output setup -12.8 ps on 84 outputs, open) with the branch's insertion from the clock check (151.1 ps at SS against 154 ps)
+     - routed timing of ``flm_tx_*`` at SS in the whole sign-off of Route 03, layout M (output setup passes at every corner), with the branch's insertion from the clock check (157.9 ps at SS against the first plan's 154 ps; the plan's budget table gives the split)
    * - R11
      - One SipRound per cycle needs SLVT, and five units exceed the cell estimate.
      - serious
@@ -83,7 +83,7 @@ First review
      - B0 hold fixes exhaust the 4% ECO budget.
      - serious
      - Early SRAM clocks; A0 hold margin from the hold-slack histogram.
-     - A0 hold-slack histogram at SS and FF (runs, Clock tree 01 and Route 02: no endpoint under 10 ps in the final views, worst +10.4 ps at FF in the whole sign-off); B0 cell count not yet run
+     - A0 hold-slack histogram at SS and FF (runs, Clock tree 01 and Route 02); B0 ECO 01 on layout M: A0 meets hold under B0's 10 ps uncertainty (+4.1 ps at FF), and the ECO changes 184 cells (0.14%), 5 of them hold buffers
    * - R14
      - The link clock branch is longer than planned.
      - minor

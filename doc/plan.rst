@@ -160,16 +160,40 @@ Clocks
 ------
 
 ``core_clk`` enters at the south edge and drives one tree, with the trunk on M5
-and above and an insertion of about 250 ps at SS. ``cfg_clk`` is a gated branch
-of it (the gate's enable is ``cfg_clken``) and is balanced with the rest.
+and above. ``cfg_clk`` is a gated branch of it (the gate's enable is
+``cfg_clken``) and is balanced with the rest. Synthesis maps each enable group
+to a clock gate, and the flow sizes the 2,709 gates to ``ICGx2`` in SLVT, so
+that each drives its eight registers without a buffer of its own. We planned
+an insertion of about 250 ps at SS. The routed tree reaches most registers at
+260 to 300 ps (mean 283 ps); the latest, at 373 ps, are the delay line's
+registers in the channels between its macros, whose clock wires go round the
+macros. The flow gives the loads beyond a macro a buffer of their own, which
+keeps their edges under the limit but not their arrival. The main tree spreads
+over 124 ps at SS, which setup and hold repair take into account; sign-off's
+port-register check bounds it where it matters.
 
 The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
-timed from the clock pin. Clock insertion to the ``flm_tx_`` output registers,
-their clock to output and the port buffer must fit in it. The registers take a
-branch at the root that runs straight north on M7 to one leaf level (about
-140 ps at SS), and the branch, the registers and the port buffers are SLVT.
-These registers are clocked apart for pin timing and are fed by a staging
-register on the main tree.
+timed from the clock pin. Its output registers take a branch at the root that
+runs straight north on M7 to a hub buffer among them and one leaf level, with
+no clock gate (synthesis leaves these registers ungated). The registers are
+``SDFHx4`` in SLVT, and the gate and port buffer ahead of each pin are sized
+and kept. The budget then splits as follows (SS, routed):
+
+=============================  ========
+Term                           ps
+=============================  ========
+Pin, root and repeater         81
+Hub and leaf                   81
+Clock to output                46
+Gate, port buffer and wire     34
+OCV (5% of the branch)         8
+Total                          about 250
+=============================  ========
+
+The branch is thus about 160 ps, above the 140 ps that we first planned, and
+the outputs still fit their budget because the registers are faster and no
+clock gate sits in the branch. These registers are clocked apart for pin
+timing and are fed by a staging register on the main tree.
 
 SRAM clock pins are taken off before tree synthesis and joined to the register
 tree after it, 30 to 40 ps early. That gives the compare cycle time and gives

@@ -116,5 +116,54 @@ The drop of layout C was 10 to 17 mV almost everywhere, 23 mV at the west
 edge. An even drop points at the mesh rather than the cell rails; the plan's
 power section derives the new grid and the bump array.
 
-Not run here: the whole sign-off of these layouts (see the README for the
+Whole sign-off of layout K, and layout M
+----------------------------------------
+
+Layout K, built again from the committed flow, went through the sign-off
+command with four jobs. The run was stopped after 60 minutes, once 22 checks
+had reported, to give its slot to layout M. Its lines::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  power        3 of 3 items passed
+  FAIL  ir           2 of 3 items passed
+        fail pending/*: nothing fails under the pending row synp:ir: remove the row
+  FAIL  electrical   19 of 20 items passed
+        fail pending/slew/*: nothing fails under the pending row synp:electrical:slew/*
+  FAIL  slack        35 of 37 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row ...
+        fail output_setup/func/SS: -0.002914 ns (at least 0), flm_tx_valid$_DFF_P_/QN to
+             flm_tx_valid; 3 of 763 endpoints miss
+
+Setup at SS inside the block, the slews and the static drop passed; only
+three link outputs missed, by up to 2.9 ps. Their path went through a buffer
+that fed both the output gate and the register's other loads (17.7 ps), which
+the repeater removal before the tree had left because it served more than
+one load. Removing such buffers before the tree (layout L) moved placement
+enough to cost 19 ps elsewhere (``hdr_out_data``), so the removal now runs in
+the routing repair stage instead, on the routed design, where 123 such buffers
+were taken off (layout M: +6.5 ps at SS in the flow).
+
+Whole sign-off of layout M
+--------------------------
+
+The whole run of layout M (83 minutes, excerpt in ``runs/signoff_03.txt``)
+ends SIGNOFF FAIL with 27 checks passing. Setup passes at every corner
+(+9.1 ps inside the block and +2.5 ps at the link outputs at SS), hold
+passes (+8.8 ps worst), no pin is over a slew limit, and the static drop is
+1.29% on VDD and 1.63% on VSS. Only the clock check fails::
+
+  fail port_skew/func/SS/core_clk: 0.071782 ns (at most 0.041665),
+       u_back/u_delay/header[295]$_DFFE_PP_/CLK at 0.3484, mean 0.2766;
+       10 of 1813 port registers over
+
+The late port registers are delay-line registers placed in the channels
+between the delay-line macros. Their clock comes over a wire that crosses a
+macro, through the buffer that the flow now puts beyond it, so it arrives
+70 ps after the mean. The plan wanted no registers in those channels, and no
+blockage keeps them out. The next attempt is a placement blockage over the
+channels, or a region that holds the delay line's registers north of the
+macros, judged at placement by the clock arrivals of the port registers.
+
+Not run here: the whole sign-off of the earlier layouts (see the README for the
 run on the committed flow).

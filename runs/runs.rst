@@ -33,9 +33,13 @@ R3 G       Route 03     final            3.08      0.00       6.10       4139   
 R3 H       Route 03     final            0.04      0.00       9.17       4810      0      42846    a59545c
 R3 I       Route 03     final            -0.08     -0.08      9.69       4497      0      42786    a59545c
 R3 J       Route 03     final            0.86      0.00       9.69       3588      0      42856    a59545c
+R3 K       Route 03     final            1.22      0.00       9.03       3668      0      42888    9409f5a
+R3 L       Route 03     final            -19.18    -49.65     8.15       3626      0      43241    9409f5a
+R3 M       Route 03     final            6.54      0.00       9.08       3668      0      42895    cd1394b
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
-of Route 03 differ from their commit only in the flow scripts that the
-record describes for each; the flow that they led to is committed after
-them, and its layout is the one in the README.
+and L of Route 03 differ from their commit only in the flow scripts that the
+record describes for each. Layout K was built again from 95300e9 as the first
+whole sign-off of the current flow, and layout M from cd1394b is the one in the
+README.

@@ -1,0 +1,237 @@
+Integration notes
+=================
+
+Tuttlingen-SYNP (module ``synp``) is one slice of the scrubbing chip, and the
+chip holds eight copies. Each copy is a hardened ASAP7 block of one flat level
+with its own clock tree, power grid up to M9 and scan chains. Ports and registers
+are specified in the interface notes (Interface), and the floorplan and clocking
+are derived in the plan (Plan). The figures below come from the routed database
+of the current flow unless a line names another source.
+
+Outline and pins
+----------------
+
+The block is 336.312 um (west to east) by 225.720 um (south to north), from
+the DEF's die area. The core sits 2.16 um inside the die on every side. All
+signal pins are on the die edge, on M4 to M7, and the supply pins are the M9
+straps over the whole block. Nothing of the chip may route over the block,
+because the abstract closes M1 to M9 over the outline.
+
+==========================================  =====  ======  ==============  ======================
+Ports                                       Edge   Pins    Layers          Span along the edge
+==========================================  =====  ======  ==============  ======================
+``hdr_in_*`` (``hdr_in_ready`` out)         west   579     M4, M6          y 2.2 to 223.5 um
+``hdr_out_*`` (``hdr_out_ready`` in)        east   579     M4, M6          y 2.7 to 219.6 um
+``flm_tx_*``                                north  130     M5, M7          x 156.5 to 180.1 um
+``flm_rx_*``                                north  130     M5, M7          x 156.2 to 178.7 um
+``axi_*``                                   south  106     M5, M7          x 2.2 to 68.3 um
+``cfg_clken``, ``cfg_rst_n``                south  2       M5, M7          x 70.7 um
+``core_rst_n``                              south  1       M5              x 119.1 um
+``scan_en``                                 south  1       M5              x 148.7 um
+``core_clk``                                south  1       M5              x 168.1 um
+``scan_in[i]``, ``scan_out[i]``             south  32      M5              pairs 16.6 um apart, from
+                                                                           x 77.9 (chain 0) to
+                                                                           329.0 um (chain 15)
+``VDD``                                     top    1       M9              15 straps, x 18.36 um + k * 21.6
+``VSS``                                     top    1       M9              16 straps, x 7.56 um + k * 21.6
+==========================================  =====  ======  ==============  ======================
+
+The link pins sit over the gap between the two middle ways of the flow table,
+and the clock pin over the gap between the delay-line pairs, directly south of
+them. The flow manager's route therefore leaves the block at about x = 170 um on
+the north edge.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Rails on M1 and M2,
+straps on M5 and M6, and a mesh on M8 and M9 joined to them through M7 carry
+the current to the M9 straps, which are the block's supply pins. They run south
+to north, 2.0 um wide, over the whole height of the core, and the two nets
+alternate every 5.4 um (VDD at x = 12.96 + 10.8 k um, VSS at 7.56 + 10.8 k um).
+
+The sign-off feeds the grid from the chip's power bumps above the block:
+columns 43.2 um apart and rows 25 um apart, the rails in alternate rows,
+centred on the die (40 VDD and 32 VSS bumps). A bump's 16 um pad feeds the
+nearest M9 strap of its rail at three points 6 um apart. The chip's bump plan
+must give the block at least this feed, or the block's drop rises. The plan
+(doc/plan.rst, Power) derives the grid and the array.
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+Static drop limit, chip and block      2% of the supply on each rail, shared
+Block's share of the limit             up to 1.7% from the bumps to the cells; 0.3% is left to the package
+                                       and the bumps
+Macro power for the drop analysis      3 mW per 256x128 and 64x256, 2 mW per 256x64
+                                       (52 mW for the 20 macros)
+Power at the bench workload            203 mW (whole sign-off of the A0 layout at commit cd1394b)
+Static drop measured                   1.29% on VDD and 1.63% on VSS (same run)
+=====================================  ===============================================
+
+Clocks
+------
+
+``core_clk`` runs at 833.3 ps (1.2 GHz). ``cfg_clk`` is ``core_clk`` through
+a clock gate inside the block whose enable is the ``cfg_clken`` input, so it
+runs at 1666.6 ps. The chip's clock generator must assert ``cfg_clken`` in
+every other ``core_clk`` cycle. The port is timed like a data input on
+``core_clk`` (333.3 ps), and it carries the phase of ``cfg_clk`` across the
+boundary. The chip's AXI4-Lite master must be clocked on that same phase,
+since the AXI4-Lite budgets count from ``cfg_clk``. There are no asynchronous
+domains, and the only crossings are the two reset inputs.
+
+One tree is built from the clock pin, on M5 to M7, with SLVT buffers. The
+SRAM clock pins are hung on it about 35 ps ahead of the registers. The
+``flm_tx_`` output registers (130) take a branch of their own from a buffer at
+the clock pin, straight north on M7 to a hub buffer and one level of leaf
+buffers under the link pins. The figures below are from the routed database of
+Route 03, layout A (runs' folder); the link branch of the released layout is
+about 10 ps later and its clock to output about 20 ps shorter.
+
+============================================  ==============  ==============  ==============
+After the edge at ``core_clk``                SS              TT              FF
+============================================  ==============  ==============  ==============
+Register at the mean, early to late           258 to 304 ps   199 to 233 ps   168 to 195 ps
+Link outputs, clock to output                 199 to 246 ps   167 to 207 ps   152 to 189 ps
+Clock tree paths in the timing model          134 to 354 ps   121 to 283 ps   117 to 245 ps
+============================================  ==============  ==============  ==============
+
+The port budgets of the header, receive and AXI4-Lite ports count from the
+mean clock arrival at the block's registers. The written constraints name the
+register nearest that mean as the reference pin of each budget. The neighbors
+on these ports must therefore be clocked with the block's registers, which is
+what a chip tree does when it balances the block by its insertion delay.
+
+The ``flm_tx_`` outputs are timed from the clock pin instead. The block leaves
+542 ps of the 833.3 ps period to the route to the flow manager, which holds
+when the manager's registers see the edge no earlier than the block's clock
+pin. A chip tree that balances the block by its main-tree insertion puts the
+block's pin about 260 to 300 ps (SS) ahead of the manager's registers. The
+link route gains that lead for setup. For hold at the manager, its minimum
+delay must then cover the lead less the earliest clock to output, plus the
+manager's own hold time: about 60 to 100 ps at SS and 15 to 45 ps at FF. A chip
+tree that reads the clock-tree paths of the timing model must be told that the
+shortest one (134 ps at SS) belongs to these 130 registers, not to the main
+tree.
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in the
+constraints. The clock uncertainty is 25 ps for setup and 5 ps for hold, with
+5% early and late derates on cells and wires (10% on the SRAM macros, which
+have only a typical view). The limits are 120 ps transition on data, 60 ps on
+clocks, and a fanout of 32. In each row the budget is the time outside the
+block, and the minimum is 0.
+
+==============  ======================================================  ============  ============  ========
+Group           Ports                                                   Clock         Counted from  Budget
+==============  ======================================================  ============  ============  ========
+header in       ``hdr_in_valid``, ``hdr_in_data``, ``hdr_in_meta``,     ``core_clk``  mean arrival  333 ps
+                ``hdr_in_last``, ``hdr_out_ready`` (inputs)
+header out      ``hdr_in_ready``, ``hdr_out_valid``, ``hdr_out_data``,  ``core_clk``  mean arrival  333 ps
+                ``hdr_out_meta``, ``hdr_out_last`` (outputs)
+link receive    ``flm_rx_valid``, ``flm_rx_data``, ``flm_rx_credit``    ``core_clk``  mean arrival  542 ps
+link transmit   ``flm_tx_valid``, ``flm_tx_data``, ``flm_tx_credit``    ``core_clk``  clock pin     542 ps
+registers       ``axi_*``, inputs and outputs                           ``cfg_clk``   mean arrival  833 ps
+control, scan   ``cfg_clken``, ``scan_in``, ``scan_out``                ``core_clk``  mean arrival  333.3 ps
+core reset      ``core_rst_n``                                          ``core_clk``  mean arrival  333.3 ps
+register reset  ``cfg_rst_n``                                           ``cfg_clk``   mean arrival  666.6 ps
+==============  ======================================================  ============  ============  ========
+
+Both reset inputs are asynchronous at the pin and enter only through their
+synchronizers. Their paths are bounded to one period of the synchronizer's
+clock (``set_max_delay -ignore_clock_latency``) and have no hold check.
+``scan_en`` is held at 0 in the functional mode.
+
+In the shift mode (``synp_shift.sdc``) the clock ``shift_clk`` is defined on
+``core_clk`` at 10,000 ps, and every port has 4,000 ps (40%) against the mean
+arrival. The resets are bounded to 10,000 ps.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized in its
+own domain by three register stages, so it acts three cycles after the pin
+falls and ends three cycles after the pin rises. The ``cfg_rst_n`` synchronizer
+runs on ``cfg_clk``, so ``cfg_clken`` must toggle while that reset is held. No
+port accepts a transfer while the logic behind it is in reset.
+
+* ``core_rst_n``: every header in flight is lost, the link queues empty and
+  the transmit credits return to zero, and the table is cleared over 256
+  cycles after the reset ends. ``hdr_in_ready`` stays low until the clear
+  ends, and ``flm_rx`` beats are ignored during the reset. Keys and settings
+  keep their values.
+* ``cfg_rst_n``: keys, MSS table and settings return to their reset values,
+  so ENABLE is clear and every SYN and every ACK that misses is punted.
+  ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until the reset
+  ends and are high in the first ``cfg_clk`` cycle after it. Counters keep
+  their values.
+
+The flow link asks for an order between the block and the flow manager. Each
+sender leaves reset with no credits, and each receiver grants its queue depth,
+one credit a cycle, starting 32 cycles after its own reset ends. The block's
+core domain and the manager's end of the link must therefore leave reset
+within 32 ``core_clk`` cycles of each other, counted after the block's three
+synchronizer stages. The manager is reset by the same ``core_rst_n``. It may
+send on ``flm_rx`` only with credits, so it sends nothing until the block has
+granted them. Each of the block's two resets may also be asserted alone
+(Interface, Resets).
+
+Scan and shift mode
+-------------------
+
+The block has 16 scan chains of 1,366 to 1,370 flops (21,916 in all), stitched
+by location after placement. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and both ports of a chain lie next to each other on the south
+edge. ASAP7's scan flops have only an inverted output, so data is inverted
+along a chain, and the pattern tool takes each chain's parity from the netlist.
+The order of each chain is in ``scan_chains.txt`` in the flow's build folder.
+
+Shift runs at 100 MHz on ``core_clk`` with ``scan_en`` high. Every clock gate
+takes ``scan_en`` on its test enable, so ``cfg_clk`` equals ``core_clk`` in
+shift and there is one shift clock. While ``scan_en`` is high the ``flm_tx_``
+outputs are held low, so the flow manager sees no beats during shift. The
+``flm_tx_`` output registers sit at the end of the chain of the middle strip.
+The SRAM macros are not in the chains.
+
+Views
+-----
+
+The views are built from one routed database by ``make views`` (Hand-off
+views). A0 and B0 each have their own set from their own database, and each
+set records the checksums of the database and the GDS it came from.
+
+=================================================  ==========================================================
+View                                               Use
+=================================================  ==========================================================
+``synp.gds``                                       the block's layout; the SRAM macros are empty cells,
+                                                   because the kit's SRAMs have no layout
+``synp.lef``                                       placement and routing of the chip
+``synp.v``                                         chip netlist and equivalence; no fillers, decaps or taps
+``synp.spef``                                      flat timing of the chip; one RC corner for SS, TT and FF
+``synp_func.sdc``, ``synp_shift.sdc``              block constraints by mode, reading without any other file
+``synp_ss.lib``, ``synp_tt.lib``, ``synp_ff.lib``  timing models of the functional mode; output arcs at
+                                                   nominal delay, input checks with the block's derates,
+                                                   no clock uncertainty and no port drivers
+=================================================  ==========================================================
+
+Known limits
+------------
+
+* The A0 block is not signed off. Its last whole sign-off run passes every
+  check but the clock check, where 10 of 1,813 port registers (delay-line
+  registers in the channels between the macros) arrive up to 72 ps after
+  the mean at SS, against 41.7 ps. The header budgets count from the mean,
+  so these registers take their inputs up to 30 ps later than the budget
+  assumes.
+* B0 has had no whole sign-off run (see the README).
+* The SRAM macros have only a typical timing view, which serves every corner
+  with a 10% derate, and no layout.
+* The kit's extraction rules have one RC corner, so SPEF and timing have no RC
+  spread.
+* The timing models cover the functional mode only, and carry no power data.
+* The reference registers in the written constraints belong to the database
+  that they were written from. The B0 database gets its own constraints.
+* The views hold no scan-chain description beyond the netlist.
