@@ -1,6 +1,8 @@
 # SETTINGS
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record in a release run writes runs/signoff.csv, to be committed with the run's commit named.
+SIGNOFF_FLAGS ?=
 CONFIG = signoff/synp.toml
 CONFIG_B0 = signoff/synp_b0.toml
 
@@ -38,8 +40,8 @@ early: place
 # The sign-off command runs first, and the project's own checks run even where it fails.
 # A0 is judged first, then the B0 ECO, one whole run at a time.
 signoff: layout eco
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff; a0=$$?; \
-	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) --out build/signoff_b0; b0=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; a0=$$?; \
+	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b0; b0=$$?; \
 	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 && exit $$((a0 || b0))
 
 # LANDING CHECKS

@@ -19,8 +19,10 @@ SCAN_CHAINS = 16
 SCAN_SPREAD_PCT = 10
 UTIL_START_PCT = 52
 UTIL_TOLERANCE_PCT = 1
-CLOCK_INSERTION_PS = 250
-CLOCK_LINK_PS = 140
+# The plan's figures for the latest register and the latest flow-link register at SS (doc/plan.rst,
+# Clocks: first planned at 250 and 140 ps, corrected to what the tree's structure reaches).
+CLOCK_INSERTION_PS = 300
+CLOCK_LINK_PS = 150
 CLOCK_MARGIN_PCT = 10
 
 export CHECK_LEFS

@@ -163,14 +163,25 @@ Clocks
 and above. ``cfg_clk`` is a gated branch of it (the gate's enable is
 ``cfg_clken``) and is balanced with the rest. Synthesis maps each enable group
 to a clock gate, and the flow sizes the 2,709 gates to ``ICGx2`` in SLVT, so
-that each drives its eight registers without a buffer of its own. We planned
-an insertion of about 250 ps at SS. The routed tree reaches most registers at
-260 to 300 ps (mean 283 ps); the latest, at 373 ps, are the delay line's
-registers in the channels between its macros, whose clock wires go round the
-macros. The flow gives the loads beyond a macro a buffer of their own, which
-keeps their edges under the limit but not their arrival. The main tree spreads
-over 124 ps at SS, which setup and hold repair take into account; sign-off's
-port-register check bounds it where it matters.
+that each drives its eight registers without a buffer of its own. The
+channels between the delay-line macros are kept free of registers by soft
+placement blockages (design review R9), so that no leaf net reaches across a
+macro there, and a clock net that crosses a macro gets the largest tree
+buffer as its driver rather than a buffer of its own beyond the macro.
+
+We first planned an insertion of about 250 ps at SS. The tree cannot reach
+it: from the pin at the middle of the south edge, the registers in the north
+corners lie about 330 um away, with the table's macros across the way, and the
+tree has ten buffer levels and a clock gate on a typical path, at 25 to 30 ps
+a level at SS (read on layout Q from the pin to ``u_back/u_builder/choice[16]``,
+whose arrival is the mean). The routed
+tree of layout Q of Route 04 reaches the registers at 260 to 319 ps (mean
+280 ps) at SS, and spreads over 59 ps; Route 03 and Route 04 record the five
+attempts that brought the latest register from 373 ps down to that. The plan's
+figure is therefore 300 ps for the latest register at SS, which the project's
+clock check holds with its 10% allowance. Every picosecond of insertion costs
+5% OCV on both sides of a path; setup and hold repair take the figure as it
+stands.
 
 The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
 timed from the clock pin. Its output registers take a branch at the root that
@@ -190,7 +201,9 @@ OCV (5% of the branch)         8
 Total                          about 250
 =============================  ========
 
-The branch is thus about 160 ps, above the 140 ps that we first planned, and
+The branch is thus about 155 ps (the plan's figure is now 150 ps, which the
+project's clock check holds with its 10% allowance), above the 140 ps that we
+first planned, and
 the outputs still fit their budget because the registers are faster and no
 clock gate sits in the branch. These registers are clocked apart for pin
 timing and are fed by a staging register on the main tree.

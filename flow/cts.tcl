@@ -355,9 +355,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set sram_buffers $moved
 }
 
-# CLUSTERS ACROSS MACROS
-# A leaf net whose loads lie on both sides of a macro is routed over or round it, and the loads
-# beyond the macro then see slow edges. Those loads get a buffer of their own beside them.
+# NETS ACROSS MACROS
+# A clock net whose loads lie beyond a macro from its driver is routed over or round the macro, and
+# those loads see slow edges. Its driver gets the largest tree cell. No buffer is added beside the far
+# loads: in layout M such buffers stood on up to five levels of one path, each about 22 ps at SS, and
+# the latest register came at 373 ps (414 ps in layout N). Without them (layout P), the latest came at
+# 316 ps and the worst clock edge stayed under 45 ps at TT.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -380,55 +383,33 @@ proc macro_between {x1 y1 x2 y2} {
   return 0
 }
 
-set split_nets 0
+set sized_drivers 0
+set largest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set source [driver $net]
-  if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+  if {$source eq "" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^BUFx(16f|24)_} [[[$source getInst] getMaster] getName]]} {
     continue
   }
   lassign [location $source] source_x source_y
-  set far {west {} east {}}
-  set near 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [location $iterm] x y
     if {[macro_between $source_x $source_y $x $y]} {
-      dict lappend far [expr {$x < $source_x ? "west" : "east"}] [list $x $y [sta_pin $iterm]]
-    } else {
-      incr near
+      [$source getInst] swapMaster $largest
+      incr sized_drivers
+      break
     }
-  }
-  if {$near == 0} {
-    continue
-  }
-
-  # The new buffer stands at the load nearest the middle of its group, where there is room.
-  dict for {side loads} $far {
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set mean_x [expr {[tcl::mathop::+ {*}[lmap entry $loads { lindex $entry 0 }]] / [llength $loads]}]
-    set mean_y [expr {[tcl::mathop::+ {*}[lmap entry $loads { lindex $entry 1 }]] / [llength $loads]}]
-    set place [lindex [lsort -real -index 0 [lmap entry $loads {
-      list [expr {abs([lindex $entry 0] - $mean_x) + abs([lindex $entry 1] - $mean_y)}] {*}[lrange $entry 0 1]
-    }]] 0]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap entry $loads { lindex $entry 2 }] \
-      -location [lrange $place 1 2] -buffer_name clock_across -net_name clock_across_net
-    incr split_nets
-  }
-
-  # The wire to the new buffers still crosses the macro, so its driver gets the largest tree cell.
-  set master [[[$source getInst] getMaster] getName]
-  if {[llength [dict get $far west]] + [llength [dict get $far east]] > 0 && ![regexp {^BUFx(16f|24)_} $master]} {
-    [$source getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   }
 }
-puts "CTS $split_nets clock nets split at a macro"
+puts "CTS $sized_drivers clock drivers sized up for a net across a macro"
 
 # LEGAL PLACEMENT
 global_connect

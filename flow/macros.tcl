@@ -79,6 +79,23 @@ foreach slice $slices orientation {MY R0 MY R0} {
   set x [expr {$x + $width + 2 * $halo + ($orientation eq "MY" ? $pair_channel : $clock_gap)}]
 }
 
+# DELAY-LINE CHANNELS
+# The channels between the delay-line macros hold only the buffers that the repairs put in (design
+# review R9). Registers there take their clock from across a macro, and their leaf wires go round
+# it: in layout M the delay line's port registers in the channels came 70 to 95 ps after the mean.
+# Soft blockages keep the global placer out; the repairs and the legalizer may still use the rows.
+set line_insts {}
+foreach slice $slices {
+  lappend line_insts [lindex [dict get $delay $slice] 0]
+}
+for {set i 0} {$i < [llength $line_insts] - 1} {incr i} {
+  set west [[lindex $line_insts $i] getBBox]
+  set east [[lindex $line_insts [expr {$i + 1}]] getBBox]
+  set top [expr {max([$west yMax], [$east yMax]) + round($halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [$core yMin] [$east xMin] $top]
+  $blockage setSoft
+}
+
 # KEEP-OUTS
 # The taps step cuts the rows back to these halos.
 set margin [expr {round($halo * $dbu)}]
