@@ -84,6 +84,12 @@ check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
 	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
 	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
 
+# DELAY-LINE CHANNELS
+# Cells by class in the channels between the delay-line macros. A count for the run records, with
+# no bound of its own.
+report-channels: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/channel_cells.tcl,channels,channel_,CHECK_DB=$(CHECK_ROUTED_DB))
+
 # X PROPAGATION
 # The simulator's run that writes the log is in the tools' make include.
 XPROP_LOG ?= $(CHECK_BUILD)/xprop.log
@@ -99,4 +105,4 @@ check-all: check-slvt check-hold check-cells check-util check-scan check-shift c
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all FORCE
+.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all report-channels FORCE

@@ -63,7 +63,7 @@ First review
      - Registers in the delay-line channels need 110% of the rows.
      - serious
      - No registers in the channels; 20 um channels with hold buffers only.
-     - placement runs; floorplan check (keep-outs and channels). Not met by the layout: the routed A0 of Route 03 has 956 delay-line registers in the channels between the macros, which no blockage keeps out; their clock wires go round the macros (runs, Route 03 and B0 ECO 01)
+     - placement runs; floorplan check (keep-outs and channels). Soft placement blockages over the channels since Route 04: the routed A0 of layout Q has 24 delay-line registers left at the channels' edges (987 in layout M of Route 03) 1,187 buffers and inverters and four clock gates there, counted by ``make report-channels`` (runs, Route 04). No check bounds the count
    * - R10
      - Flow-link outputs miss their budget from a far clock pin.
      - serious

@@ -36,10 +36,16 @@ R3 J       Route 03     final            0.86      0.00       9.69       3588   
 R3 K       Route 03     final            1.22      0.00       9.03       3668      0      42888    9409f5a
 R3 L       Route 03     final            -19.18    -49.65     8.15       3626      0      43241    9409f5a
 R3 M       Route 03     final            6.54      0.00       9.08       3668      0      42895    cd1394b
+R4 N       Route 04     final            8.06      0.00       9.39       3233      0      43037    1eb5548
+R4 O       Route 04     final            2.29      0.00       8.85       3282      0      42641    1eb5548
+R4 P       Route 04     final            10.07     0.00       9.31       3345      0      42599    1eb5548
+R4 Q       Route 04     final            6.35      0.00       8.65       3911      0      42528    1eb5548
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
 and L of Route 03 differ from their commit only in the flow scripts that the
 record describes for each. Layout K was built again from 95300e9 as the first
-whole sign-off of the current flow, and layout M from cd1394b is the one in the
-README.
+whole sign-off of that flow, and layout M from cd1394b had the next one.
+Layouts N to P of Route 04 differ from commit 1eb5548 only in the clock-tree
+step that the record describes for each. Layout Q is that commit, and the
+release run built it again from a clean checkout, to the same DEF.

@@ -13,7 +13,7 @@ timing ECO (hold uncertainty 10 ps, data transition 90 ps).
 
 ![Layout of synp after routing and fill](doc/layout.png)
 
-The picture is of the A0 layout of commit cd1394b (layout M of Route 03 in the
+The picture is of the A0 layout of commit 1eb5548 (layout Q of Route 04 in the
 runs' folder): the sixteen table macros in two rows across the north, the four
 delay-line macros along the south edge, header input on the west, header
 output on the east, the flow link on the north edge and the register port and
