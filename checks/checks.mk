@@ -90,6 +90,21 @@ check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
 report-channels: $(CHECK_ROUTED_DB)
 	$(call openroad_check,checks/channel_cells.tcl,channels,channel_,CHECK_DB=$(CHECK_ROUTED_DB))
 
+# HAND-OFF VIEWS
+# The timing models against the block's own timing, one corner a session, and the abstract against
+# the DEF. Figures for the views' notes, run by hand after make views_of.
+STA ?= sta
+VIEWS_CHECK_CORNERS = ss tt ff
+
+report-views: $(VIEWS_DIR)/synp.lef $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/synp_$(corner).lib)
+	@mkdir -p $(CHECK_BUILD)
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  VIEWS_CORNER=$$corner CHECK_BUILD=$(CHECK_BUILD) $(STA) -no_splash -threads $(CHECK_THREADS) -exit \
+	    checks/views_timing.tcl > $(CHECK_BUILD)/views_timing_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_BUILD)/views_timing_$$corner.log; exit 1; }; \
+	done
+	python3 checks/views_abstract.py $(VIEWS_DIR)/synp.lef $(FLOW_BUILD)/6_final.def
+
 # X PROPAGATION
 # The simulator's run that writes the log is in the tools' make include.
 XPROP_LOG ?= $(CHECK_BUILD)/xprop.log
@@ -105,4 +120,4 @@ check-all: check-slvt check-hold check-cells check-util check-scan check-shift c
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all report-channels FORCE
+.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all report-channels report-views FORCE

@@ -85,17 +85,26 @@ One tree is built from the clock pin, on M5 to M7, with SLVT buffers. The
 SRAM clock pins are hung on it about 35 ps ahead of the registers. The
 ``flm_tx_`` output registers (130) take a branch of their own from a buffer at
 the clock pin, straight north on M7 to a hub buffer and one level of leaf
-buffers under the link pins. The figures below are from the routed database of
-Route 03, layout A (runs' folder); the link branch of the released layout is
-about 10 ps later and its clock to output about 20 ps shorter.
+buffers under the link pins. The figures below are from the released A0
+layout (layout Q of Route 04, commit 1eb5548). Register arrivals are late
+arrivals without derates (the project's clock check), link outputs are timed
+with the 5% derates, and the clock-tree paths are those that the timing
+models carry.
 
 ============================================  ==============  ==============  ==============
 After the edge at ``core_clk``                SS              TT              FF
 ============================================  ==============  ==============  ==============
-Register at the mean, early to late           258 to 304 ps   199 to 233 ps   168 to 195 ps
-Link outputs, clock to output                 199 to 246 ps   167 to 207 ps   152 to 189 ps
-Clock tree paths in the timing model          134 to 354 ps   121 to 283 ps   117 to 245 ps
+Main-tree registers, earliest to latest       260 to 319 ps   198 to 249 ps   164 to 214 ps
+Main-tree registers, mean                     280 ps          215 ps          181 ps
+Link outputs, clock to output                 193 to 242 ps   153 to 192 ps   132 to 165 ps
+Clock tree paths in the timing model          129 to 319 ps   107 to 252 ps   95 to 217 ps
 ============================================  ==============  ==============  ==============
+
+The timing models must be read with a propagated clock. With an ideal clock,
+OpenSTA takes the model's clock-tree paths off every arc. OpenSTA also times
+the flow-link outputs of the block up to 4.1 ps later (SS) than the models
+say, because it carries the slew of the scan enable through the gate ahead of
+each output buffer (Hand-off views, Timing models).
 
 The port budgets of the header, receive and AXI4-Lite ports count from the
 mean clock arrival at the block's registers. The written constraints name the
@@ -107,12 +116,12 @@ The ``flm_tx_`` outputs are timed from the clock pin instead. The block leaves
 542 ps of the 833.3 ps period to the route to the flow manager, which holds
 when the manager's registers see the edge no earlier than the block's clock
 pin. A chip tree that balances the block by its main-tree insertion puts the
-block's pin about 260 to 300 ps (SS) ahead of the manager's registers. The
+block's pin about 260 to 320 ps (SS) ahead of the manager's registers. The
 link route gains that lead for setup. For hold at the manager, its minimum
 delay must then cover the lead less the earliest clock to output, plus the
-manager's own hold time: about 60 to 100 ps at SS and 15 to 45 ps at FF. A chip
+manager's own hold time: about 70 to 130 ps at SS and 30 to 80 ps at FF. A chip
 tree that reads the clock-tree paths of the timing model must be told that the
-shortest one (134 ps at SS) belongs to these 130 registers, not to the main
+shortest one (129 ps at SS) belongs to these 130 registers, not to the main
 tree.
 
 Port budgets
@@ -199,9 +208,10 @@ The SRAM macros are not in the chains.
 Views
 -----
 
-The views are built from one routed database by ``make views`` (Hand-off
-views). A0 and B0 each have their own set from their own database, and each
-set records the checksums of the database and the GDS it came from.
+``make views`` builds the views of A0 and of B0, each set from its own
+routed database, and ``make views_of`` those of one database (Hand-off
+views). Each set records the checksums of the database and the GDS it came
+from.
 
 =================================================  ==========================================================
 View                                               Use
