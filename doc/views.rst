@@ -231,7 +231,12 @@ the scan enable at 1 it disables the rising clock arc of each of the 2,708
 clock gates, so the registers behind them get no clock in that mode. The
 project's own constraints, read the same way at FF, leave 37,216 endpoints
 unconstrained, so this belongs to the shift-mode timing of the block and not
-to the written file.
+to the written file. The written file's reference pin for the port budgets
+is then unclocked as well, and the port paths drop out of the shift mode. In
+the layout tool, which passes the gates' rising edge, every register is
+clocked and the worst shift hold at FF is 8.65 ps, against 8.1 ps in the
+sign-off run of the same layout. A chip that times the shift mode in OpenSTA
+must keep the case value of the scan enable off the gates' ``SE`` pins.
 
 B0 views
 ~~~~~~~~
