@@ -63,12 +63,12 @@ First review
      - Registers in the delay-line channels need 110% of the rows.
      - serious
      - No registers in the channels; 20 um channels with hold buffers only.
-     - placement runs; floorplan check (keep-outs and channels). Soft placement blockages over the channels since Route 04: the routed A0 of layout Q has 24 delay-line registers left at the channels' edges (987 in layout M of Route 03) 1,187 buffers and inverters and four clock gates there, counted by ``make report-channels`` (runs, Route 04). No check bounds the count
+     - placement runs; floorplan check (keep-outs and channels). Soft placement blockages over the channels since Route 04: the routed A0 of layout Q has 24 delay-line registers left at the channels' edges (987 in layout M of Route 03), with 1,187 buffers and inverters and four clock gates there, counted by ``make report-channels`` (runs, Route 04). No check bounds the count
    * - R10
      - Flow-link outputs miss their budget from a far clock pin.
      - serious
      - Clock pin under the link gap, a branch north on M7, SLVT branch and registers.
-     - routed timing of ``flm_tx_*`` at SS in the whole sign-off of Route 03, layout M (output setup passes at every corner), with the branch's insertion from the clock check (157.9 ps at SS against the first plan's 154 ps; the plan's budget table gives the split)
+     - routed timing of ``flm_tx_*`` at SS in the whole sign-off of Route 04, layout Q (output setup passes at every corner, +2.9 ps at SS), with the branch's insertion from the clock check (155.3 ps at SS against the plan's 150 ps + 10%; the plan's budget table gives the split)
    * - R11
      - One SipRound per cycle needs SLVT, and five units exceed the cell estimate.
      - serious
@@ -83,7 +83,7 @@ First review
      - B0 hold fixes exhaust the 4% ECO budget.
      - serious
      - Early SRAM clocks; A0 hold margin from the hold-slack histogram.
-     - A0 hold-slack histogram at SS and FF (runs, Clock tree 01 and Route 02); B0 ECO 01 on layout M: A0 meets hold under B0's 10 ps uncertainty (+4.1 ps at FF), and the ECO changes 184 cells (0.14%), 5 of them hold buffers
+     - A0 hold-slack histogram at SS and FF (runs, Clock tree 01 and Route 02); B0 ECO 02 on layout Q: A0 meets hold under B0's 10 ps uncertainty (+3.6 ps at FF), and the ECO adds 44 cells (0.03%), 5 of them hold buffers
    * - R14
      - The link clock branch is longer than planned.
      - minor

@@ -65,8 +65,8 @@ Block's share of the limit             up to 1.7% from the bumps to the cells; 0
                                        and the bumps
 Macro power for the drop analysis      3 mW per 256x128 and 64x256, 2 mW per 256x64
                                        (52 mW for the 20 macros)
-Power at the bench workload            203 mW (whole sign-off of the A0 layout at commit cd1394b)
-Static drop measured                   1.29% on VDD and 1.63% on VSS (same run)
+Power at the bench workload            201.5 mW at TT (whole sign-off of layout Q, commit 1eb5548)
+Static drop measured                   1.40% on VDD and 1.49% on VSS (same run)
 =====================================  ===============================================
 
 Clocks
