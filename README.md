@@ -21,25 +21,25 @@ scan pins on the south edge.
 
 ## Targets and results
 
-**A0 passes every check of the sign-off command, but has no SIGNOFF PASS
-yet.** The whole run of layout Q of Route 04 (commit 1eb5548, from a clean
-checkout, `make signoff SIGNOFF_FLAGS=--record`, signoff 1.6d, 95 minutes)
-passed every item of 27 checks and of the clock check, and ended SIGNOFF FAIL
-only because the pending row of the port-register skew, which nothing failed
-under any more, was still listed (runs/signoff_04.txt). Commit 98496ff
-removes the row. The release run of that commit, A0 and B0 one after the
-other, had not ended when this README was written.
+**A0 is signed off: SIGNOFF PASS.** The release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 98496ff, built layout
+Q of Route 04 (the flow of commit 1eb5548, to the same DEF) and ran the
+sign-off command (signoff 1.6d, four jobs): 28 checks pass, and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge
+(runs/signoff_05.txt). The same layout's first whole run (runs/signoff_04.txt)
+had passed every item too, but failed on a pending row that nothing failed
+under any more. runs/signoff.csv holds the release run's figures.
 
-**B0 is not signed off.** The ECO on layout Q (runs/eco_b0_02.rst) touches 44
-cells (0.03%) and meets its limits in its own report; its whole sign-off is
-the second half of the release run.
+**B0 is not signed off yet.** The ECO on layout Q (runs/eco_b0_02.rst) adds 44
+cells (0.03%) and meets its limits in its own report; its whole sign-off, the
+second half of the release run, had not ended when this README was written.
 
 Rows marked "own" come from the project's checks (`make check-all`,
 `check-eco-frozen`, `check-eco-cells`, `equiv_b0`) on the same layouts.
 Figures that rest on the SRAM macros' typical-only timing views and their
 stated power are estimates.
 
-| Item | Target | A0 (layout Q, 1eb5548) | B0 (ECO on that A0) | Source | State |
+| Item | Target | A0 (layout Q, release run of 98496ff) | B0 (ECO on that A0) | Source | State |
 |---|---|---|---|---|---|
 | Clock | 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C | setup +9.2 ps at SS, +95.7 ps at TT, +140.9 ps at FF | +6.5 ps at SS in the ECO stage's report | sign-off, slack | A0 met |
 | Flow-link outputs | 542 ps budget from the pin | +2.9 ps at SS | see clock | sign-off, slack | A0 met |
@@ -67,7 +67,7 @@ stated power are estimates.
 | Frozen in B0 | macros, pins, grid, clock tree | | own check: 20 macros and 156,593 supply shapes unchanged | sign-off, frozen; own, eco_frozen | own check met |
 | Scan chains | 16, lengths within 10% | 16 chains of 1,366 to 1,370, all 21,916 flops; shift simulation 16 of 16 | unchanged | own, scan and shift | met |
 | Control outputs after reset | never unknown | 0 unknown cycles of 352 (four-state simulation) | same RTL | own, xprop | met |
-| Sign-off record | runs/signoff.csv | written by the run of layout M (cd1394b); the release run writes it again | none | sign-off, record | open |
+| Sign-off record | runs/signoff.csv | written by the release run | not yet | sign-off, record | A0 written |
 
 The placed A0 counts 127,584 standard cells, taps and fillers aside, against
 the specification's estimate of about 50,000 (own check `check-cells`):
