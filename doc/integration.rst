@@ -5,8 +5,11 @@ Tuttlingen-SYNP (module ``synp``) is one slice of the scrubbing chip, and the
 chip holds eight copies. Each copy is a hardened ASAP7 block of one flat level
 with its own clock tree, power grid up to M9 and scan chains. Ports and registers
 are specified in the interface notes (Interface), and the floorplan and clocking
-are derived in the plan (Plan). The figures below come from the routed database
-of the current flow unless a line names another source.
+are derived in the plan (Plan). These notes go with release 1.0: A0 is
+layout Q of Route 04 and B0 the timing ECO on it, both signed off in one
+clean-checkout run of commit 98496ff (the runs' record of the release run).
+The figures below come from those databases unless a line names another
+source.
 
 Outline and pins
 ----------------

@@ -30,44 +30,51 @@ antenna, rebuilt, levels, faults and record have nothing to judge
 had passed every item too, but failed on a pending row that nothing failed
 under any more. runs/signoff.csv holds the release run's figures.
 
-**B0 is not signed off yet.** The ECO on layout Q (runs/eco_b0_02.rst) adds 44
-cells (0.03%) and meets its limits in its own report; its whole sign-off, the
-second half of the release run, had not ended when this README was written.
+**B0 is signed off: SIGNOFF PASS.** In the same release run, after synp, the
+sign-off command passed 29 checks on synp_b0 (the B0 ECO on layout Q, B0 ECO
+02 in runs/eco_b0_02.rst), its [frozen] table among them, with antenna,
+rebuilt, levels, faults and record left with nothing to judge
+(runs/signoff_06.txt). The project's own checks passed on both databases, and
+`make signoff` ended with exit 0 after 183 minutes (runs/release_1_0.rst).
+
+**Release 1.0** is this state: A0 and B0 signed off in one clean-checkout run
+of commit 98496ff. Both databases and their views are built by `make signoff`
+and `make views`, and doc/integration.rst is the chip team's note on them.
 
 Rows marked "own" come from the project's checks (`make check-all`,
 `check-eco-frozen`, `check-eco-cells`, `equiv_b0`) on the same layouts.
 Figures that rest on the SRAM macros' typical-only timing views and their
 stated power are estimates.
 
-| Item | Target | A0 (layout Q, release run of 98496ff) | B0 (ECO on that A0) | Source | State |
+| Item | Target | A0 (layout Q, release run of 98496ff) | B0 (ECO on that A0, same run) | Source | State |
 |---|---|---|---|---|---|
-| Clock | 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C | setup +9.2 ps at SS, +95.7 ps at TT, +140.9 ps at FF | +6.5 ps at SS in the ECO stage's report | sign-off, slack | A0 met |
-| Flow-link outputs | 542 ps budget from the pin | +2.9 ps at SS | see clock | sign-off, slack | A0 met |
-| Hold | 0 ps; 5 ps uncertainty (A0), 10 ps (B0) | +8.1 ps worst (shift, FF), +8.4 ps (func, FF) | +11.3 ps at SS, +5.2 ps at FF in the ECO stage's report | sign-off, slack | A0 met |
+| Clock | 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C | setup +9.2 ps at SS, +95.7 ps at TT, +140.9 ps at FF | setup +8.7 ps at SS, +95.6 ps at TT, +141.1 ps at FF | sign-off, slack | met |
+| Flow-link outputs | 542 ps budget from the pin | +2.9 ps at SS | +3.0 ps at SS | sign-off, slack | met |
+| Hold | 0 ps; 5 ps uncertainty (A0), 10 ps (B0) | +8.1 ps worst (shift, FF), +8.4 ps (func, FF) | +3.8 ps worst (shift, FF), +4.4 ps (func, FF) | sign-off, slack | met |
 | Header rate | 1 header per 2 cycles | 2.0 cycles per header | same RTL | sign-off, bench | met |
 | Latency | at most 25 cycles | 23 cycles | same RTL | sign-off, bench | met |
 | Bench, RTL | all runs pass | 15 of 15 | same RTL | sign-off, bench | met |
-| Bench, netlists | all runs pass | 24 of 24 | not run | sign-off, gatesim | A0 met |
+| Bench, netlists | all runs pass | 24 of 24 | 24 of 24 | sign-off, gatesim | met |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | same RTL | sign-off, coverage | met |
 | Mutants | 85% (all), 70% (control) | 96.7%, 100% | same RTL | sign-off, mutants | met |
 | Equivalence | RTL to netlists; B0 to A0 | passes | B0 equal to A0 (equivalence tool) | sign-off, equiv, rtl; own, equiv_b0 | met |
-| Cells | about 50,000 (planned size 100,000 in the locked limits) | 85,252 after synthesis, 127,584 placed (138,343 with taps) | 44 cells added (0.03%, at most 4%) | sign-off, size; own, cells; ECO report | see below |
+| Cells | about 50,000 (planned size 100,000 in the locked limits) | 85,252 after synthesis, 127,584 placed (138,343 with taps) | 44 cells added (0.034% in the sign-off's goal, at most 4%) | sign-off, size; own, cells; ECO report | see below |
 | Utilization | 52% at the start | 51.7% at floorplan | unchanged | own, utilization | met |
-| Router violations, DRC | 0 | 0 and 0 | 0 (router) | sign-off, routing, drc | A0 met |
-| LVS | clean | passes (metal traced to pins; the kit has no device deck) | not run | sign-off, lvs | A0 met |
-| Data slew | 120 ps (A0), 90 ps (B0) | 91.8 ps worst (SS) | no data pin over 90 ps in the ECO stage's report | sign-off, electrical | A0 met |
-| Clock slew | 60 ps | 27.4 ps worst (TT) | frozen tree, no clock pin over 60 ps in the ECO stage's report | sign-off, clocks | A0 met |
-| Port-register skew | 5% of the period (41.7 ps) | 23.4 ps at SS, 0 of 1,814 registers over | same tree | sign-off, clocks | A0 met |
+| Router violations, DRC | 0 | 0 and 0 | 0 and 0 | sign-off, routing, drc | met |
+| LVS | clean | passes (metal traced to pins; the kit has no device deck) | passes | sign-off, lvs | met |
+| Data slew | 120 ps (A0), 90 ps (B0) | 91.8 ps worst (SS) | 82.2 ps worst (SS) | sign-off, electrical | met |
+| Clock slew | 60 ps | 27.4 ps worst (TT) | 27.3 ps worst (TT) | sign-off, clocks | met |
+| Port-register skew | 5% of the period (41.7 ps) | 23.4 ps at SS, 0 of 1,814 registers over | 23.4 ps at SS | sign-off, clocks | met |
 | Clock insertion at SS | plan: 300 ps + 10% (first planned 250 ps) | 319.3 ps latest register, 280 ps mean, main tree spread 59.2 ps | frozen | own, clock | met |
 | Flow-link branch at SS | plan: 150 ps + 10% (first planned 140 ps) | 155.3 ps latest link register | frozen | own, clock | met |
-| Static IR drop | 2% | 1.40% VDD, 1.49% VSS | not run | sign-off, ir | A0 met |
-| Power | reported | 201.5 mW at the bench workload (TT) | not run | sign-off, power | measured |
+| Static IR drop | 2% | 1.40% VDD, 1.49% VSS | 1.40% VDD, 1.49% VSS | sign-off, ir | met |
+| Power | reported | 201.5 mW at the bench workload (TT) | 201.5 mW | sign-off, power | measured |
 | SLVT share | at most 25% of cells | 22.6% | 22.6% | own, slvt | met |
 | Hold-buffer area | under 10% of cell area | 2.93% | 2.93% | own, hold | met |
-| Frozen in B0 | macros, pins, grid, clock tree | | own check: 20 macros and 156,593 supply shapes unchanged | sign-off, frozen; own, eco_frozen | own check met |
+| Frozen in B0 | macros, pins, grid, clock tree | | sign-off: ports, pins, outline, logic, clock tree, V7 to M9 unchanged; own check: 20 macros and 156,593 supply shapes unchanged | sign-off, frozen; own, eco_frozen | met |
 | Scan chains | 16, lengths within 10% | 16 chains of 1,366 to 1,370, all 21,916 flops; shift simulation 16 of 16 | unchanged | own, scan and shift | met |
 | Control outputs after reset | never unknown | 0 unknown cycles of 352 (four-state simulation) | same RTL | own, xprop | met |
-| Sign-off record | runs/signoff.csv | written by the release run | not yet | sign-off, record | A0 written |
+| Sign-off record | runs/signoff.csv | written by the release run | written by the release run | sign-off, record | written |
 
 The placed A0 counts 127,584 standard cells, taps and fillers aside, against
 the specification's estimate of about 50,000 (own check `check-cells`):
@@ -93,7 +100,7 @@ bench; the flow-link transmit queue holds 24 beats against 27 in the worst
 case; throughput loses about one slot in 5,000 when manager operations come at
 six times the planned rate; the flow's timing moves by up to 20 ps from one
 layout to the next on small changes (runs/runs.rst), so A0's setup margin of
-2.9 ps at the link outputs is thin; 24 delay-line registers remain in the
+2.9 ps at the link outputs and B0's hold margin of 3.8 ps (shift, FF) are thin; 24 delay-line registers remain in the
 channels between the delay-line macros, where review R9 wanted none (their
 clock arrivals are within the port-register bound); OpenSTA times the
 flow-link outputs up to 4.1 ps later than the timing models, and the written
