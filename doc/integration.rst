@@ -5,11 +5,11 @@ Tuttlingen-SYNP (module ``synp``) is one slice of the scrubbing chip, and the
 chip holds eight copies. Each copy is a hardened ASAP7 block of one flat level
 with its own clock tree, power grid up to M9 and scan chains. Ports and registers
 are specified in the interface notes (Interface), and the floorplan and clocking
-are derived in the plan (Plan). These notes go with release 1.0: A0 is
-layout Q of Route 04 and B0 the timing ECO on it, both signed off in one
-clean-checkout run of commit 98496ff (the runs' record of the release run).
-The figures below come from those databases unless a line names another
-source.
+are derived in the plan (Plan). These notes go with release 1.0, as
+corrected in release 1.0.1: A0 is layout Q of Route 04 and B0 the timing ECO
+on it, both signed off in one clean-checkout run of commit 98496ff (the runs'
+record of the release run). The figures below come from those databases
+unless a line names another source.
 
 Outline and pins
 ----------------
@@ -24,20 +24,24 @@ because the abstract closes M1 to M9 over the outline.
 Ports                                       Edge   Pins    Layers          Span along the edge
 ==========================================  =====  ======  ==============  ======================
 ``hdr_in_*`` (``hdr_in_ready`` out)         west   579     M4, M6          y 2.2 to 223.5 um
-``hdr_out_*`` (``hdr_out_ready`` in)        east   579     M4, M6          y 2.7 to 219.6 um
-``flm_tx_*``                                north  130     M5, M7          x 156.5 to 180.1 um
-``flm_rx_*``                                north  130     M5, M7          x 156.2 to 178.7 um
-``axi_*``                                   south  106     M5, M7          x 2.2 to 68.3 um
+``hdr_out_*`` (``hdr_out_ready`` in)        east   579     M4, M6          y 3.6 to 221.5 um
+``flm_tx_*``                                north  130     M5, M7          x 156.3 to 180.1 um
+``flm_rx_*``                                north  130     M5, M7          x 156.2 to 178.2 um
+``axi_*``                                   south  106     M5, M7          x 2.2 to 53.2 um
 ``cfg_clken``, ``cfg_rst_n``                south  2       M5, M7          x 70.7 um
-``core_rst_n``                              south  1       M5              x 119.1 um
-``scan_en``                                 south  1       M5              x 148.7 um
+``core_rst_n``                              south  1       M5              x 130.4 um
 ``core_clk``                                south  1       M5              x 168.1 um
+``scan_en``                                 south  1       M5              x 170.1 um
 ``scan_in[i]``, ``scan_out[i]``             south  32      M5              pairs 16.6 um apart, from
                                                                            x 77.9 (chain 0) to
                                                                            329.0 um (chain 15)
-``VDD``                                     top    1       M9              15 straps, x 18.36 um + k * 21.6
-``VSS``                                     top    1       M9              16 straps, x 7.56 um + k * 21.6
+``VDD``                                     top    1       M9              30 straps, x 12.96 um + k * 10.8
+``VSS``                                     top    1       M9              31 straps, x 7.56 um + k * 10.8
 ==========================================  =====  ======  ==============  ======================
+
+Positions are the pins' locations in the released DEF. The supply straps are
+2.0 um wide and run over the whole height of the core, so a rail has a strap
+every 10.8 um and the two rails alternate every 5.4 um.
 
 The link pins sit over the gap between the two middle ways of the flow table,
 and the clock pin over the gap between the delay-line pairs, directly south of
@@ -68,9 +72,17 @@ Block's share of the limit             up to 1.7% from the bumps to the cells; 0
                                        and the bumps
 Macro power for the drop analysis      3 mW per 256x128 and 64x256, 2 mW per 256x64
                                        (52 mW for the 20 macros)
-Power at the bench workload            201.5 mW at TT (whole sign-off of layout Q, commit 1eb5548)
+Power at the bench workload            201.5 mW at TT (release run of commit 98496ff, layout Q)
 Static drop measured                   1.40% on VDD and 1.49% on VSS (same run)
+Static drop, coarser bump array        3.27% on VDD and 3.90% on VSS (``make ir-coarse``)
 =====================================  ===============================================
+
+The last row shows the margin of the bump plan. It is the sign-off's drop
+check on the released A0 database, fed from every other column and every other
+row of each rail's bumps (86.4 um by 50 um, 12 VDD and 8 VSS bumps), with the
+same pads and the same workload. Under such an array the block alone exceeds
+the 2% limit, so the chip's bump plan must keep the planned pitch of 43.2 by
+25 um over the block, or a finer one. The limit applies to the planned array.
 
 Clocks
 ------
@@ -233,13 +245,13 @@ View                                               Use
 Known limits
 ------------
 
-* The A0 block is not signed off. Its last whole sign-off run passes every
-  check but the clock check, where 10 of 1,813 port registers (delay-line
-  registers in the channels between the macros) arrive up to 72 ps after
-  the mean at SS, against 41.7 ps. The header budgets count from the mean,
-  so these registers take their inputs up to 30 ps later than the budget
-  assumes.
-* B0 has had no whole sign-off run (see the README).
+* Both steppings are signed off: A0 (layout Q of Route 04) and B0 passed every
+  check of the sign-off command in one clean-checkout run of commit 98496ff.
+  Their margins are thin against a flow whose timing moves by up to 20 ps
+  between layouts: setup at the ``flm_tx_`` outputs closes by 2.9 ps (A0) and
+  3.0 ps (B0) at SS, and B0's hold by 3.8 ps in the shift mode at FF.
+* 24 delay-line registers stand in the channels between the delay-line
+  macros. Their clock arrivals are within the port-register bound.
 * The SRAM macros have only a typical timing view, which serves every corner
   with a 10% derate, and no layout.
 * The kit's extraction rules have one RC corner, so SPEF and timing have no RC

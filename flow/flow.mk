@@ -129,3 +129,20 @@ clean_flow:
 
 .PHONY: FORCE floorplan scan_swap macros pins tapcells pdn global_place scan_stitch place place_repair cts
 .PHONY: global_route route final gds picture layout check_floorplan clean_flow
+
+# BUMP-PLAN MARGIN
+# The static drop under a coarser bump array than the planned one: every other column and every
+# other row of each rail (86.4 um by 50 um, 12 VDD and 8 VSS bumps). The variant configuration is
+# generated from the sign-off's own, with only the [power] sources replaced, and the sign-off's
+# power and drop checks run on the routed database. The 2% limit applies to the planned array only,
+# so this run's verdict is read for its figures.
+IR_COARSE = build/ir_coarse
+# It reads the routed database as it stands and builds nothing.
+ir-coarse:
+	test -f $(FLOW_BUILD)/6_final.def || (echo "ir-coarse: no routed database in $(FLOW_BUILD)"; false)
+	mkdir -p $(IR_COARSE)
+	python3 flow/bumps.py --column-pitch 86.4 --row-pitch 50 --rows 5 --config $(CONFIG) > $(IR_COARSE)/synp_coarse.toml
+	-$(SIGNOFF) run $(IR_COARSE)/synp_coarse.toml -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --only ir --out $(IR_COARSE)/signoff
+	python3 -c "import json; c=json.load(open('$(IR_COARSE)/signoff/report.json'))['checks']['ir']; [print(i['name'], i['status'], i['text']) for i in c['items']]"
+
+.PHONY: ir-coarse

@@ -63,3 +63,29 @@ Power at the bench workload (TT)       201.5 mW        201.5 mW
 Placed cells                           127,584         127,628
 Cells touched by the ECO               n/a             0.034%
 =====================================  ==============  ==============
+
+Release 1.0.1: drop under a coarser bump array
+-----------------------------------------------
+
+Release 1.0.1 changes no database. Its one run is the sign-off's drop check on
+the release run's A0 database, with a configuration that ``flow/bumps.py``
+writes from the sign-off's own, in which only the bump feed points differ:
+every other column and every other row of each rail (86.4 by 50 um, 36 VDD
+and 24 VSS feed points against 120 and 96). ``make ir-coarse`` runs it::
+
+  FAIL  ir           0 of 2 items passed, 1176 s
+        fail drop/VDD: 3.2716 % (at most 2), 22.9 mV at rebuffer26475 (3.51, 79.11)
+        fail drop/VSS: 3.9007 % (at most 2), 27.3 mV at hold84103 (68.985, 119.88)
+
+=====================  =============  =============
+Bump array             VDD drop       VSS drop
+=====================  =============  =============
+Planned, 43.2 x 25 um  1.40%          1.49%
+Coarse, 86.4 x 50 um   3.27%          3.90%
+=====================  =============  =============
+
+The worst points move to the west edge and between the coarse rows, where the
+nearest bump of the rail is now 50 um or more away. The block's grid leaves
+no room for a coarser array, so the integration notes ask the chip for the
+planned pitch over the block. The 2% limit is judged on the planned array
+only.

@@ -41,6 +41,15 @@ rebuilt, levels, faults and record left with nothing to judge
 of commit 98496ff. Both databases and their views are built by `make signoff`
 and `make views`, and doc/integration.rst is the chip team's note on them.
 
+**Release 1.0.1** keeps those databases and corrects the integration notes:
+their known limits now state that both steppings are signed off, the supply
+pins are given as the released DEF has them (a strap of each rail every
+10.8 um), and the pin spans are read from that DEF. The notes also give the
+static drop under a bump array twice as coarse in both directions as the
+planned one, from the sign-off's drop check on the released A0 database
+(`make ir-coarse`): 3.27% on VDD and 3.90% on VSS, over the 2% limit, so the
+chip must keep the planned bump pitch over the block.
+
 Rows marked "own" come from the project's checks (`make check-all`,
 `check-eco-frozen`, `check-eco-cells`, `equiv_b0`) on the same layouts.
 Figures that rest on the SRAM macros' typical-only timing views and their
@@ -147,6 +156,7 @@ Verilator 5, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
 | `make place` | RTL to the placed database under build/synp |
 | `make signoff` | every stage to GDS and the B0 ECO, then the sign-off command on A0 and B0 (one whole run after the other) and the project's own checks |
 | `make eco` | the B0 timing ECO on the routed A0 database, to its own database and GDS |
+| `make ir-coarse` | the sign-off's drop check on the routed A0 database under a bump array twice as coarse as the planned one (a margin figure, not a sign-off) |
 | `make views` | the hand-off views of A0 and B0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
 | `make model` | the Murphi models (outside CI) |
 
