@@ -10,9 +10,9 @@ set_signoff_parts -noise_cures 0
 # repairs would otherwise take out a port buffer that costs time.
 set_opt_config -keep_port_buffers 1
 
-# The block has room (about half the core is free after routing), so setup repair may spend more area
-# on a near miss than the tool's default price allows.
-set_opt_config -area_per_period 20
+# Timing-driven placement and setup repair give slack beyond the target back for area and power.
+# The tool's default price of area against period holds: a higher one spent cells on paths with room.
+set_opt_config -spend_slack 1
 
 # CLOCK TREE
 # The tree builder's skew limit keeps the port registers within the sign-off's 5% of the period
