@@ -21,6 +21,7 @@ report_worst_slack -min
 # than their global routes, and their slews go over the limit. They are repaired on the extracted
 # wires, with the same margins as before, and the touched nets are routed again.
 global_route -start_incremental
+keep_scan_enable_tree 0
 source [file join [file dirname [info script]] link_paths.tcl]
 puts "ROUTE [link_bypass_all $block] buffers taken off the link output paths"
 repair_design -slew_margin 25

@@ -91,9 +91,32 @@ foreach reset {core_rst_n cfg_rst_n} {
   }
   lappend units [list {*}[location [lindex $stages 0]] $stages]
 }
+# The flops behind one clock gate form a unit, so that a chain steps from flop to flop on one gated
+# clock net, where the shift path has no skew to cover, and changes clock only between units. Their
+# order within the unit follows the rows.
+set groups {}
 foreach flop [dict keys $flops] {
-  lappend units [list {*}[location $flop] [list $flop]]
+  set clock [[$flop findITerm CLK] getNet]
+  set gated 0
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    dict lappend groups [$clock getName] $flop
+  } else {
+    lappend units [list {*}[location $flop] [list $flop]]
+  }
 }
+dict for {clock members} $groups {
+  set placed [lmap flop $members { list {*}[location $flop] $flop }]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 0 }]] / [llength $placed]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] / [llength $placed]}]
+  set ordered [lmap entry [lsort -real -index 1 [lsort -real -index 0 $placed]] { lindex $entry 2 }]
+  lappend units [list $x $y $ordered]
+}
+puts "SCAN [dict size $groups] clock-gate units"
 
 # CHAINS BY LOCATION
 # The die is cut into as many strips, west to east, as there are chains. A chain runs north

@@ -69,3 +69,23 @@ proc tool_step {name args} {
 if {[info exists ::env(LAYOUT_TOOL_HOOKS)] && $::env(LAYOUT_TOOL_HOOKS) ne ""} {
   source $::env(LAYOUT_TOOL_HOOKS)
 }
+
+# SCAN ENABLE TREE
+# Marks the buffers and nets from the scan_en port down as kept, or frees them again.
+proc keep_scan_enable_tree {keep} {
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set buffers 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch $keep
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch $keep
+        incr buffers
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
