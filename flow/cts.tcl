@@ -37,13 +37,27 @@ proc add_buffer {name master x y input} {
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked far from the registers. Their
-# clock pins come off here and go back onto the register tree once it stands.
+# clock inputs come off here and go back onto the register tree once it stands: the clock gate of an
+# SRAM that has one, which moves beside the macro's clock pin, or else the macro's pin itself. The
+# arrival is judged at the macro's pin.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend srams $pin
-    $pin disconnect
+    set source [driver [$pin getNet]]
+    if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+      set gate [$source getInst]
+      lassign [$pin getAvgXY] found x y
+      set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
+      $gate setLocation [expr {$x + 2 * $side * $dbu}] $y
+      # The macro's clock pin is a heavy load (25 fF): the largest gate drives it with a sharp edge.
+      $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+      set input [$gate findITerm CLK]
+    } else {
+      set input $pin
+    }
+    $input disconnect
+    lappend srams [list $pin $input]
   }
 }
 
@@ -264,12 +278,13 @@ foreach inst $link_kept {
 }
 
 # SRAM CLOCKS
-# Each SRAM gets a buffer beside its clock pin, fed from the ungated tree net whose arrival brings the
-# SRAM's edge about 35 ps before the registers' mean. That gives the table compare cycle time and the
-# SRAM inputs their hold margin from skew rather than from buffers.
+# Each SRAM's clock gate or buffer, beside its clock pin, is fed from the ungated tree net whose
+# arrival brings the SRAM's edge about 35 ps before the registers' mean. That gives the table
+# compare cycle time and the SRAM inputs their hold margin from skew rather than from buffers.
 set ::clock_tree_built 1
 set sram_lead 35
-set sram_buffer_delay 20                 ;# estimate, before the buffer's own load is known
+set sram_buffer_delay 20                 ;# estimates, before the loads are known
+set sram_gate_delay 35
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk]
 
@@ -325,35 +340,69 @@ proc tree_source {x y wanted} {
   return [lrange $best 1 2]
 }
 
+# A gated SRAM's clock gate hangs on the tree net chosen. An ungated SRAM gets a buffer beside its pin.
 set sram_buffers {}
-foreach pin $srams {
+foreach entry $srams {
+  lassign $entry pin input
   lassign [location $pin] x y
-  lassign [tree_source $x $y [expr {$mean - $sram_lead - $sram_buffer_delay}]] arrival output
-  set side [expr {[[$pin getInst] getOrient] in {MY R180} ? 1.0 : -1.0}]
-  set net [add_buffer sram_clock_[llength $sram_buffers] BUFx6f_ASAP7_75t_SL [expr {$x + 2 * $side}] $y [$output getNet]]
-  $pin connect $net
-  lappend sram_buffers [list $pin $arrival]
+  if {$input eq $pin} {
+    lassign [tree_source $x $y [expr {$mean - $sram_lead - $sram_buffer_delay}]] arrival output
+    set side [expr {[[$pin getInst] getOrient] in {MY R180} ? 1.0 : -1.0}]
+    set net [add_buffer sram_clock_[llength $sram_buffers] BUFx6f_ASAP7_75t_SL [expr {$x + 2 * $side}] $y [$output getNet]]
+    $pin connect $net
+    set input [[[driver $net] getInst] findITerm A]
+  } else {
+    lassign [tree_source $x $y [expr {$mean - $sram_lead - $sram_gate_delay}]] arrival output
+    $input connect [$output getNet]
+  }
+  lappend sram_buffers [list $pin $input $arrival]
 }
 
-# Once the buffers are in, each SRAM's own arrival is known, and a source that misses the aim by
-# more than a few ps is chosen again, shifted by the miss.
+# Once the gates and buffers hang on the tree, each SRAM's own arrival is known, and a source that
+# misses the aim by more than a few ps is chosen again, shifted by the miss.
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   set moved {}
   foreach entry $sram_buffers {
-    lassign $entry pin arrival
+    lassign $entry pin input arrival
     set miss [expr {[late_arrival [sta_pin $pin]] - ($mean - $sram_lead)}]
     if {abs($miss) > 5} {
       lassign [location $pin] x y
       lassign [tree_source $x $y [expr {$arrival - $miss}]] arrival output
-      set input [[[driver [$pin getNet]] getInst] findITerm A]
       $input disconnect
       $input connect [$output getNet]
     }
-    lappend moved [list $pin $arrival]
+    lappend moved [list $pin $input $arrival]
   }
   set sram_buffers $moved
 }
+
+# GATED BRANCHES
+# The tree builder gives each gated net a root buffer of the root's size, also where it drives one
+# small cluster of registers. Such a buffer, alone behind its gate, is sized down to the smallest
+# tree cell, which serves up to 16 registers nearby at a fraction of the power.
+set sized_down 0
+set small [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+    continue
+  }
+  set source [driver [[$inst findITerm A] getNet]]
+  if {$source eq "" || ![string match ICG* [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 16} {
+    $inst swapMaster $small
+    incr sized_down
+  }
+}
+puts "CTS $sized_down root buffers of gated nets sized down"
 
 # NETS ACROSS MACROS
 # A clock net whose loads lie beyond a macro from its driver is routed over or round the macro, and
@@ -423,7 +472,8 @@ report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew >> $reports/cts_latency.rpt
 set report [open $reports/cts_sram.rpt w]
 puts $report [format "mean register arrival %.1f ps" $mean]
-foreach pin $srams {
+foreach entry $srams {
+  set pin [lindex $entry 0]
   set arrival [late_arrival [sta_pin $pin]]
   puts $report [format "%-60s %7.1f ps, %6.1f ps before the mean" [[$pin getInst] getName] $arrival [expr {$mean - $arrival}]]
 }

@@ -5,11 +5,18 @@ module synp_builder
   input  logic             clk,
   input  logic             rst,
   input  logic             advance,
+  input  logic             valid_c3,
+  input  logic             valid_c4,
+  input  logic             valid_c5,
+  input  logic             valid_c6,
   input  logic             valid_c7,
+  input  logic             valid_c8,
   input  logic             valid_c9,
   input  logic             valid_c14,
   input  logic             valid_c17,
   input  logic             valid_c18,
+  input  logic             valid_c19,
+  input  logic             valid_c20,
   input  logic             valid_c21,
   input  logic [1023:0]    raw_c3,
   input  logic [7:0]       l3_off_c3,
@@ -176,12 +183,16 @@ module synp_builder
 
   // IPV4 HEADER SUM, c3 to c7
   synp_ip_sum u_ip_sum (
-    .clk     (clk),
-    .advance (advance),
-    .header  (raw_c3),
-    .l3_off  (l3_off_c3),
-    .l4_off  (l4_off_c3),
-    .sum     (ip_sum_c7)
+    .clk      (clk),
+    .advance  (advance),
+    .valid_c3 (valid_c3),
+    .valid_c4 (valid_c4),
+    .valid_c5 (valid_c5),
+    .valid_c6 (valid_c6),
+    .header   (raw_c3),
+    .l3_off   (l3_off_c3),
+    .l4_off   (l4_off_c3),
+    .sum      (ip_sum_c7)
   );
 
   // HANDSHAKE HEADER OF THE CLASS, c7
@@ -247,7 +258,7 @@ module synp_builder
   );
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c7) begin
       fixed_sum_c8 <= fixed_sum;
       fixed_carry_c8 <= fixed_carry;
       ip_sum_c8 <= ip_sum_part;
@@ -257,7 +268,7 @@ module synp_builder
 
   // SUMS, c8
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c8) begin
       fixed_c9 <= fixed_sum_c8 + fixed_carry_c8;
       ip_total_c9 <= ip_sum_c8 + ip_carry_c8;
     end
@@ -506,13 +517,25 @@ module synp_builder
   assign late_in.est_release = choice.est_release;
   assign late_in.framing_err = held.framing_err;
 
+  // These stages load only behind a valid header, so that their clock gates stay shut in the
+  // empty cycles. Nothing reads them while their stage is empty.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c18) begin
       late_c19 <= late_in;
-      late_c20 <= late_c19;
-      late_c21 <= late_c20;
       word_enable_c19 <= word_enable;
       extra_c19 <= extra;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && valid_c19) begin
+      late_c20 <= late_c19;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && valid_c20) begin
+      late_c21 <= late_c20;
     end
   end
 
@@ -524,11 +547,13 @@ module synp_builder
   end
 
   synp_checksum u_checksum (
-    .clk      (clk),
-    .advance  (advance),
-    .words    (sum_words),
-    .extra    (extra_c19),
-    .checksum (checksum)
+    .clk       (clk),
+    .advance   (advance),
+    .valid_c19 (valid_c19),
+    .valid_c20 (valid_c20),
+    .words     (sum_words),
+    .extra     (extra_c19),
+    .checksum  (checksum)
   );
 
   // TCP WINDOW, c21

@@ -2,6 +2,8 @@
 module synp_checksum (
   input  logic             clk,
   input  logic             advance,
+  input  logic             valid_c19,
+  input  logic             valid_c20,
   input  logic [19:0][15:0] words,        // c19, zero where not summed
   input  logic [2:0][20:0] extra,          // further terms
   output logic [15:0]      checksum        // c21
@@ -36,7 +38,7 @@ module synp_checksum (
   );
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c19) begin
       sum_c20 <= tree_sum;
       carry_c20 <= tree_carry;
     end
@@ -44,7 +46,7 @@ module synp_checksum (
 
   // ADD, c20
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c20) begin
       total <= sum_c20 + carry_c20;
     end
   end

@@ -2,6 +2,10 @@
 module synp_ip_sum (
   input  logic          clk,
   input  logic          advance,
+  input  logic          valid_c3,
+  input  logic          valid_c4,
+  input  logic          valid_c5,
+  input  logic          valid_c6,
   input  logic [1023:0] header,        // c3
   input  logic [7:0]    l3_off,
   input  logic [7:0]    l4_off,
@@ -59,7 +63,7 @@ module synp_ip_sum (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c3) begin
       partial <= partial_next;
       odd_c4 <= l3_off[0];
     end
@@ -80,7 +84,7 @@ module synp_ip_sum (
   );
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c4) begin
       pair_sum_q <= pair_sum;
       pair_carry_q <= pair_carry;
       odd_c5 <= odd_c4;
@@ -89,7 +93,7 @@ module synp_ip_sum (
 
   // ADD, c5
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c5) begin
       total <= pair_sum_q + pair_carry_q;
       odd_c6 <= odd_c5;
     end
@@ -100,7 +104,7 @@ module synp_ip_sum (
   assign folded = fold_once[15:0] + {15'd0, fold_once[16]};
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && valid_c6) begin
       sum <= odd_c6 ? {folded[7:0], folded[15:8]} : folded;
     end
   end

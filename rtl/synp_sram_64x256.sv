@@ -8,8 +8,19 @@ module synp_sram_64x256 (
   output logic [255:0]   rdata
 );
 
+  logic gated_clk;
+
+  // The macro draws its clock pin's energy at every edge, with chip enable or without, so its clock
+  // is gated by the chip enable. The flow ties the gate's test enable to scan_en.
+  synp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
