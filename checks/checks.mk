@@ -13,7 +13,8 @@ VERILATOR ?= verilator
 TCLSH ?= tclsh
 
 # TARGETS
-SLVT_MAX_PCT = 25
+# The specification allows 25% of the cells in SLVT. Release 1.1 holds the 22.6% of release 1.0.
+SLVT_MAX_PCT = 22.6
 HOLD_MAX_PCT = 10
 SCAN_CHAINS = 16
 SCAN_SPREAD_PCT = 10

@@ -208,9 +208,24 @@ the outputs still fit their budget because the registers are faster and no
 clock gate sits in the branch. These registers are clocked apart for pin
 timing and are fed by a staging register on the main tree.
 
+The gate ahead of each ``flm_tx_`` pin holds the output low while ``scan_en``
+is high, and it costs about 15 ps of the budget. Holding ``flm_tx_valid`` low
+alone would keep shift data from the manager as well, but the data bits need
+the gate for the shift mode's own timing. In that mode every output is timed
+against the mean clock arrival with a minimum delay of 0, and these registers,
+on their short branch, are clocked well ahead of the mean, so that an ungated
+output would change before the mean arrival at which shift-mode hold is
+measured. With the gate, the data bits are constant in that mode.
+
 SRAM clock pins are taken off before tree synthesis and joined to the register
 tree after it, 30 to 40 ps early. That gives the compare cycle time and gives
 the SRAM inputs (50 ps hold) their margin from skew rather than from buffers.
+A macro's clock pin draws 1.3 pJ at every edge, with or without chip enable,
+so each 256x64 and 64x256 SRAM has a clock gate on its chip enable, which the
+tree step places beside the macro with a buffer that drives the pin. The
+256x128 SRAMs of the table's north row keep an ungated buffer: the tree has no
+net near them early enough to bring their edge ahead of the registers through
+a gate as well.
 
 Power
 -----
@@ -273,7 +288,9 @@ Scan
 ----
 
 Sixteen chains of equal length within 10% are stitched by location after
-global placement and shift at 100 MHz. Clock gates take ``scan_en`` on their
+global placement and shift at 100 MHz. The registers behind one clock gate
+form one unit of a chain, so that the shift path changes clock gate only
+between units; stitched flop by flop, 3,852 shift paths needed hold buffers. Clock gates take ``scan_en`` on their
 test enable, so in shift mode ``cfg_clk`` equals ``core_clk``. The
 ``flm_tx_`` output registers sit at the end of a chain.
 

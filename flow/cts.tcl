@@ -47,11 +47,14 @@ foreach inst [$block getInsts] {
     set source [driver [$pin getNet]]
     if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
       set gate [$source getInst]
-      lassign [$pin getAvgXY] found x y
-      set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
-      $gate setLocation [expr {$x + 2 * $side * $dbu}] $y
-      # The macro's clock pin is a heavy load (25 fF): the largest gate drives it with a sharp edge.
-      $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+      lassign [location $pin] x y
+      set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
+      $gate setLocation [expr {round(($x + 4 * $side) * $dbu)}] [expr {round($y * $dbu)}]
+      # The macro's clock pin is a heavy load (25 fF), which even the largest gate drives with an edge
+      # of 60 ps at SS. A buffer beside the pin drives it instead, for about the same delay.
+      set net [add_buffer sram_clock_drive_[llength $srams] BUFx12f_ASAP7_75t_SL [expr {$x + 2 * $side}] $y [$pin getNet]]
+      $pin disconnect
+      $pin connect $net
       set input [$gate findITerm CLK]
     } else {
       set input $pin
@@ -284,7 +287,7 @@ foreach inst $link_kept {
 set ::clock_tree_built 1
 set sram_lead 35
 set sram_buffer_delay 20                 ;# estimates, before the loads are known
-set sram_gate_delay 35
+set sram_gate_delay 40
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk]
 
@@ -380,7 +383,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # GATED BRANCHES
 # The tree builder gives each gated net a root buffer of the root's size, also where it drives one
 # small cluster of registers. Such a buffer, alone behind its gate, is sized down to the smallest
-# tree cell, which serves up to 16 registers nearby at a fraction of the power.
+# tree cell, which serves up to 16 registers nearby at a fraction of the power. A buffer that drives
+# further buffers keeps its size.
 set sized_down 0
 set small [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
@@ -392,12 +396,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set loads 0
+  set registers 1
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
+      }
     }
   }
-  if {$loads <= 16} {
+  if {$loads <= 16 && $registers} {
     $inst swapMaster $small
     incr sized_down
   }

@@ -39,6 +39,26 @@ sdc = ["constraints/synp_shift.sdc"]
 name = ["u_table/u_link_tx/flm_tx_data*", "u_table/u_link_tx/flm_tx_valid*", "u_table/u_link_rx/flm_tx_credit*"]
 reason = "the flm_tx outputs are timed from the clock pin, so their registers sit on a short branch taken at the root, about 160 ps from the pin against the main tree's mean of about 280 ps at SS"
 
+# RELEASE 1.1
+# Cells and power recovered against release 1.0 (127,584 placed cells, 201.5 mW at the bench
+# workload), with no margin given away: setup at SS no worse than 1.0's +2.9 ps at the flow-link
+# outputs, and the static drop no worse than 1.0's 1.49%.
+[[goal]]
+figure = "placed_cells"
+max = 105000
+
+[[goal]]
+figure = "power_mw"
+max = 190
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0029
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.49
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -33,6 +33,17 @@ figure = "eco_cells_touched_pct"
 value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4.0
 
+# RELEASE 1.1
+# B0's margins and power hold against release 1.0: hold no worse than +3.8 ps, the bench workload's
+# power within the A0 target.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0038
+
+[[goal]]
+figure = "power_mw"
+max = 190
+
 # MACROS
 # The kit's 64x256 macro ships no model, and the others OR new data into old words.
 [[macro]]

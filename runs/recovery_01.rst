@@ -1,0 +1,117 @@
+Recovery 01: cells and power for release 1.1
+=============================================
+
+Release 1.0 placed 127,584 standard cells (taps and fillers aside) and drew
+201.5 mW at the bench workload. We looked for the cause of each large group
+before changing anything, and judged each change in trial layouts of the
+whole block with the project's cell-class check and the sign-off's power
+check. The trial layouts ran in copies of the repository, each with its own
+build folder, at eight threads. The figures below are from those builds.
+
+Where the cells went
+--------------------
+
+The cell-class check of the 1.0 layout (release run of 98496ff) and the
+stage databases of the same build:
+
+=====================  ========  ==========================================
+Class                  Cells     Where they came from
+=====================  ========  ==========================================
+logic                  59,613    synthesis, with 16,749 inverters
+registers              21,916    synthesis
+clock gates            2,709     synthesis, eight bits each
+clock tree             1,657     tree step
+repair buffers         33,242    33,049 by timing-driven global placement,
+                                 most of them replaced or kept by the repairs
+                                 after it; 17,878 are inverters
+hold buffers           6,950     3,852 of them ahead of a scan input
+port buffers, ties     1,497     port buffers and tie cells
+=====================  ========  ==========================================
+
+* Inverters after the flops. ASAP7's flops and scan flops have only an
+  inverted output, and synthesis keeps every register's stored value equal to
+  the RTL's. Of the 16,749 inverters of the netlist, 10,646 follow a flop:
+  2,813 feed only other flops' data pins, 4,235 only logic, 2,153 both, and
+  1,381 output ports or macro pins. Synthesis can store the complement
+  instead, but only under its free register policy; with the kept policy
+  that the sign-off's RTL check needs, dropping the same-polarity rule
+  changes no cell. A probe on a small block showed how the checks take
+  complemented registers: the sign-off's netlist check (synthesized against
+  final) passes, its RTL check fails on every such register until they are
+  listed as retimed, and then rests for what they feed on random runs, not on
+  the proof; the equivalence tool proves it with registers paired and
+  complements allowed. On synp the free policy gave 79,289 cells after
+  synthesis (5,983 fewer, 7,987 registers stored complemented, 385 merged or
+  removed), and its layout stopped in the tree step on a flow-link output that
+  lost its register. We kept the same polarity, so that the RTL check stays a
+  proof.
+* Repair buffers. Timing-driven global placement buffers and sizes twice,
+  and keeps what it did: 33,049 cells, two thirds of them still in the final
+  layout, and 11,323 of those on nets with 100 ps of slack or more after
+  placement. Without them, design-rule repair after placement put in 16,481
+  buffers on 10,692 nets that broke the 120 ps slew limit, most of them behind
+  a scan flop's output (4,312) or a single-drive inverter (5,356).
+* The scan enable. Its net reaches 24,755 pins, and the repairs built it into
+  2,522 buffers in 27 levels.
+* Hold buffers. 3,852 of the 6,950 stood ahead of a scan input, because
+  chains stitched by location alone step between registers of different
+  clock gates at almost every flop.
+* Clock power. 97% of the flops sit behind a clock gate, but 2,050 flops of
+  the builder, IPv4 sum and TCP checksum loaded on the pipeline's advance
+  alone, so their gates were open every cycle while the stage held a header
+  half of the time. Each SRAM macro's clock pin draws 3.2 mW in the bench
+  workload whatever its chip enable, 64.6 mW for the 20 macros, and 497
+  clock gates of eight flops had a lone BUFx16f behind them.
+* Byte rotators. The builder's rotators and shifters take about 7,300 cells,
+  and each has the width and stages that the offsets of the specification
+  need. Only the SACK-edge shifter builds one stage that never acts (bit 5 of
+  its amount is always 0); taking it off would save 91 cells, which we left.
+
+Changes
+-------
+
+Each row adds its change to the one above. Cells are placed standard cells,
+taps and fillers aside, at global route (GR) or after the final stage; power
+is the sign-off's power check on the final database.
+
+=====  ====================================================  ========  ========  ========  ========
+Trial  Change                                                Cells GR  Cells     WNS, flow Power
+                                                                       final     final     (mW)
+=====  ====================================================  ========  ========  ========  ========
+1.0    release run of 98496ff                                126,919   127,584   +6.35     201.5
+E1     setup repair gives spare slack back; default price    125,679
+       of area against period
+E2     global placement keeps no buffers of its own          122,191
+E3     scan chains stepped by clock-gate units               118,575
+E8     scan flops sized up before design-rule repair         117,719
+E9     scan-enable tree, root buffers behind gates sized               117,019   +2.15     200.0
+       down
+E10    target density 0.75 instead of 0.6                    114,903             -14.70
+E11    stages load only behind a valid header (RTL)                    113,446   +7.92     194.65
+E13    clock gate on every SRAM                                                  -92.41    151.15
+E17    clock gate on the 256x64 and 64x256 SRAMs only                  113,145   +9.42
+=====  ====================================================  ========  ========  ========  ========
+
+* E9 shows that the cells removed so far drew little: 10,600 fewer cells
+  saved 1.5 mW, because the scan flops sized up for their slew drew 1.6 mW
+  more, and most of the removed buffers sat on quiet nets.
+* E10 met timing but at the two flow-link outputs, which missed by 14.7 and
+  4.8 ps; E11, with the RTL change and the same settings, met everywhere.
+* E13 saved 43.5 mW against E11, but the 256x128 SRAMs of the table's north
+  row came 80 to 140 ps after the registers' mean instead of 35 ps ahead: no
+  tree net near them is early enough to cover the gate's 37 to 50 ps into
+  the macro's 25 fF clock pin, and the table's read paths missed by up to
+  92 ps. A larger gate, farther tree nets, and the gate in place of the
+  buffer (E14 to E16) still left them 23 to 112 ps late. E17 gates the 256x64 and delay-line SRAMs only, and
+  keeps the 256x128 SRAMs on buffers as in 1.0.
+
+Not done
+--------
+
+* The scan-enable tree is rebuilt by the repair on the routes to about
+  2,100 buffers, because its upper wires break the slew limit there.
+* An early branch for the 256x128 SRAMs' clock gates, which would save about
+  20 mW more.
+* Wider clock gates than eight bits, which would take about 2,000 gates and
+  their enable buffers out but needs the tree step's gated branches to be
+  built again.
