@@ -89,8 +89,48 @@ E9     scan-enable tree, root buffers behind gates sized               117,019  
 E10    target density 0.75 instead of 0.6                    114,903             -14.70
 E11    stages load only behind a valid header (RTL)                    113,446   +7.92     194.65
 E13    clock gate on every SRAM                                                  -92.41    151.15
-E17    clock gate on the 256x64 and 64x256 SRAMs only                  113,145   +9.42
+E17    clock gate on the 256x64 and 64x256 SRAMs only                  113,145   +9.42     173.33
+E18    buffer between each SRAM gate and its macro; only              113,722   +5.64
+       root buffers that drive registers sized down
+E19    E18 without the gate on the delay-line SRAMs                    112,676   -0.20
+E20    E19 and a partial placement blockage on the south                         -4.69
+       band
+E21    E18 with every signal pin frozen to release 1.0's               113,001   -12.14
+T1     E21 at a target density of 0.6                                  115,029   +7.25
+T2     E21 and the south band's partial blockage                       113,001   -12.14
 =====  ====================================================  ========  ========  ========  ========
+
+E18 was first taken for release 1.1, and its clean-checkout release run
+passed lock, size, structure, design, equiv, bench, crossings, grid,
+coverage, rtl, lvs and power (173.3 mW) before it was stopped: its abstract
+moved 1,509 of the 1,561 signal pins, because the pin step places pins by the
+netlist, which the RTL change altered. The pins are now frozen to release
+1.0's (E21 on), which the target density of 0.75 did not close at the
+flow-link outputs (E21, by 12.1 ps) and 0.6 did (T1). T2 left the layout
+unchanged: global placement did not take the band's partial blockage. On it the sign-off's slack and electrical
+checks passed (the worst flow-link output at +3.9 ps at SS), the project's
+own checks passed (SLVT 20.5%, hold buffers 1.18% of the cell area, chains
+of 1,319 to 1,377 flops, the latest register at 299.2 ps and the latest link
+register at 155.5 ps at SS), and the B0 ECO on it touched 0.29% of the cells.
+Its static drop is 1.29% on VDD and 1.97% on VSS, against 1.49% in 1.0.
+
+* The VSS drop. The worst point lies on the south edge at x = 268 um, in
+  release 1.0 as well, because the first row of VSS bumps lies 36 um above
+  the core's bottom edge. Within 25 um of that point E18 places 3,914 cells
+  drawing 1.64 mW, where 1.0 placed 1,812 drawing 0.86 mW. Without the gate
+  and drive buffer on the delay-line SRAMs, whose chip enable is high in
+  nearly every cycle so that the gate saves nothing there, the drop was
+  1.69% (E19), but the flow's final stage then missed by 0.2 ps. A partial
+  blockage holding global placement to half the south band (E20) halved the
+  cells there, but a flow-link output missed by 4.7 ps. Neither could be
+  closed and signed off in the time left for the release, so E18 stands,
+  with its drop within the 2% limit and the goal of 1.49% listed as open.
+* The receive registers. On E18 the worst ``flm_rx_data[36]`` path spends
+  37 ps in the port buffer and 103 ps in three hold buffers in series, and
+  the register's clock (232.6 ps at SS) comes 46 ps before the mean arrival
+  (278.8 ps) from which the 542 ps budget counts. The hold buffers and the
+  early clock, not the wire, take the time. Giving these registers a later
+  clock would free both, and was not tried.
 
 * E9 shows that the cells removed so far drew little: 10,600 fewer cells
   saved 1.5 mW, because the scan flops sized up for their slew drew 1.6 mW
