@@ -40,6 +40,9 @@ R4 N       Route 04     final            8.06      0.00       9.39       3233   
 R4 O       Route 04     final            2.29      0.00       8.85       3282      0      42641    1eb5548
 R4 P       Route 04     final            10.07     0.00       9.31       3345      0      42599    1eb5548
 R4 Q       Route 04     final            6.35      0.00       8.65       3911      0      42528    1eb5548
+R5 E18     Recovery 01  final            5.64      0.00       9.99       3993      0      41438    670ead5
+R5 E21     Recovery 01  final            -12.14    -66.09     10.10      3397      0      41386    9d5056e
+R5 T1      Recovery 01  final            7.25      0.00       7.87       2865      0      41556    18a6a14
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
@@ -49,3 +52,9 @@ whole sign-off of that flow, and layout M from cd1394b had the next one.
 Layouts N to P of Route 04 differ from commit 1eb5548 only in the clock-tree
 step that the record describes for each. Layout Q is that commit, and the
 release run built it again from a clean checkout, to the same DEF.
+
+Rows R5 are the trial layouts of Recovery 01 that decided something; its
+record lists the others, which ran from copies of the repository with the
+change that the record names. E18 ran from commit 670ead5; T1 ran from
+commit 9d5056e with the target density set back to 0.6, which commit
+18a6a14 then took over.

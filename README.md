@@ -50,6 +50,39 @@ planned one, from the sign-off's drop check on the released A0 database
 (`make ir-coarse`): 3.27% on VDD and 3.90% on VSS, over the 2% limit, so the
 chip must keep the planned bump pitch over the block.
 
+**Release 1.1 is not released yet.** It recovers cells and power on the same
+block, outline, pins, macros and port budgets (runs/recovery_01.rst). The
+flow and RTL changes are committed: global placement keeps no buffers of its
+own, scan chains step by clock-gate units, a clustered scan-enable tree, scan
+flops sized before design-rule repair, pipeline stages of the builder, IPv4
+sum and TCP checksum that load only behind a valid header, and clock gates on
+the 256x64 and 64x256 SRAMs. Every signal pin is frozen to release 1.0's
+(flow/pin_places.tcl), so the abstract keeps each pin's place and layer. The
+layout of commit 18a6a14 (trial T1 of Recovery 01, the same flow) gives:
+
+| Item (release 1.1 goal) | Release 1.0 (release run of 98496ff) | Trial T1 | State |
+|---|---|---|---|
+| Placed standard cells (at most 105,000) | 127,584 | 115,029 (own, cells) | open, pending |
+| Power at the bench workload (at most 190 mW) | 201.5 mW | 173.9 mW (sign-off, power, within its drop check) | met |
+| Setup at SS, link outputs (at least +2.9 ps) | +2.9 ps | +7.1 ps (sign-off, slack) | met |
+| Setup at SS, elsewhere (at least +9.2 ps) | +9.2 ps | +6.0 ps at the ``flm_rx_credit`` input (sign-off, slack) | missed by 3.2 ps |
+| Hold (A0) | +8.1 ps | +8.1 ps (sign-off, slack) | met |
+| Static drop (at most 1.49%) | 1.40% VDD, 1.49% VSS | 1.25% VDD, 1.54% VSS (sign-off, ir) | VSS open, pending |
+| SLVT share (at most 22.6%) | 22.6% | 19.1% (own, slvt) | met |
+| Hold-buffer area | 2.93% | 1.36% (own, hold) | met |
+| Clock insertion, link branch at SS (own, clock) | 319.3 ps, 155.3 ps | 304.4 ps, 155.4 ps | met |
+| Scan chains, shift, four-state (own) | 16 chains, 16 of 16, 0 unknown | 16 chains of 1,327 to 1,377, 16 of 16, 0 unknown | met |
+| B0 ECO on that A0 (at most 4% of cells) | 0.034% (44 cells) | 0.25% (290 cells), flow's own hold +4.9 ps at FF; no B0 sign-off run yet | open |
+| Bench, coverage, mutants (sign-off) | 15 of 15, 99.9% / 99.8%, 96.7% / 100% | 15 of 15, 99.9% / 99.8%, 96.7% / 95% | met; a new control mutant survives |
+
+Release 1.1 still needs its clean-checkout `make signoff` run of both levels,
+the B0 ECO's sign-off on the new A0, views and integration notes rebuilt from
+it, and the tag. The cell goal (about 115,000 against 105,000) and the drop
+goal (1.54% against 1.49%) stand in signoff/pending with what limits them; the
+setup margin inside the block is below 1.0's by 3.2 ps at the link receive
+credit input. Trial T1's whole A0 sign-off is recorded in Recovery 01 when it
+ends.
+
 Rows marked "own" come from the project's checks (`make check-all`,
 `check-eco-frozen`, `check-eco-cells`, `equiv_b0`) on the same layouts.
 Figures that rest on the SRAM macros' typical-only timing views and their
