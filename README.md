@@ -136,7 +136,11 @@ runs/route_04.rst the attempts that brought the latest register from 373 ps
 to 319 ps.
 
 Known weaknesses: one mutant (the table's write enable held high in the write
-phase) survives because it rewrites each word with the value it already holds;
+phase) survives because it rewrites each word with the value it already holds,
+and since the valid-qualified loads of release 1.1 a second one (the builder's
+c21 stage loading without its valid bit, rtl/synp_builder.sv) survives too,
+because an extra load copies the header that the stage already holds, so no
+output sees it (the bench is locked, so no test was added);
 only the PASS, PUNT and MISS counters are driven past 8,192 events by the
 bench; the flow-link transmit queue holds 24 beats against 27 in the worst
 case; throughput loses about one slot in 5,000 when manager operations come at
