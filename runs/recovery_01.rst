@@ -96,41 +96,9 @@ E19    E18 without the gate on the delay-line SRAMs                    112,676  
 E20    E19 and a partial placement blockage on the south                         -4.69
        band
 E21    E18 with every signal pin frozen to release 1.0's               113,001   -12.14
-T1     E21 at a target density of 0.6                                  115,029   +7.25
+T1     E21 at a target density of 0.6                                  115,029   +7.25     173.9
 T2     E21 and the south band's partial blockage                       113,001   -12.14
 =====  ====================================================  ========  ========  ========  ========
-
-E18 was first taken for release 1.1, and its clean-checkout release run
-passed lock, size, structure, design, equiv, bench, crossings, grid,
-coverage, rtl, lvs and power (173.3 mW) before it was stopped: its abstract
-moved 1,509 of the 1,561 signal pins, because the pin step places pins by the
-netlist, which the RTL change altered. The pins are now frozen to release
-1.0's (E21 on), which the target density of 0.75 did not close at the
-flow-link outputs (E21, by 12.1 ps) and 0.6 did (T1). T2 left the layout
-unchanged: global placement did not take the band's partial blockage. On it the sign-off's slack and electrical
-checks passed (the worst flow-link output at +3.9 ps at SS), the project's
-own checks passed (SLVT 20.5%, hold buffers 1.18% of the cell area, chains
-of 1,319 to 1,377 flops, the latest register at 299.2 ps and the latest link
-register at 155.5 ps at SS), and the B0 ECO on it touched 0.29% of the cells.
-Its static drop is 1.29% on VDD and 1.97% on VSS, against 1.49% in 1.0.
-
-* The VSS drop. The worst point lies on the south edge at x = 268 um, in
-  release 1.0 as well, because the first row of VSS bumps lies 36 um above
-  the core's bottom edge. Within 25 um of that point E18 places 3,914 cells
-  drawing 1.64 mW, where 1.0 placed 1,812 drawing 0.86 mW. Without the gate
-  and drive buffer on the delay-line SRAMs, whose chip enable is high in
-  nearly every cycle so that the gate saves nothing there, the drop was
-  1.69% (E19), but the flow's final stage then missed by 0.2 ps. A partial
-  blockage holding global placement to half the south band (E20) halved the
-  cells there, but a flow-link output missed by 4.7 ps. Neither could be
-  closed and signed off in the time left for the release, so E18 stands,
-  with its drop within the 2% limit and the goal of 1.49% listed as open.
-* The receive registers. On E18 the worst ``flm_rx_data[36]`` path spends
-  37 ps in the port buffer and 103 ps in three hold buffers in series, and
-  the register's clock (232.6 ps at SS) comes 46 ps before the mean arrival
-  (278.8 ps) from which the 542 ps budget counts. The hold buffers and the
-  early clock, not the wire, take the time. Giving these registers a later
-  clock would free both, and was not tried.
 
 * E9 shows that the cells removed so far drew little: 10,600 fewer cells
   saved 1.5 mW, because the scan flops sized up for their slew drew 1.6 mW
@@ -142,8 +110,62 @@ Its static drop is 1.29% on VDD and 1.97% on VSS, against 1.49% in 1.0.
   tree net near them is early enough to cover the gate's 37 to 50 ps into
   the macro's 25 fF clock pin, and the table's read paths missed by up to
   92 ps. A larger gate, farther tree nets, and the gate in place of the
-  buffer (E14 to E16) still left them 23 to 112 ps late. E17 gates the 256x64 and delay-line SRAMs only, and
-  keeps the 256x128 SRAMs on buffers as in 1.0.
+  buffer (E14 to E16) still left them 23 to 112 ps late. E17 gates the
+  256x64 and delay-line SRAMs only, and keeps the 256x128 SRAMs on buffers
+  as in 1.0. E18 puts a buffer between each gate and its macro, since the
+  gate alone gave 60 ps edges at SS.
+* E18 was first taken for release 1.1. Its slack and electrical checks
+  passed (flow-link outputs +3.9 ps at SS), and its clean-checkout release
+  run passed lock, size, structure, design, equiv, bench, crossings, grid,
+  coverage, rtl, lvs and power (173.3 mW) before it was stopped: its
+  abstract had moved 1,509 of the 1,561 signal pins, because the pin step
+  places pins by the netlist, which the RTL change altered. Its drop was
+  1.97% on VSS.
+* The pins are now frozen to release 1.0's (E21 on). With them the target
+  density of 0.75 missed the flow-link outputs by 12.1 ps (E21), and 0.6 met
+  them (T1). T2 left the layout unchanged: global placement did not take
+  the south band's partial blockage once it was removed before the DEF was
+  written.
+
+Trial T1 (commit 18a6a14's flow) is the candidate for release 1.1:
+
+=====================================  =====================  ==================
+Figure                                 Release 1.0            T1
+=====================================  =====================  ==================
+Placed standard cells                  127,584                115,029
+Power at the bench workload            201.5 mW               173.9 mW
+Setup at SS, flow-link outputs         +2.9 ps                +7.1 ps
+Setup at SS, elsewhere                 +9.2 ps                +6.0 ps
+                                                              (``flm_rx_credit``)
+Hold, A0                               +8.1 ps                +8.1 ps
+Static drop, VDD / VSS                 1.40% / 1.49%          1.25% / 1.54%
+SLVT share                             22.6%                  19.1%
+Hold-buffer area                       2.93%                  1.36%
+B0 ECO, cells touched                  0.034%                 0.25% (flow only)
+=====================================  =====================  ==================
+
+Setup, hold and drop are from the sign-off's slack and drop checks on T1,
+power from the power check inside the drop check, the rest from the project's
+own checks and the ECO's report. T1's whole A0 sign-off is below.
+
+* The VSS drop. In E18 the worst point lay on the south edge at x = 268 um,
+  where release 1.0's lay too, because the first row of VSS bumps lies 36 um
+  above the core's bottom edge; within 25 um of it E18 placed 3,914 cells
+  drawing 1.64 mW, where 1.0 placed 1,812 drawing 0.86 mW. Without the gate
+  and drive buffer on the delay-line SRAMs, whose chip enable is high in
+  nearly every cycle so that their gate saves nothing, the drop was 1.69%
+  (E19), but the flow's final stage missed by 0.2 ps. In T1 the worst point
+  moved to an SRAM clock buffer on the north edge (212.4, 223.0) at 1.54%,
+  and its cause was not found.
+* The receive registers. On E18 the worst ``flm_rx_data[36]`` path spent
+  37 ps in the port buffer and 103 ps in three hold buffers in series, and
+  the register's clock (232.6 ps at SS) came 46 ps before the mean arrival
+  (278.8 ps) from which the 542 ps budget counts. The hold buffers and the
+  early clock, not the wire, take the time. Giving these registers a later
+  clock would free both, and was not tried. In T1 the worst path inside the
+  block is such an input, ``flm_rx_credit``, at +6.0 ps.
+* The gate that holds each ``flm_tx_`` output low in shift stays: the plan
+  (Clocks) gives the reason.
 
 Not done
 --------
@@ -155,3 +177,7 @@ Not done
 * Wider clock gates than eight bits, which would take about 2,000 gates and
   their enable buffers out but needs the tree step's gated branches to be
   built again.
+* A later clock for the link receive registers, and the VSS drop at the
+  north edge of T1.
+* The sign-off of B0 on T1, the clean-checkout release run of both levels,
+  and the views of 1.1.
