@@ -146,7 +146,19 @@ B0 ECO, cells touched                  0.034%                 0.25% (flow only)
 
 Setup, hold and drop are from the sign-off's slack and drop checks on T1,
 power from the power check inside the drop check, the rest from the project's
-own checks and the ECO's report. T1's whole A0 sign-off is below.
+own checks and the ECO's report.
+
+The whole A0 sign-off of T1 (``signoff_07.txt``, in a copy of the
+repository that has no lock folder beside it) passed 26 checks and ended
+SIGNOFF OPEN on the goals of placed cells (115,049 in its count) and drop
+(1.5376%), both pending; power was 173.92 mW and setup +5.97 ps at SS. It
+read the pending rows in their earlier wording. A partial B0 run on T1's ECO
+passed slack (hold +4.8 ps) and failed electrical: the sign-off holds clock
+pins to the data transition limit too, which B0 cuts to 90 ps, and the
+inputs of ``clkbuf_2_1__f__026609_`` and ``clkbuf_2_0__f__026609_`` see
+100.5 and 90.0 ps at SS. Their driver's net, on the gated branch behind
+``u_cookie/clockgate$_187``, routes 209 um for two loads 33 um either side of
+it, so the A0 tree step has to mend it, since B0 keeps the tree frozen.
 
 * The VSS drop. In E18 the worst point lay on the south edge at x = 268 um,
   where release 1.0's lay too, because the first row of VSS bumps lies 36 um

@@ -72,16 +72,22 @@ layout of commit 18a6a14 (trial T1 of Recovery 01, the same flow) gives:
 | Hold-buffer area | 2.93% | 1.36% (own, hold) | met |
 | Clock insertion, link branch at SS (own, clock) | 319.3 ps, 155.3 ps | 304.4 ps, 155.4 ps | met |
 | Scan chains, shift, four-state (own) | 16 chains, 16 of 16, 0 unknown | 16 chains of 1,327 to 1,377, 16 of 16, 0 unknown | met |
-| B0 ECO on that A0 (at most 4% of cells) | 0.034% (44 cells) | 0.25% (290 cells), flow's own hold +4.9 ps at FF; no B0 sign-off run yet | open |
+| B0 ECO on that A0 (at most 4% of cells) | 0.034% (44 cells) | 0.25% (290 cells); B0 hold +4.8 ps (sign-off, slack), but B0's electrical check fails on two clock-tree buffer inputs at 100.5 and 90.0 ps against B0's 90 ps limit | open |
 | Bench, coverage, mutants (sign-off) | 15 of 15, 99.9% / 99.8%, 96.7% / 100% | 15 of 15, 99.9% / 99.8%, 96.7% / 95% | met; a new control mutant survives |
 
-Release 1.1 still needs its clean-checkout `make signoff` run of both levels,
-the B0 ECO's sign-off on the new A0, views and integration notes rebuilt from
-it, and the tag. The cell goal (about 115,000 against 105,000) and the drop
-goal (1.54% against 1.49%) stand in signoff/pending with what limits them; the
-setup margin inside the block is below 1.0's by 3.2 ps at the link receive
-credit input. Trial T1's whole A0 sign-off is recorded in Recovery 01 when it
-ends.
+A whole A0 sign-off of T1 (runs/signoff_07.txt, run in a copy of the
+repository without the lock folder) ended SIGNOFF OPEN: 26 checks pass, and
+only the goals of placed cells and static drop fail, both on the pending
+list. Release 1.1 is not signed off, because B0 fails: the clock tree of one
+gated branch (behind ``u_cookie/clockgate$_187``) routes 209 um for a span of
+about 65 um, and the B0 ECO may not touch the frozen tree. Release 1.1 still
+needs that branch mended in the A0 tree step, its clean-checkout
+`make signoff` run of both levels, views and integration notes rebuilt from
+it, and the tag. The cell goal (115,049 placed against 105,000 in the sign-off's
+count) and the drop goal (1.54% against 1.49%) stand in signoff/pending with
+what limits them, and the setup margin inside the block is 3.2 ps below 1.0's
+at the link receive credit input. doc/integration.rst and doc/views.rst
+still describe release 1.0.1.
 
 Rows marked "own" come from the project's checks (`make check-all`,
 `check-eco-frozen`, `check-eco-cells`, `equiv_b0`) on the same layouts.
