@@ -1,7 +1,7 @@
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below.
-EQUIV_NETLIST ?= $(FLOW_BUILD)/3_3_place.v
+EQUIV_NETLIST ?= $(FLOW_BUILD)/3_4_place.v
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 EQUIV_DIR = $(abspath $(realpath $(dir $(FLOW_BUILD)))/$(notdir $(FLOW_BUILD)))/equiv
 EQUIV_WALL_S ?= 1200
