@@ -34,7 +34,7 @@ mutants:
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: place
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_3_place.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
 
 # WHOLE SIGN-OFF
 # The sign-off command runs first, and the project's own checks run even where it fails.

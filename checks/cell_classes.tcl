@@ -23,6 +23,9 @@ proc class {inst} {
   if {[regexp {^TAPCELL} $master]} {
     return taps
   }
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
     return registers
   }
@@ -62,7 +65,7 @@ foreach inst [$block getInsts] {
   incr total
 }
 
-foreach class {logic registers clock_gates clock_tree repair_buffers hold_buffers port_buffers ties taps macros} {
+foreach class {logic registers clock_gates clock_tree repair_buffers hold_buffers port_buffers ties spares taps macros} {
   set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
   puts [format "cells %-15s %7d" $class $count]
 }

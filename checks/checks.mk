@@ -1,6 +1,6 @@
 # INPUTS
 # The scan and cell checks read the final netlist, the layout checks the routed database. A CI run
-# passes the placed ones instead (CHECK_NETLIST=$(FLOW_BUILD)/3_3_place.v).
+# passes the placed ones instead (CHECK_NETLIST=$(FLOW_BUILD)/3_4_place.v).
 CHECK_BUILD ?= $(FLOW_BUILD)/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
 CHECK_START_DB ?= $(FLOW_BUILD)/2_2_scan.odb
@@ -45,6 +45,10 @@ check-hold: $(CHECK_ROUTED_DB)
 # Placed cells by class, against the specification's estimate. A figure, not a pass or fail.
 check-cells: $(CHECK_ROUTED_DB)
 	$(call openroad_check,checks/cell_classes.tcl,cells,cells,CHECK_DB=$(CHECK_ROUTED_DB))
+
+# Spare clusters: complete, fixed, within the planned share and in reach of every register.
+check-spares: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/spares.tcl,spares,spares_,CHECK_DB=$(CHECK_ROUTED_DB))
 
 check-util: $(CHECK_START_DB)
 	$(call openroad_check,checks/utilization.tcl,utilization,utilization_pct,CHECK_DB=$(CHECK_START_DB) CHECK_TARGET=$(UTIL_START_PCT) CHECK_TOLERANCE=$(UTIL_TOLERANCE_PCT))
@@ -117,8 +121,8 @@ $(CHECK_BUILD)/xprop.f: design.json checks/design_sources.tcl FORCE
 check-xprop: $(XPROP_LOG)
 	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)
 
-check-all: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop
+check-all: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-cells check-util check-scan check-shift check-clock check-xprop check-all report-channels report-views FORCE
+.PHONY: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop check-all report-channels report-views FORCE

@@ -303,3 +303,88 @@ it: density well below the router's limit beside every channel and port
 group, a repair slew target chosen from the trial runs' distribution of net
 slews, and a hold-repair margin chosen from the trial runs' hold-slack
 histogram.
+
+Spare cells
+-----------
+
+A functional change after tape-out must go on metal masks alone, so the base
+layout (A0, and B0 with it) carries spare cells. They are derived as follows.
+
+* Count. The specification asks for 1% to 2% of the placed standard cells.
+  Release 1.1 placed 115,051, so 1,150 to 2,300 spare cells, or 115 to 230
+  clusters of ten cells. We aim at the lower half, since every spare adds
+  area, leakage and, for the flop, a clock sink.
+* Grid. Clusters stand on a 20 um grid over the rows, at the centres of 20 um
+  squares of the core. In an open row a register is then at most 20 um from a
+  cluster by wire (10 um along each axis). A grid point over a macro or its
+  halo is dropped. Over the control logic a second grid, offset by half a
+  pitch, doubles the clusters and brings every register within 10 um. The
+  control logic is taken from global placement, as the box of the middle 90%
+  of the registers of header classification (``u_front/u_extract``,
+  ``u_front/u_options``), the table's decision (``u_table/u_lookup``,
+  ``u_update``, ``u_admit``, ``u_filter``), the counters (``u_counters``) and
+  the register port (``u_regs``).
+* Fill-in. Beside macros a register can still be far from the grid. Each
+  register farther than 24 um by wire from every cluster gets a cluster next
+  to it, in the table's channels and the delay-line channels too, where
+  delay-line registers stand. The 6 um left to the specification's 30 um cover
+  the legalizer's moves, and the project's spare check measures the reach on
+  the routed database.
+* Place and protection. The clusters are created right after global
+  placement, each abutted in one row segment that no macro halo, tap or hard
+  blockage crosses, and are placed fixed. Gates, ties and tie nets are kept
+  from the repairs. The flops are kept once the chains are stitched, since
+  design-rule repair would size them for their scan outputs, and are freed
+  only while the tree builder runs, because it stops at a kept sink.
+  Detailed placement, the repairs and the tree then leave them where they
+  are, and fill closes the gaps around them.
+
+A cluster holds what a change of a few gates needs, with every input tied low
+through the cluster's own tie cell (16 inputs, against a fanout limit of 32)
+and every output open:
+
+=============  =======================  ===  =========
+Cell           Master                   Vt   um2
+=============  =======================  ===  =========
+tie            TIELOx1                  R    0.044
+NAND2          NAND2x1p5                L    0.117
+NOR2           NOR2x1                   L    0.087
+inverter (2)   INVx2                    L    0.058 each
+AOI21          AOI21x1                  L    0.117
+OAI21          OAI21x1                  L    0.117
+XOR2           XOR2x1                   L    0.175
+buffer         BUFx3                    L    0.087
+scan flop      SDFHx1                   R    0.365
+=============  =======================  ===  =========
+
+The cluster is 4.54 um long and takes 1.34 um2.
+
+Vt and drive. The gates must reach a register 30 um away. That is about 36 um
+of routed wire and 7 fF with the pin, which at SS a spare must drive within
+the B0 limit of 90 ps. From the kit's SS tables (30 ps input transition, 7 fF),
+the x1 AOI21 gives 109 ps in RVT, 89 ps in LVT and 77 ps in SLVT, and the
+smaller xp5 and xp33 sizes give 128 to 238 ps in LVT. Leakage decides
+nothing: a cluster leaks 0.4 nW (RVT), 4.1 nW (LVT) or 42 nW (SLVT) at TT,
+under 7 uW for all clusters in any Vt, against the block's 174 mW. SLVT would
+count against the SLVT share and the ECO's rule that new cells take no SLVT.
+The gates are therefore LVT of x1 drive or more, the NAND2 at x1p5. The AOI21,
+OAI21 and XOR2 then stand at the limit for a full 30 um, so a change that must
+drive that far ends on the cluster's NAND2, inverter or buffer (59, 46 and
+32 ps at 7 fF). The flop is RVT like 88% of the block's registers, which also
+keeps its chain neighbour's hold path slow.
+
+The spare flop. An unclocked flop would be an unconstrained endpoint, and a
+clocked one off the chains a load that buys nothing. Each spare flop is
+clocked by the ungated core tree, takes ``scan_en`` on SE, has D tied low, and
+joins a chain by location as a unit of one flop. The shift test then tests it,
+and a change that needs a register wires only its D and QN, with its clock and
+scan path in place. The clusters add about 0.7% to the 21,916 clock sinks. The
+chains are cut by count with the spare flops among the others, so the 16 stay
+within 10% of each other (the scan check measures them).
+
+Sign-off. The spares drive nothing, so equivalence compares no new point, and
+the structure check may name their open outputs (allowed with a reason where
+it fires). LVS sees them as cells of the layout. The project's cell-class check
+counts them as a class of their own, and its spare check holds each cluster
+to the table above, fixed, with the share and the reach measured on the
+routed database.

@@ -1,4 +1,4 @@
-set input_db 3_4_place_repair.odb
+set input_db 3_5_place_repair.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 proc location {iterm} {
@@ -234,7 +234,16 @@ estimate_parasitics -placement
 set_max_transition -clock_path 45 [all_clocks]
 set_cts_config -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_max_diameter 40
+# The tree builder stops at a kept sink, so the spare flops are freed for it alone.
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*_flop]
+set spare_flops [lmap name $spare_flops { $block findInst $name }]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 clock_tree_synthesis {*}[tool_step tree_options]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 set root_net [[$block findBTerm core_clk] getNet]
 
 # LINK BRANCH

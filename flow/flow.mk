@@ -69,10 +69,11 @@ $(FLOW_BUILD)/2_4_pins.odb: $(call hashed,flow/pin_places.tcl)
 $(eval $(call stage,2_5_taps.odb,tapcells,$(FLOW_BUILD)/2_4_pins.odb))
 $(eval $(call stage,2_6_pdn.odb,pdn,$(FLOW_BUILD)/2_5_taps.odb))
 $(eval $(call stage,3_1_global_place.odb,global_place,$(FLOW_BUILD)/2_6_pdn.odb))
-$(eval $(call stage,3_2_scan_stitch.odb,scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb))
-$(eval $(call stage,3_3_place.odb,place,$(FLOW_BUILD)/3_2_scan_stitch.odb))
-$(eval $(call stage,3_4_place_repair.odb,place_repair,$(FLOW_BUILD)/3_3_place.odb))
-$(eval $(call stage,4_1_cts.odb,cts,$(FLOW_BUILD)/3_4_place_repair.odb))
+$(eval $(call stage,3_2_spares.odb,spares,$(FLOW_BUILD)/3_1_global_place.odb))
+$(eval $(call stage,3_3_scan_stitch.odb,scan_stitch,$(FLOW_BUILD)/3_2_spares.odb))
+$(eval $(call stage,3_4_place.odb,place,$(FLOW_BUILD)/3_3_scan_stitch.odb))
+$(eval $(call stage,3_5_place_repair.odb,place_repair,$(FLOW_BUILD)/3_4_place.odb))
+$(eval $(call stage,4_1_cts.odb,cts,$(FLOW_BUILD)/3_5_place_repair.odb))
 $(eval $(call stage,4_2_cts_repair.odb,cts_repair,$(FLOW_BUILD)/4_1_cts.odb))
 $(eval $(call stage,5_1_global_route.odb,global_route,$(FLOW_BUILD)/4_2_cts_repair.odb))
 $(eval $(call stage,5_2_route.odb,detailed_route,$(FLOW_BUILD)/5_1_global_route.odb))
@@ -83,7 +84,7 @@ $(eval $(call stage,6_1_fill.odb,fill,$(FLOW_BUILD)/5_4_antenna.odb))
 $(eval $(call stage,6_final.odb,final,$(FLOW_BUILD)/6_1_fill.odb))
 
 # Files that a stage writes beside its database.
-$(FLOW_BUILD)/3_3_place.def $(FLOW_BUILD)/3_3_place.v: $(FLOW_BUILD)/3_3_place.odb ;
+$(FLOW_BUILD)/3_4_place.def $(FLOW_BUILD)/3_4_place.v: $(FLOW_BUILD)/3_4_place.odb ;
 $(FLOW_BUILD)/4_2_cts_repair.def: $(FLOW_BUILD)/4_2_cts_repair.odb ;
 $(FLOW_BUILD)/5_1_global_route.def: $(FLOW_BUILD)/5_1_global_route.odb ;
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
@@ -109,9 +110,10 @@ pins: $(FLOW_BUILD)/2_4_pins.odb
 tapcells: $(FLOW_BUILD)/2_5_taps.odb
 pdn: $(FLOW_BUILD)/2_6_pdn.odb
 global_place: $(FLOW_BUILD)/3_1_global_place.odb
-scan_stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
-place: $(FLOW_BUILD)/3_3_place.odb $(FLOW_BUILD)/3_3_place.def
-place_repair: $(FLOW_BUILD)/3_4_place_repair.odb
+spares: $(FLOW_BUILD)/3_2_spares.odb
+scan_stitch: $(FLOW_BUILD)/3_3_scan_stitch.odb
+place: $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/3_4_place.def
+place_repair: $(FLOW_BUILD)/3_5_place_repair.odb
 cts: $(FLOW_BUILD)/4_2_cts_repair.odb
 global_route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_4_antenna.odb
@@ -121,14 +123,14 @@ picture: $(FLOW_BUILD)/layout.png
 layout: final gds picture
 
 # CHECKS
-check_floorplan: $(FLOW_BUILD)/3_3_place.odb flow/check_floorplan.tcl
-	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb $(LAYOUT_TOOL) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+check_floorplan: $(FLOW_BUILD)/3_4_place.odb flow/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/3_4_place.odb $(LAYOUT_TOOL) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
-.PHONY: FORCE floorplan scan_swap macros pins tapcells pdn global_place scan_stitch place place_repair cts
+.PHONY: FORCE floorplan scan_swap macros pins tapcells pdn global_place spares scan_stitch place place_repair cts
 .PHONY: global_route route final gds picture layout check_floorplan clean_flow
 
 # BUMP-PLAN MARGIN

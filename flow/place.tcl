@@ -1,4 +1,4 @@
-set input_db 3_2_scan_stitch.odb
+set input_db 3_3_scan_stitch.odb
 source [file join [file dirname [info script]] setup.tcl]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -86,6 +86,16 @@ foreach iterm [$scan_enable_net getITerms] {
 }
 scan_enable_tree $scan_enable_net
 
+# SPARE FLOPS
+# Kept from here on, once their ports and scan enable are buffered, since the repairs would size them
+# for their scan outputs. The tree builder stops at a kept sink, so the clock tree stage frees them
+# while it builds.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SCAN FLOP DRIVE
 # Design-rule repair buffers a weak flop's output rather than sizing the flop. A flop whose output
 # breaks the slew limit is sized up first, one step a round, which takes fewer cells than buffers.
@@ -112,6 +122,9 @@ proc size_up_flops {round} {
   close $channel
   set sized 0
   foreach inst [dict keys $drivers] {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^SDFHx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
       $inst swapMaster [[ord::get_db] findMaster SDFHx[expr {$size + 1}]_ASAP7_75t_$vt]
       incr sized
@@ -150,6 +163,6 @@ report_tns
 report_worst_slack -min
 report_design_area
 
-write_db $::env(FLOW_BUILD)/3_3_place.odb
-write_def $::env(FLOW_BUILD)/3_3_place.def
-write_verilog $::env(FLOW_BUILD)/3_3_place.v
+write_db $::env(FLOW_BUILD)/3_4_place.odb
+write_def $::env(FLOW_BUILD)/3_4_place.def
+write_verilog $::env(FLOW_BUILD)/3_4_place.v

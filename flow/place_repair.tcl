@@ -1,4 +1,4 @@
-set input_db 3_3_place.odb
+set input_db 3_4_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # SETUP REPAIR
@@ -19,4 +19,4 @@ report_worst_slack -max
 report_tns
 report_design_area
 
-write_db $::env(FLOW_BUILD)/3_4_place_repair.odb
+write_db $::env(FLOW_BUILD)/3_5_place_repair.odb

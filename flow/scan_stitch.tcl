@@ -1,4 +1,4 @@
-set input_db 3_1_global_place.odb
+set input_db 3_2_spares.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # NETLIST WALKS
@@ -173,6 +173,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach unit [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]] {
     lappend members {*}[lindex $unit 2]
   }
+  # A spare flop is kept at its size, so it never ends a chain, where it would drive the scan output.
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [string match spare_* [[lindex $members $last] getName]]} {
+    incr last -1
+  }
+  set members [concat [lrange $members 0 $last-1] [lrange $members $last+1 end] [list [lindex $members $last]]]
   if {$chain == $link_chain} {
     lappend members {*}$link_flops
   }
@@ -210,4 +216,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-write_db $::env(FLOW_BUILD)/3_2_scan_stitch.odb
+write_db $::env(FLOW_BUILD)/3_3_scan_stitch.odb

@@ -5,16 +5,16 @@ import sys
 from pathlib import Path
 
 STAGES = [
-    ("3_3_place", "placement"),
-    ("3_4_place_repair", "placement repair"),
+    ("3_4_place", "placement"),
+    ("3_5_place_repair", "placement repair"),
     ("4_2_cts_repair", "clock tree"),
     ("5_1_global_route", "global route"),
     ("5_3_route_repair", "detailed route"),
     ("6_final", "final"),
 ]
 LOGS = {
-    "3_3_place": "place",
-    "3_4_place_repair": "place_repair",
+    "3_4_place": "place",
+    "3_5_place_repair": "place_repair",
     "4_2_cts_repair": "cts_repair",
     "5_1_global_route": "global_route",
     "5_3_route_repair": "route_repair",
