@@ -434,3 +434,27 @@ established flows are still translated. The AXI port accepts nothing
 (``axi_awready``, ``axi_wready`` and ``axi_arready`` low) until the reset ends,
 and the three readies are high in the first ``cfg_clk`` cycle after it.
 Counters keep their values.
+
+Steppings
+---------
+
+A0 and B0 behave as this page describes. B1 is a metal-only change of B0 with
+one more parsing rule, and differs from it in this alone:
+
+=========================================  ============================  =============================================
+Header                                     A0 and B0                     B1
+=========================================  ============================  =============================================
+TCP, SYN set with FIN or RST (ACK either)  classed by SYN and ACK as in  malformed: drop, counted in ``DROP``, from
+                                           Parsing and Verdicts          either side
+=========================================  ============================  =============================================
+
+In B1 such a header is handled exactly as any other malformed header. It gets
+no cookie, makes no table access and sends no link message, so an entry of its
+flow is left as it was, age included. A pending entry stays pending: a server
+SYN-ACK with RST set does not complete the handshake, and the next header of the
+flow, one slot later, meets the pending entry (a server SYN-ACK without FIN and
+RST completes it, any other header that reaches the table is held). An established entry is not
+closed by SYN with RST, no EVICT is sent, and the next header of the flow is
+translated with the entry's deltas. A header with RST and without SYN keeps the
+A0 rule on an established entry. The ``ID`` register reads the same on every
+stepping.
