@@ -13,9 +13,11 @@ include flow/flow.mk
 include flow/views.mk
 include tools/equiv.mk
 include flow/eco.mk
+include eco/b1.mk
 include tools/equiv_b0.mk
 -include model/model.mk
 -include checks/checks.mk
+-include checks/masks.mk
 -include tools/checks.mk
 
 help:

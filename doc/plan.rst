@@ -312,18 +312,25 @@ layout (A0, and B0 with it) carries spare cells. They are derived as follows.
 
 * Count. The specification asks for 1% to 2% of the placed standard cells.
   Release 1.1 placed 115,051, so 1,150 to 2,300 spare cells, or 115 to 230
-  clusters of ten cells. We aim at the lower half, since every spare adds
-  area, leakage and, for the flop, a clock sink.
-* Grid. Clusters stand on a 20 um grid over the rows, at the centres of 20 um
-  squares of the core. In an open row a register is then at most 20 um from a
-  cluster by wire (10 um along each axis). A grid point over a macro or its
-  halo is dropped. Over the control logic a second grid, offset by half a
-  pitch, doubles the clusters and brings every register within 10 um. The
-  control logic is taken from global placement, as the box of the middle 90%
-  of the registers of header classification (``u_front/u_extract``,
-  ``u_front/u_options``), the table's decision (``u_table/u_lookup``,
-  ``u_update``, ``u_admit``, ``u_filter``), the counters (``u_counters``) and
-  the register port (``u_regs``).
+  clusters of ten cells. The grids below give about 160 clusters (1.4%), in
+  the middle of the range, since every spare adds area, leakage and, for the
+  flop, a clock sink.
+* Grid. Clusters stand on a 20 um grid over the rows, in rows 20 um apart from
+  the core's bottom edge and columns at the centres of 20 um squares. In an
+  open row a register is then at most 20 um from a cluster by wire. A grid
+  point over a macro, or within 4 um of a macro's halo or the core's edge, is
+  dropped, because routes crowd there. The rows fall 11 um above the delay-line
+  macros, so that none lies in the band along their top edge through which
+  every beat of the delay line runs (a first trial with a row in that band
+  left two slew misses after the B0 ECO).
+* Control logic. Over the control logic the clusters stand on a 12 um grid,
+  so that a register there is within 12 um of a cluster and a change of a
+  dozen gates finds its clusters within about 15 um. The control logic is taken
+  from global placement, as the box of the middle 90% of the registers of
+  header classification (``u_front/u_extract``, ``u_front/u_options``), the
+  table's decision (``u_table/u_lookup``, ``u_update``, ``u_admit``,
+  ``u_filter``), the counters (``u_counters``) and the register port
+  (``u_regs``).
 * Fill-in. Beside macros a register can still be far from the grid. Each
   register farther than 24 um by wire from every cluster gets a cluster next
   to it, in the table's channels and the delay-line channels too, where
@@ -333,9 +340,11 @@ layout (A0, and B0 with it) carries spare cells. They are derived as follows.
 * Place and protection. The clusters are created right after global
   placement, each abutted in one row segment that no macro halo, tap or hard
   blockage crosses, and are placed fixed. Gates, ties and tie nets are kept
-  from the repairs. The flops are kept once the chains are stitched, since
-  design-rule repair would size them for their scan outputs, and are freed
-  only while the tree builder runs, because it stops at a kept sink.
+  from the repairs. The flops are kept once placement has buffered their ports
+  and scan enable (a kept load stops both), since design-rule repair would
+  size them for their scan outputs, and are freed only while the tree builder
+  runs, because it stops at a kept sink. A chain never ends on a spare flop,
+  whose fixed size could not drive the scan output.
   Detailed placement, the repairs and the tree then leave them where they
   are, and fill closes the gaps around them.
 
@@ -388,3 +397,56 @@ it fires). LVS sees them as cells of the layout. The project's cell-class check
 counts them as a class of their own, and its spare check holds each cluster
 to the table above, fixed, with the share and the reach measured on the
 routed database.
+
+Stepping B1
+-----------
+
+B1 adds the parsing rule of Interface, Steppings: a header that sets SYN with
+FIN or RST is malformed. It is a metal-only change of B0's routed database. The
+RTL change is one term of the malformed flag, but the flag reads FIN, which no
+A0 logic reads, so synthesis built no register for it. The change therefore
+reaches two registers:
+
+* ``u_front/u_extract/malformed`` (c4), whose next state gains the term, and
+* the FIN bit of the TCP flags register (c3), which B0 lacks. A spare flop
+  takes its place. It stays on the ungated core tree, since moving it to the
+  extraction's gated clock would change the frozen tree, so the clock gate's
+  enable becomes a data input: the flop loads the window's FIN bit when the
+  enable is high and its own output otherwise. Its scan path stays as it is.
+
+The patch is found, not written by hand. The patch finder simulates B0's
+routed netlist and B1's synthesized one on 4,096 random patterns (and a second
+set to confirm), cut at registers, macros and ports, lists the next-state
+functions that differ, and walks back from each through B1's logic until it
+meets nets of B0 with the same function. The logic between is rebuilt from the
+spare cells' functions (NAND2, NOR2, inverter, AOI21, OAI21, XOR2, buffer)
+and proved on both pattern sets. The router's timer gives the arrival of each
+B0 net that the patch may read, and the finder splits the function on the
+latest input first, so that it enters at the patch's last gate. Of equal nets
+in a buffer tree it takes the earliest. The ECO script then takes, for each
+gate, the nearest free spare of its function to the middle of the cells that
+the patch reads and drives, rewires only the spare pins and the two register
+pins, and routes the touched nets again with every cell, fill and supply wire
+left in place.
+
+Nets. A patch of G gates in C clusters that reads I nets of B0 touches
+G + I + C + 1 nets: the G new gate outputs, the I nets that gain a load, the C
+tie nets that lose one, and the old D net of the malformed register. The new
+flop's old D net is its cluster's tie net, and its output is among the I.
+
+Masks. The new wires join cells within about 30 um, which the router does on
+M2 to M4 with V1 to V3, and on M1 at the pins. M5 to M7 may take a few
+crossings. Nothing below M1 and nothing above M7 may change, and the mask
+check lists what did.
+
+Timing. The FIN bit comes from an 8-to-1 byte-alignment multiplexer whose
+selects fan out to about 500 loads and arrive 600 to 680 ps after the edge at
+SS, and the clock gate's enable arrives at about 610 ps. The flop's D must be
+ready by about 1,008 ps (its clock arrives about 171 ps into the next cycle,
+less setup and uncertainty), which leaves about 330 ps for the select's last
+two gates, the enable's gate and the wires. On the first layout with spares,
+where the control logic had clusters on a 14 um grid, the patch took 26 spare
+cells in 9 clusters 10 to 45 um apart, and the flop's input missed by 97 ps
+at SS, with transitions of 100 to 130 ps on the longest spare nets. The
+control logic now has a 12 um grid, so that the clusters of such a patch lie
+within about 15 um.
