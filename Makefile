@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/synp.toml
 CONFIG_B0 = signoff/synp_b0.toml
+CONFIG_B1 = signoff/synp_b1.toml
 
 .DEFAULT_GOAL := help
 
@@ -15,6 +16,7 @@ include tools/equiv.mk
 include flow/eco.mk
 include eco/b1.mk
 include tools/equiv_b0.mk
+include tools/equiv_b1.mk
 -include model/model.mk
 -include checks/checks.mk
 -include checks/masks.mk
@@ -23,8 +25,8 @@ include tools/equiv_b0.mk
 help:
 	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
-	@echo "make signoff   every stage to GDS and the B0 ECO, then the sign-off command on both and the project's own checks"
-	@echo "make views     hand-off views of the A0 and B0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff   every stage to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all three and the project's own checks"
+	@echo "make views     hand-off views of the A0, B0 and B1 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
 # FUNCTION
@@ -40,13 +42,26 @@ early: place
 
 # WHOLE SIGN-OFF
 # The sign-off command runs first, and the project's own checks run even where it fails.
-# A0 is judged first, then the B0 ECO, one whole run at a time.
-signoff: layout eco
+# A0 is judged first, then the B0 ECO and the B1 metal-only ECO, one whole run at a time.
+signoff: layout eco eco_b1
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; a0=$$?; \
 	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b0; b0=$$?; \
-	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 && exit $$((a0 || b0))
+	  $(SIGNOFF) run $(CONFIG_B1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b1; b1=$$?; \
+	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 && exit $$((a0 || b0 || b1))
+
+# B1 CHECKS
+# Spares, frozen macros and supply, SLVT share and hold buffers of the B1 layout, its equivalence
+# with B0 outside the changed registers, and the mask layers that B1 changes.
+check-b1: eco_b1
+	$(MAKE) check-spares CHECK_ROUTED_DB=$(B1_BUILD)/6_final.odb CHECK_BUILD=$(B1_BUILD)/checks
+	FROZEN_START=$(ECO_BUILD)/6_final.odb FROZEN_FINAL=$(B1_BUILD)/6_final.odb \
+	  $(LAYOUT_TOOL) checks/eco_frozen.tcl > $(B1_BUILD)/logs/eco_frozen.log 2>&1; \
+	  status=$$?; grep '^frozen_' $(B1_BUILD)/logs/eco_frozen.log || tail -5 $(B1_BUILD)/logs/eco_frozen.log; exit $$status
+	$(MAKE) check-slvt check-hold CHECK_NETLIST=$(B1_BUILD)/6_final.v CHECK_ROUTED_DB=$(B1_BUILD)/6_final.odb \
+	  CHECK_BUILD=$(B1_BUILD)/checks
+	$(MAKE) equiv_b1 check-masks
 
 # LANDING CHECKS
 test: mutants place check_floorplan equiv early
 
-.PHONY: help bench mutants early signoff test
+.PHONY: help bench mutants early signoff check-b1 test

@@ -202,6 +202,11 @@ foreach {pin source} [dict get $patch drives] {
   puts "ECO [[$iterm getInst] getName]/[[$iterm getMTerm] getName] driven by [[dict get $nets $source] getName]"
 }
 puts "ECO [llength $used] spare cells in use, [dict size $touched] nets touched"
+set changed [open $b1_build/changed_registers.txt w]
+foreach {pin source} [dict get $patch drives] {
+  puts $changed [string map {\\ {}} [[[pin_iterm $pin] getInst] getName]]
+}
+close $changed
 foreach inst $used {
   $inst setDoNotTouch 1
 }

@@ -56,13 +56,14 @@ $(VIEWS_DIR)/synp_%.lib: $(call views_source,6_final.odb) $(VIEWS_DIR)/synp.spef
 	$(call views_session,views_liberty,liberty_$*,VIEWS_CORNER=$*)
 
 # TARGETS
-# views writes both steppings' views, A0's from the flow and B0's from its ECO. views_of writes those
-# of the database in FLOW_BUILD alone.
+# views writes every stepping's views, A0's from the flow, B0's and B1's from their ECOs. views_of
+# writes those of the database in FLOW_BUILD alone.
 views_of: $(VIEWS)
 
-views: final gds eco
+views: final gds eco eco_b1
 	$(MAKE) views_of
 	$(MAKE) views_of FLOW_BUILD=$(ECO_BUILD) VIEWS_CONSTRAINTS=constraints/synp_b0
+	$(MAKE) views_of FLOW_BUILD=$(B1_BUILD) VIEWS_CONSTRAINTS=constraints/synp_b0
 
 clean_views:
 	rm -rf $(VIEWS_DIR)
