@@ -15,9 +15,10 @@ set planned {
   inv1  INVx2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L
   oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
   xor2  XOR2x1_ASAP7_75t_L
   buf   BUFx3_ASAP7_75t_L
-  flop  SDFHx1_ASAP7_75t_R
+  flop  SDFHx2_ASAP7_75t_R
 }
 set share_min 1.0
 set share_max 2.0
@@ -60,7 +61,7 @@ set used 0
 set centres {}
 set cells 0
 dict for {prefix members} $clusters {
-  set tie "${prefix}_tie"
+  set tie "${prefix}_low"
   set xs {}
   set ys {}
   dict for {role master} $planned {

@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # SPARE CLUSTER
 # One cluster serves a small metal-only change near it. The gates are LVT and of x1 drive or more,
-# so that one of them drives 30 um of wire at SS within the B0 slew limit; the flop is RVT like
-# most of the block's registers. Every input is tied low by the cluster's own tie cell.
+# so that one of them drives 30 um of wire at SS within the B0 slew limit. The AOI22 makes a 2:1
+# multiplexer in one gate. The flop is RVT like most of the block's registers, and x2 so that its
+# output drives its scan neighbour and a patch. Every input is tied low by the cluster's tie cell.
 set cluster_cells {
   tie   TIELOx1_ASAP7_75t_R
   nand2 NAND2x1p5_ASAP7_75t_L
@@ -13,9 +14,10 @@ set cluster_cells {
   inv1  INVx2_ASAP7_75t_L
   aoi21 AOI21x1_ASAP7_75t_L
   oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
   xor2  XOR2x1_ASAP7_75t_L
   buf   BUFx3_ASAP7_75t_L
-  flop  SDFHx1_ASAP7_75t_R
+  flop  SDFHx2_ASAP7_75t_R
 }
 set db [ord::get_db]
 set cluster_width 0
@@ -317,7 +319,7 @@ set report [open $::env(FLOW_BUILD)/spares.txt w]
 foreach cluster $clusters {
   lassign $cluster x y orient kind
   set prefix [format "spare_%03d" $index]
-  set tie [odb::dbNet_create $block ${prefix}_tie]
+  set tie [odb::dbNet_create $block ${prefix}_low]
   dict for {role master} $masters {
     set inst [odb::dbInst_create $block $master ${prefix}_$role]
     $inst setOrient $orient
