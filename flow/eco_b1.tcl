@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 
 # FREE SPARES
 # A spare is free while each of its data inputs is on its cluster's tie net.
-set roles {INV {inv0 inv1} BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 XOR2 xor2 SDFH flop}
+set roles {INV {inv0 inv1} BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 AOI22 aoi22 XOR2 xor2 SDFH flop}
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isInputSignal] && !($role eq "flop" && $pin in {CLK SE SI}) &&
-        ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${prefix}_tie")} {
+        ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${prefix}_low")} {
       set unused 0
     }
   }
@@ -97,8 +97,8 @@ set tx [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $p
 set ty [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]
 puts [format "ECO patch centre %.1f %.1f" [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
 
-proc take_spare {function} {
-  global free roles tx ty dbu
+proc take_spare {function tx ty} {
+  global free roles dbu
   set best ""
   set best_distance 1e18
   dict for {prefix members} $free {
@@ -126,13 +126,13 @@ proc take_spare {function} {
       [$iterm getNet] setDoNotTouch 0
     }
   }
-  puts [format "ECO %s on %s, %.1f um from the centre" $function [$inst getName] [expr {$best_distance / $dbu}]]
+  puts [format "ECO %s on %s, %.1f um from its aim" $function [$inst getName] [expr {$best_distance / $dbu}]]
   return $inst
 }
 
 set registers [dict create]
 foreach register [dict get $patch new_registers] {
-  dict set registers [dict get $register name] [take_spare SDFH]
+  dict set registers [dict get $register name] [take_spare SDFH $tx $ty]
   puts "ECO [dict get $register name] stands for [dict get $register reference]"
 }
 
@@ -175,9 +175,31 @@ foreach gate [dict get $patch gates] {
     dict set nets $output [odb::dbNet_create $block eco_b1_$output]
   }
 }
+# Each gate aims halfway between the patch's middle and the cells that drive its inputs, so that
+# a chain of gates follows its signal from cluster to cluster.
+proc net_place {net} {
+  global tx ty
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [list $tx $ty]
+  }
+  centre [$driver getInst]
+}
 set used [dict values $registers]
 foreach gate [dict get $patch gates] {
-  set inst [take_spare [dict get $gate function]]
+  set places {}
+  foreach {pin source} [dict get $gate pins] {
+    if {[dict exists $nets $source] && [[dict get $nets $source] getFirstOutput] ne "NULL"} {
+      lappend places [net_place [dict get $nets $source]]
+    }
+  }
+  set ax $tx
+  set ay $ty
+  if {[llength $places] > 0} {
+    set ax [expr {($tx + [tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]) / 2}]
+    set ay [expr {($ty + [tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]) / 2}]
+  }
+  set inst [take_spare [dict get $gate function] $ax $ay]
   lappend used $inst
   foreach {pin source} [dict get $gate pins] {
     set iterm [$inst findITerm $pin]
@@ -211,29 +233,120 @@ foreach inst $used {
   $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie [$net getName]]} {
+  if {[string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
 
 # ROUTING
 # Only the touched nets lose their wires. Cells, fill and the supply stay as they are.
-global_route -start_incremental
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc route_nets {nets tag} {
+  global reports
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_b1_congestion_$tag.rpt
+  detailed_route -output_drc $reports/eco_b1_drc_$tag.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set report [open $reports/eco_b1_drc_$tag.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "ROUTE $tag: $violations violations left by the router"
+  if {$violations > 0} {
+    error "eco_b1: the router left $violations violations"
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_b1_congestion.rpt
-detailed_route -output_drc $reports/eco_b1_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set report [open $reports/eco_b1_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "ROUTE $violations violations left by the router"
-if {$violations > 0} {
-  error "eco_b1: the router left $violations violations"
+route_nets [dict values $touched] patch
+
+proc extract_and_time {} {
+  global b1_build
+  set spef $b1_build/6_final.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints
 }
+extract_and_time
+
+# SLEW REPAIR FROM SPARE BUFFERS
+# A net that the patch loads or drives may now break the slew limit. Its patch loads then move
+# behind the free spare buffer nearest the net's driver, which leaves the net one short branch.
+# Clock pins, whose limit is lower, are not the patch's.
+proc slow_nets {file} {
+  global block
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set slow [dict create]
+  foreach {-> pin limit slew} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$limit < 90 || $inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && (![dict exists $slow [$net getName]] || [lindex [dict get $slow [$net getName]] 0] < $slew)} {
+      dict set slow [$net getName] [list $slew $net]
+    }
+  }
+  # The worst net takes the nearest buffer.
+  lmap entry [lsort -real -decreasing -index 0 [dict values $slow]] { lindex $entry 1 }
+}
+
+# One round only: a second one put the same nets behind a farther buffer, which made them worse.
+set index 0
+set rounds 1
+for {set round 1} {$round <= $rounds} {incr round} {
+  set repaired {}
+  foreach net [slow_nets $reports/eco_b1_slew_$round.rpt] {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $used [$iterm getInst]] >= 0} { set iterm } else continue
+    }]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] == 0 || $driver eq "NULL"} {
+      puts "ECO slew round $round: [$net getName] is over the limit and has no patch load"
+      continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set buffer [take_spare BUF $dx $dy]
+    lappend used $buffer
+    set branch [odb::dbNet_create $block eco_b1_buf_$index]
+    incr index
+    lappend repaired [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $loads {
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $branch
+      [$iterm getInst] setDoNotTouch 1
+    }
+    $buffer setDoNotTouch 1
+    lappend repaired $net $branch
+    puts "ECO slew round $round: [llength $loads] patch loads of [$net getName] behind [$buffer getName]"
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  if {[llength $repaired] == 0} {
+    break
+  }
+  foreach net $repaired {
+    touch $net
+  }
+  route_nets [lsort -unique $repaired] slew_$round
+  extract_and_time
+}
+puts "ECO [llength $used] spare cells in use, [dict size $touched] nets touched"
+puts "ECO nets routed again: [join [lsort [dict keys $touched]] { }]"
 
 # WHAT CHANGED
 set changed 0
@@ -247,19 +360,12 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "ECO nets routed again: [join [lsort [dict keys $touched]] { }]"
 puts "ECO cells added, moved or resized $changed"
 if {$changed > 0} {
   error "eco_b1: $changed cells changed"
 }
 
 # TIMING OF B1
-set spef $b1_build/6_final.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-set ::clock_tree_built 1
-read_constraints
 foreach corner {slow fast} {
   puts [format "ECO hold %s: worst %.2f ps" $corner [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end \
     [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1] { $end slack }]]]]

@@ -2,7 +2,8 @@ set input_db 6_final.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # ARRIVALS OF THE PATCH'S INPUTS
-# The latest arrival at SS on the routed B0 wires, at the driver of each net that the patch may read.
+# The latest arrival at SS on the routed B0 wires, at the driver of each net that the patch may read,
+# and the net's worst transition.
 read_spef $::env(FLOW_BUILD)/6_final.spef
 set ::clock_tree_built 1
 read_constraints
@@ -32,6 +33,11 @@ foreach name $names {
   if {[llength $late] == 0} {
     error "eco_b1_arrivals: no arrival at $pin"
   }
-  puts $out "$name [tcl::mathfunc::max {*}$late]"
+  set slew 0
+  foreach iterm [$net getITerms] {
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]]
+    set slew [expr {max($slew, [get_property $sta_pin slew_max])}]
+  }
+  puts $out "$name [tcl::mathfunc::max {*}$late] $slew"
 }
 close $out

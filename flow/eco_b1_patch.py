@@ -15,10 +15,10 @@ EXIT_NO_DIFFERENCE = 2
 EXIT_NO_PATCH = 3
 EXIT_NOT_VERIFIED = 4
 
-SPARE_CLUSTER = {"NAND2": 1, "NOR2": 1, "INV": 2, "AOI21": 1, "OAI21": 1, "XOR2": 1, "BUF": 1}
+SPARE_CLUSTER = {"NAND2": 1, "NOR2": 1, "INV": 2, "AOI21": 1, "OAI21": 1, "AOI22": 1, "XOR2": 1, "BUF": 1}
 SPARE_MASTERS = {
     "NAND2": "NAND2xp5", "NOR2": "NOR2xp33", "INV": "INVx1", "AOI21": "AOI21xp5",
-    "OAI21": "OAI21xp5", "XOR2": "XOR2xp5", "BUF": "BUFx2", "FLOP": "SDFHx1",
+    "OAI21": "OAI21xp5", "AOI22": "AOI22x1", "XOR2": "XOR2xp5", "BUF": "BUFx2", "FLOP": "SDFHx2",
 }
 SPARE_REFERENCE = {
     "NAND2": lambda p: not (p["A"] and p["B"]),
@@ -27,6 +27,7 @@ SPARE_REFERENCE = {
     "BUF": lambda p: bool(p["A"]),
     "AOI21": lambda p: not ((p["A1"] and p["A2"]) or p["B"]),
     "OAI21": lambda p: not ((p["A1"] or p["A2"]) and p["B"]),
+    "AOI22": lambda p: not ((p["A1"] and p["A2"]) or (p["B1"] and p["B2"])),
     "XOR2": lambda p: bool(p["A"]) != bool(p["B"]),
 }
 SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
@@ -992,13 +993,15 @@ def evaluate_gates(kind, children_values, mask):
         return mask ^ ((children_values[0] & children_values[1]) | children_values[2])
     if kind == "OAI21":
         return mask ^ ((children_values[0] | children_values[1]) & children_values[2])
+    if kind == "AOI22":
+        return mask ^ ((children_values[0] & children_values[1]) | (children_values[2] & children_values[3]))
     raise PatchError(f"unknown spare function {kind}")
 
 
 # SPARE CELLS
 
 SPARE_INPUTS = {"INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "XOR2": ["A", "B"],
-                "AOI21": ["A1", "A2", "B"], "OAI21": ["A1", "A2", "B"]}
+                "AOI21": ["A1", "A2", "B"], "OAI21": ["A1", "A2", "B"], "AOI22": ["A1", "A2", "B1", "B2"]}
 
 
 def find_master(library, master):
@@ -1205,11 +1208,13 @@ class Patcher:
         if args.arrivals:
             self.timed = {}
             with open(args.arrivals) as f:
+                self.slews = {}
                 for number, line in enumerate(f, 1):
                     fields = line.split()
-                    if len(fields) != 2:
-                        raise PatchError(f"{args.arrivals}:{number}: expected a net and an arrival time")
+                    if len(fields) != 3:
+                        raise PatchError(f"{args.arrivals}:{number}: expected a net, an arrival and a transition")
                     self.timed[fields[0]] = float(fields[1])
+                    self.slews[fields[0]] = float(fields[2])
 
     # COMPARISON
 
@@ -1262,6 +1267,17 @@ class Patcher:
             if driver[0] == "const":
                 continue
             matches = self.matcher.candidates(values[net], distance)
+            if matches and driver[0] == "gate" and self.timed is None:
+                # The first pass also lists the equal nets deeper in the cone, so that the second
+                # pass has their arrivals where it cuts deeper.
+                self.collect(reference.gates[driver[1]]["inputs"], distance)
+            if matches and driver[0] == "gate" and self.timed is not None:
+                names = self.implementation.net_names
+                if all(self.slews.get(names[n], 0.0) > self.args.slew_ps for n, _ in matches[:8]):
+                    # Every equal net is near the transition limit, so this one is rebuilt.
+                    region.add(driver[1])
+                    stack.extend(reference.gates[driver[1]]["inputs"])
+                    continue
             if matches:
                 cut[net] = matches
                 continue
@@ -1274,6 +1290,21 @@ class Patcher:
                 raise PatchError(f"reference net {reference.net_names[net]} ({reference.describe(driver)}) "
                                  f"has no equal in the implementation")
         return cut, new, region
+
+    def collect(self, nets, distance, limit=400):
+        reference = self.reference
+        values = self.reference_run.values
+        stack = list(nets)
+        seen = set()
+        while stack and len(seen) < limit:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            self.offered.update(n for n, _ in self.matcher.candidates(values[net], distance)[:8])
+            driver = reference.driver[net]
+            if driver is not None and driver[0] == "gate":
+                stack.extend(reference.gates[driver[1]]["inputs"])
 
     def old_nets(self, anchor_nets, depth_limit=3, count_limit=12):
         design = self.implementation
@@ -1594,6 +1625,27 @@ class Patcher:
             raise PatchError(f"{key}: no input splits the new function", EXIT_NO_PATCH)
         _, select, high, low = best
         value = pool[select]["value"]
+        # The split is one AOI22 on the select and its complement, with each half built inverted:
+        # AOI22(s, !f1, !s, !f0) is s ? f1 : f0. A cofactor tree then takes one gate a select.
+        if "AOI22" in SPARE_CLUSTER:
+            halves = []
+            for half_care, indices in ((care & value, high), (care & (value ^ mask), low)):
+                halves.append(self.build(key, target ^ mask, half_care, [pool[i] for i in indices], gates,
+                                         distance, depth + 1))
+            select_ref = ("entry", pool[select])
+            inverse = None
+            for position, gate in enumerate(gates):
+                if gate["kind"] == "INV" and gate["children"] == [select_ref]:
+                    inverse = ("gate", position)
+            if inverse is None:
+                gates.append({"kind": "INV", "children": [select_ref], "value": value ^ mask,
+                              "signature": self.gate_signature("INV", [select_ref])})
+                inverse = ("gate", len(gates) - 1)
+            children = [select_ref, halves[0], inverse, halves[1]]
+            values = [self.ref_value(r, gates) for r in children]
+            gates.append({"kind": "AOI22", "children": children, "value": evaluate_gates("AOI22", values, mask),
+                          "signature": self.gate_signature("AOI22", children)})
+            return ("gate", len(gates) - 1)
         parts = []
         for half_care, indices in ((care & value, high), (care & (value ^ mask), low)):
             ref = self.build(key, target, half_care, [pool[i] for i in indices], gates, distance, depth + 1)
@@ -1611,8 +1663,11 @@ class Patcher:
         if self.timed is None:
             return matches
         names = self.implementation.net_names
+        # A net near the transition limit would break it with the patch's load and wire.
         polarity = matches[0][1]
-        return sorted(matches, key=lambda item: (item[1] != polarity, self.timed.get(names[item[0]], float("inf"))))
+        return sorted(matches, key=lambda item: (self.slews.get(names[item[0]], 0.0) > self.args.slew_ps,
+                                                 item[1] != polarity,
+                                                 self.timed.get(names[item[0]], float("inf"))))
 
     def lateness(self, entry):
         design = self.implementation
@@ -1895,6 +1950,9 @@ def main():
     parser.add_argument("--candidates", help="write the implementation nets that the patch may read")
     parser.add_argument("--arrivals", help="arrival times (ps) of the candidate nets, one 'net time' a line; "
                                            "the latest input then enters the patch last")
+    parser.add_argument("--slew-ps", type=float, default=75.0,
+                        help="with arrival times, a net whose transition is above this takes no patch load "
+                             "where another equal net or the net's own cone can serve")
     parser.add_argument("--new-registers", choices=["ungated", "gated"], default="ungated",
                         help="clock of a new register: the spare flop's own ungated clock, with its enable as "
                              "feedback logic, or a gated clock net of the implementation")
