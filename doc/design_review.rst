@@ -137,3 +137,91 @@ Second review and later changes
      - serious
      - The link outputs are held low while ``scan_en`` is high.
      - sign-off slack, shift mode
+
+Review of the spare cells and stepping B1
+-----------------------------------------
+
+The plan's sections on spare cells and on stepping B1 were reviewed against
+the requirements and the plan alone, on concrete cases worked from the kit's
+tables. Findings V1 to V14 follow; the plan was changed where the fix column
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan's B1 budget took the spare flop's clock at 171 ps, a hold-report figure; the setup check's clock arrives about 227 ps after the edge at SS.
+     - serious
+     - The plan gives the arrivals measured on the routed B1 database and derives the budget from them.
+     - ECO report of the FIN flop's input (Eco B1 01); sign-off slack of B1
+   * - V2
+     - After a select at 600 to 680 ps at SS, only three or four spare gate levels with 15 to 30 um nets fit, and the first B1 patch had nine.
+     - serious
+     - The patch takes the earliest net of each select's buffer tree, splits on the latest inputs first, and the clusters over the control logic stand on a 12 um grid.
+     - Eco B1 01, trials B1-4 to B1-8; sign-off slack of B1
+   * - V3
+     - A cluster held one NAND2 and one AOI21, so a 2:1 multiplexer filled a cluster and a byte selection spread over seven clusters.
+     - serious
+     - Every cluster holds an AOI22, a multiplexer in one gate.
+     - Spares 01 (S5); Eco B1 01 (B1-7)
+   * - V4
+     - An x1 spare flop reaches the 90 ps limit at about 5 fF, and a patch loads its output beside its scan neighbour.
+     - serious
+     - The spare flop is SDFHx2.
+     - Spares 01 (S5); sign-off electrical of B1
+   * - V5
+     - Hold at FF with 10 ps uncertainty from a spare flop on the ungated tree into a gated register may miss by 30 to 40 ps, and metal alone can repair it only from spare buffers.
+     - serious
+     - Measured, not assumed: the B1 paths out of the FIN flop hold at FF in the ECO's report, with the block's worst hold unchanged at +5.3 ps. The tree step does not balance the spare flops (listed in Spares 01).
+     - sign-off slack of B1, FF
+   * - V6
+     - A spare flop between gated units adds a clock change to the shift path, with hold buffers on it.
+     - minor
+     - Counted in the hold-buffer share, which the project's check measures on A0, B0 and B1.
+     - check-hold; sign-off slack, shift mode
+   * - V7
+     - The patch finder's random simulation is not a proof, and the spare flop's output is not open.
+     - serious
+     - B1's netlist is proved against B1's RTL by the sign-off's equivalence and RTL checks, and against B0 by the equivalence tool with only the driven registers differing. The plan's wording was corrected.
+     - sign-off equiv and rtl of B1; equiv_b1
+   * - V8
+     - Tapping a select tree near its root adds load to a net that may be at its limit.
+     - minor
+     - Of equal nets the finder prefers those under 75 ps, and a net that the patch pushes over the limit gets its patch loads behind a spare buffer.
+     - Eco B1 01 (B1-8); sign-off electrical of B1
+   * - V9
+     - The fill masters and whether the router may move other wires are not stated.
+     - minor
+     - Fill is FILLER cells only (no decap), which carry the rails alone. The sign-off's frozen check counts every rerouted net against B1's goal.
+     - sign-off frozen of B1 (nets_rerouted)
+   * - V10
+     - The mask list must fail on a change outside the metal layers, not only list it.
+     - minor
+     - The mask check fails on any layer below M1; M8, M9 and the vias beside M8 are held by the sign-off's frozen check.
+     - check-masks; check-masks-moved
+   * - V11
+     - The net-count formula can count the malformed register's old D net twice.
+     - minor
+     - B1's goal takes the sign-off's count of rerouted nets, and the ECO lists the nets it touched.
+     - sign-off frozen of B1; ECO log
+   * - V12
+     - The spare check held every cluster to tied inputs and would fail on B1.
+     - minor
+     - The check counts spares in use and fails only on missing, moved or resized spares, share and reach.
+     - check-spares on B1
+   * - V13
+     - The reach figures assumed a 30 ps input transition; between spares it is 50 to 90 ps.
+     - note
+     - The plan gives the reach at 90 ps input transition (30 to 31 um for the complex gates).
+     - sign-off electrical of B1
+   * - V14
+     - The tie cells give 0 only.
+     - note
+     - A constant 1 costs an inverter; said in the plan.
+     - none needed

@@ -310,9 +310,9 @@ Spare cells
 A functional change after tape-out must go on metal masks alone, so the base
 layout (A0, and B0 with it) carries spare cells. They are derived as follows.
 
-* Count. The specification asks for 1% to 2% of the placed standard cells.
-  Release 1.1 placed 115,051, so 1,150 to 2,300 spare cells, or 115 to 230
-  clusters of ten cells. The grids below give about 160 clusters (1.4%), in
+* Count. Release 1.2 asks for 1% to 2% of the placed standard cells.
+  Release 1.1 placed 115,051, so 1,150 to 2,300 spare cells, or 105 to 210
+  clusters of eleven cells. The grids below give about 160 clusters (1.5%), in
   the middle of the range, since every spare adds area, leakage and, for the
   flop, a clock sink.
 * Grid. Clusters stand on a 20 um grid over the rows, in rows 20 um apart from
@@ -334,9 +334,9 @@ layout (A0, and B0 with it) carries spare cells. They are derived as follows.
 * Fill-in. Beside macros a register can still be far from the grid. Each
   register farther than 24 um by wire from every cluster gets a cluster next
   to it, in the table's channels and the delay-line channels too, where
-  delay-line registers stand. The 6 um left to the specification's 30 um cover
-  the legalizer's moves, and the project's spare check measures the reach on
-  the routed database.
+  delay-line registers stand. The 6 um left to the 30 um that release 1.2 asks
+  for cover the legalizer's moves, and the project's spare check measures the
+  reach on the routed database.
 * Place and protection. The clusters are created right after global
   placement, each abutted in one row segment that no macro halo, tap or hard
   blockage crosses, and are placed fixed. Gates, ties and tie nets are kept
@@ -349,8 +349,8 @@ layout (A0, and B0 with it) carries spare cells. They are derived as follows.
   are, and fill closes the gaps around them.
 
 A cluster holds what a change of a few gates needs, with every input tied low
-through the cluster's own tie cell (16 inputs, against a fanout limit of 32)
-and every output open:
+through the cluster's own tie cell (20 inputs, against a fanout limit of 32)
+and every output open. A constant 1 costs one of the inverters.
 
 =============  =======================  ===  =========
 Cell           Master                   Vt   um2
@@ -361,12 +361,17 @@ NOR2           NOR2x1                   L    0.087
 inverter (2)   INVx2                    L    0.058 each
 AOI21          AOI21x1                  L    0.117
 OAI21          OAI21x1                  L    0.117
+AOI22          AOI22x1                  L    0.146
 XOR2           XOR2x1                   L    0.175
 buffer         BUFx3                    L    0.087
-scan flop      SDFHx1                   R    0.365
+scan flop      SDFHx2                   R    0.379
 =============  =======================  ===  =========
 
-The cluster is 4.54 um long and takes 1.34 um2.
+The cluster is 5.13 um long and takes 1.39 um2. The AOI22 was added after
+the first B1 trials: a 2:1 multiplexer took four cells of a cluster without
+it (inverter, NOR2, AOI21, inverter), so that a byte-wide selection spread over
+seven clusters, and with it a multiplexer is one gate (AOI22 on the select and
+its complement, with both data inputs inverted).
 
 Vt and drive. The gates must reach a register 30 um away. That is about 36 um
 of routed wire and 7 fF with the pin, which at SS a spare must drive within
@@ -377,10 +382,12 @@ nothing: a cluster leaks 0.4 nW (RVT), 4.1 nW (LVT) or 42 nW (SLVT) at TT,
 under 7 uW for all clusters in any Vt, against the block's 174 mW. SLVT would
 count against the SLVT share and the ECO's rule that new cells take no SLVT.
 The gates are therefore LVT of x1 drive or more, the NAND2 at x1p5. The AOI21,
-OAI21 and XOR2 then stand at the limit for a full 30 um, so a change that must
-drive that far ends on the cluster's NAND2, inverter or buffer (59, 46 and
-32 ps at 7 fF). The flop is RVT like 88% of the block's registers, which also
-keeps its chain neighbour's hold path slow.
+OAI21, AOI22 and XOR2 then stand at the limit for a full 30 um (with a 90 ps
+input transition they reach 30 to 31 um), so a change that must drive farther
+ends on the cluster's NAND2, inverter or buffer (59, 46 and 32 ps at 7 fF).
+The flop is RVT like 88% of the block's registers, at x2: its output drives
+its scan neighbour, and a patch that uses it as well, where an x1 flop reaches
+90 ps at about 5 fF.
 
 The spare flop. An unclocked flop would be an unconstrained endpoint, and a
 clocked one off the chains a load that buys nothing. Each spare flop is
@@ -391,9 +398,10 @@ scan path in place. The clusters add about 0.7% to the 21,916 clock sinks. The
 chains are cut by count with the spare flops among the others, so the 16 stay
 within 10% of each other (the scan check measures them).
 
-Sign-off. The spares drive nothing, so equivalence compares no new point, and
-the structure check may name their open outputs (allowed with a reason where
-it fires). LVS sees them as cells of the layout. The project's cell-class check
+Sign-off. The spare gates drive nothing, and a spare flop drives only its
+scan neighbour, which equivalence holds at ``scan_en`` low, so equivalence
+compares no new point. The structure check may name their open outputs
+(allowed with a reason where it fires). LVS sees them as cells of the layout. The project's cell-class check
 counts them as a class of their own, and its spare check holds each cluster
 to the table above, fixed, with the share and the reach measured on the
 routed database.
@@ -420,19 +428,23 @@ set to confirm), cut at registers, macros and ports, lists the next-state
 functions that differ, and walks back from each through B1's logic until it
 meets nets of B0 with the same function. The logic between is rebuilt from the
 spare cells' functions (NAND2, NOR2, inverter, AOI21, OAI21, XOR2, buffer)
-and proved on both pattern sets. The router's timer gives the arrival of each
-B0 net that the patch may read, and the finder splits the function on the
-latest input first, so that it enters at the patch's last gate. Of equal nets
-in a buffer tree it takes the earliest. The ECO script then takes, for each
+and checked on both pattern sets (a simulation; the proof is the sign-off's
+equivalence of B1's netlist with B1's RTL). The router's timer gives the
+arrival and transition of each B0 net that the patch may read, and the finder
+splits the function on the latest input first, so that it enters at the
+patch's last gate. Of equal nets in a buffer tree it takes the earliest. The ECO script then takes, for each
 gate, the nearest free spare of its function to the middle of the cells that
 the patch reads and drives, rewires only the spare pins and the two register
 pins, and routes the touched nets again with every cell, fill and supply wire
 left in place.
 
-Nets. A patch of G gates in C clusters that reads I nets of B0 touches
-G + I + C + 1 nets: the G new gate outputs, the I nets that gain a load, the C
-tie nets that lose one, and the old D net of the malformed register. The new
-flop's old D net is its cluster's tie net, and its output is among the I.
+Nets. A patch of G gates and B repair buffers in C clusters that reads I nets
+of B0 touches at most G + B + I + C + 1 nets: the new gate and buffer outputs,
+the nets that gain a load, the tie nets that lose one, and the old D net of the
+malformed register, which may also be among the I. The new flop's old D net is
+its cluster's tie net, and its output is among the I. The sign-off counts the
+nets that the router changed, and B1's goal holds that count to this bound
+for the patch that the ECO reports.
 
 Masks. The new wires join cells within about 30 um, which the router does on
 M2 to M4 with V1 to V3, and on M1 at the pins. M5 to M7 may take a few
@@ -440,13 +452,22 @@ crossings. Nothing below M1 and nothing above M7 may change, and the mask
 check lists what did.
 
 Timing. The FIN bit comes from an 8-to-1 byte-alignment multiplexer whose
-selects fan out to about 500 loads and arrive 600 to 680 ps after the edge at
-SS, and the clock gate's enable arrives at about 610 ps. The flop's D must be
-ready by about 1,008 ps (its clock arrives about 171 ps into the next cycle,
-less setup and uncertainty), which leaves about 330 ps for the select's last
-two gates, the enable's gate and the wires. On the first layout with spares,
-where the control logic had clusters on a 14 um grid, the patch took 26 spare
-cells in 9 clusters 10 to 45 um apart, and the flop's input missed by 97 ps
-at SS, with transitions of 100 to 130 ps on the longest spare nets. The
-control logic now has a 12 um grid, so that the clusters of such a patch lie
-within about 15 um.
+selects fan out to about 500 loads and leave their last buffers 600 to 680 ps
+after the edge at SS, and the clock gate's enable arrives at about 610 ps. The
+flop's clock arrives about 227 ps after the edge, so its input must be ready at
+about 1,008 ps (less 48 ps setup and 25 ps uncertainty, plus 21 ps of common
+path). That leaves three or four spare gates with their wires after the last
+buffer of a select, where the first patches needed nine. The patch therefore
+takes each select from the first buffers of its tree (about 400 ps), and each
+cluster holds an AOI22, so that a select costs one gate: the patch is a tree
+of AOI22 multiplexers with the enable's at its root. Eco B1 01 records the
+trials.
+
+Transitions. A patch input adds a load and up to 25 um of wire to a net of
+B0. Of equal nets the finder prefers one under 75 ps, and after routing the
+patch loads of any net that breaks the 90 ps limit move behind the free spare
+buffer nearest its driver, which the ECO then routes too.
+
+Hold. The spare flop is on the ungated tree, and the register it feeds is
+gated, so hold at FF is read from the routed B1 database rather than assumed;
+a miss could be repaired only from spare buffers and inverter pairs.
