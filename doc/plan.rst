@@ -217,6 +217,17 @@ on their short branch, are clocked well ahead of the mean, so that an ungated
 output would change before the mean arrival at which shift-mode hold is
 measured. With the gate, the data bits are constant in that mode.
 
+The link receive registers take leaf buffers of their own that bring their
+edge 15 ps before the mean arrival. Their ``flm_rx_`` inputs count from the
+mean with a minimum delay of 0 and share the tree with the reference
+register without credit for it, so on the plain tree (7 to 12 ps after the
+mean) hold at FF, not setup, bound them, at three hold buffers an input. The
+earlier edge removes most of those buffers and gives the inputs about 25 ps
+of setup at SS; the registers' paths into the core have over 390 ps to give,
+and the move stays well inside the port-register bound of 41.7 ps. The link
+branch is legalized and held first, since the new buffers had pushed its hub
+9 um away and cost the link outputs 2 ps (Receive 01).
+
 SRAM clock pins are taken off before tree synthesis and joined to the register
 tree after it, 30 to 40 ps early. That gives the compare cycle time and gives
 the SRAM inputs (50 ps hold) their margin from skew rather than from buffers.

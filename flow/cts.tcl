@@ -389,6 +389,117 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set sram_buffers $moved
 }
 
+# LINK RECEIVE REGISTERS
+# The flm_rx_ inputs count from the mean arrival with a minimum delay of 0, and an input path gets
+# no credit for the tree that it shares with the reference register. On the tree the receive
+# registers came 7 to 12 ps after the mean, and hold at FF took about three buffers on each input,
+# which then set the worst input setup at SS. The registers get leaf buffers of their own, fed from
+# the tree net that brings their edge 15 ps before the mean, well within the sign-off's port skew.
+# Their paths into the core have about 200 ps of setup slack at SS to give.
+set receive_lead 15
+set receive_buffer_delay 20              ;# estimate, before the loads are known
+set receive_group_size 16
+
+proc middle_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The receive registers lie around the link branch's hub. The branch is legalized and held first, so
+# that the leaf buffers added among them can't push the hub off its place: legalized together, the
+# hub moved 9 um and the longer trunk cost the flm_tx_ outputs 2 ps.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match link_clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set receive_clock_pins {}
+foreach pin [get_fanout -from [get_ports flm_rx_*] -endpoints_only -flat] {
+  set register [$block findInst [get_full_name [$pin instance]]]
+  if {$register eq "NULL" || ![string match SDF* [[$register getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$register findITerm CLK]
+  set source [driver [$clock_pin getNet]]
+  if {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    dict set receive_clock_pins $clock_pin 1
+  }
+}
+set placed {}
+foreach pin [dict keys $receive_clock_pins] {
+  $pin disconnect
+  lappend placed [list {*}[location $pin] $pin]
+}
+set placed [lsort -real -index 0 $placed]
+
+# The registers are grouped in the west-to-east order, a leaf buffer over each group.
+set groups [expr {int(ceil(double([llength $placed]) / $receive_group_size))}]
+set group_size [expr {int(ceil(double([llength $placed]) / $groups))}]
+set receive_buffers {}
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lmap entry [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] { lindex $entry 2 }]
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $members { lindex [location $pin] 0 }]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $members { lindex [location $pin] 1 }]] / [llength $members]}]
+  lassign [tree_source $x $y [expr {$mean - $receive_lead - $receive_buffer_delay}]] arrival output
+  set leaf [add_buffer link_receive_clock_$group BUFx6f_ASAP7_75t_SL $x $y [$output getNet]]
+  foreach pin $members {
+    $pin connect $leaf
+  }
+  lappend receive_buffers [list [[driver $leaf] getInst] $members $arrival]
+}
+
+# Each group's source is chosen again, shifted by the miss, until the group's mean arrival is
+# within a few ps of the aim.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach entry $receive_buffers {
+    lassign $entry buffer members arrival
+    set arrivals [lmap pin $members { middle_arrival [sta_pin $pin] }]
+    set miss [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - ($mean - $receive_lead)}]
+    if {abs($miss) > 4} {
+      lassign [location [$buffer findITerm A]] x y
+      lassign [tree_source $x $y [expr {$arrival - $miss}]] arrival output
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [$output getNet]
+    }
+    lappend moved [list $buffer $members $arrival]
+  }
+  set receive_buffers $moved
+}
+
+# Tree buffers left without a load are removed, up the tree.
+set removed 0
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set unloaded 1
+    }
+  }
+}
+puts "CTS [llength $placed] link receive registers on [llength $receive_buffers] leaf buffers, $removed tree buffers removed"
+
 # GATED BRANCHES
 # The tree builder gives each gated net a root buffer of the root's size, also where it drives one
 # small cluster of registers. Such a buffer, alone behind its gate, is sized down to the smallest
@@ -497,6 +608,12 @@ foreach entry $srams {
 foreach pin $link_sinks {
   set arrival [late_arrival [sta_pin $pin]]
   puts $report [format "link %-55s %7.1f ps" [[$pin getInst] getName] $arrival]
+}
+foreach entry $receive_buffers {
+  lassign $entry buffer members
+  set arrivals [lmap pin $members { middle_arrival [sta_pin $pin] }]
+  set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $report [format "receive %-52s %7.1f ps, %6.1f ps before the mean (%d registers)" [$buffer getName] $arrival [expr {$mean - $arrival}] [llength $members]]
 }
 close $report
 report_worst_slack -max
