@@ -45,6 +45,13 @@ R5 E21     Recovery 01  final            -12.14    -66.09     10.10      3397   
 R5 T1      Recovery 01  final            7.25      0.00       7.87       2865      0      41556    18a6a14
 R5 T3      Recovery 01  final            7.24      0.00       7.87       2865      0      41556    f5ad6ba
 R5 1.1     Release 1.1  final            7.24      0.00       7.87       2865      0      41556    0d2a86e
+S1         Spares 01    final            +1.06     0          +8.82      2976      0      41671    work
+S2         Spares 01    final            +0.83     not read   not read   not read  0      not read work
+S3         Spares 01    final            +0.66     0          +6.32      2949      0      41692    work
+S4         Spares 01    final            +11.80    0          +8.94      3177      0      41789    work
+S5         Spares 01    final            +9.44     0          +9.10      2387      0      41720    work
+S6         Spares 01    final            +9.44     0          +9.10      2387      0      41720    fbbe2b7
+S7         Receive 01   final            +11.81    0          +8.42      2576      0      41709    this
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
@@ -63,3 +70,10 @@ commit 9d5056e with the target density set back to 0.6, which commit
 routed first, which changes the routes and nothing before them. Row 1.1 is the
 release run of release 1.1, from a clean checkout of commit 0d2a86e, to the
 same DEF as T3.
+
+Rows S1 to S7 are the spare layouts of release 1.2 (Spares 01) and the
+receive-register trial built on the last of them (Receive 01). S1 to S5 ran
+from the working copy with the change that Spares 01 names for each; "work"
+marks them. S6 is commit fbbe2b7's flow, and S7 the commit that adds the
+receive registers' clock to it (the one that adds this row). S2's hold and
+area were not read before its folder was rebuilt.
