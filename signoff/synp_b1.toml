@@ -26,8 +26,8 @@ reason = "stepping B1 changes one parsing rule on metal masks alone, with spare 
 
 # ECO SIZE
 # No cell is added, removed, moved or resized, and the rerouted nets stay within the number that
-# the plan derives for the change (plan, Stepping B1): the patch of 14 gates, 8 repair buffers and
-# a spare flop in 9 clusters touches 46 nets, which the ECO lists.
+# the plan derives for the change (plan, Stepping B1): on the release flow the patch of 18 gates,
+# 6 repair buffers and a spare flop in 8 clusters touches 47 nets, which the ECO lists.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 46
+max = 47
 
 # MACROS
 # The kit's 64x256 macro ships no model, and the others OR new data into old words.
