@@ -276,3 +276,29 @@ Known limits
 * The reference registers in the written constraints belong to the database
   that they were written from. The B0 database gets its own constraints.
 * The views hold no scan-chain description beyond the netlist.
+
+Stepping B1
+-----------
+
+B1 is a metal-only change of B0 that drops a TCP header setting SYN with FIN
+or RST as malformed (Interface, Steppings). Its pins, outline, macros, cells,
+clock tree and supply grid are those of B0, so a top built on B0's abstract
+and timing views takes B1 with the same pins. B1 is not released yet: its
+whole sign-off and its views have not been run, and the figures here come
+from the trial layouts of the flow that release 1.2 will use.
+
+=====================================  ===============================================
+Item                                   Value (trial)
+=====================================  ===============================================
+Masks that B1 changes                  13: M1 to M7 and V1 to V6 (mask check, S7)
+Masks that B1 keeps                    everything below M1, V7, M8, V8, M9
+Spare cells that B1 uses               25 of 1,782 (S7), 162 clusters of 11 cells
+Registers whose function changes       ``u_front/u_extract/malformed``; a spare flop
+                                       holds the FIN bit of the TCP flags
+Timing against B0                      same limits; setup +5.3 ps and hold +5.2 ps at
+                                       the block's worst paths (S6, partial sign-off)
+Open                                   5 pins over the 90 ps transition limit, and 8
+                                       nets rerouted beyond the ECO's own 46 (S6)
+=====================================  ===============================================
+
+Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.
