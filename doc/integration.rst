@@ -295,10 +295,10 @@ Masks that B1 keeps                    everything below M1, V7, M8, V8, M9
 Spare cells that B1 uses               25 of 1,782 (S7), 162 clusters of 11 cells
 Registers whose function changes       ``u_front/u_extract/malformed``; a spare flop
                                        holds the FIN bit of the TCP flags
-Timing against B0                      same limits; setup +5.3 ps and hold +5.2 ps at
-                                       the block's worst paths (S6, partial sign-off)
-Open                                   5 pins over the 90 ps transition limit, and 8
-                                       nets rerouted beyond the ECO's own 46 (S6)
+Timing against B0                      same limits; setup +8.2 ps and hold +5.3 ps at
+                                       the block's worst paths (S7, partial sign-off)
+Open                                   10 pins over the 90 ps transition limit, and 5
+                                       nets rerouted beyond the ECO's own 47 (S7)
 =====================================  ===============================================
 
 Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.

@@ -38,16 +38,15 @@ the south edge.
   configuration, the mask check and B1's equivalence with B0. No whole
   sign-off and no release run of 1.2 has been made. The figures below come
   from trial layout S7, this commit's flow, and from partial sign-off runs,
-  each named; B1's sign-off figures are from trial S6, the same flow without
-  the receive registers' clock.
+  each named (runs/signoff_11.txt to runs/signoff_13.txt).
 
-On B1 the partial sign-off of S6 (runs/signoff_10.txt) passes structure,
+On B1 the partial sign-off of S7 (runs/signoff_13.txt) passes structure,
 equivalence with B1's synthesized netlist, frozen (base layers, pins, outline,
 clock tree, and M8 and M9 with their vias unchanged) and slack, with no cell
-added, removed, moved or resized. It fails electrical, on 5 pins of two B0
-nets over the 90 ps limit (worst 110 ps), and its goal on rerouted nets (54:
-the 46 nets that its ECO touched and 8 neighbours that the router moved); both
-stand in signoff/pending. On S7 the mask check finds nothing below M1 changed
+added, removed, moved or resized. Electrical is open, on 10 pins of two B0
+nets over the 90 ps limit (worst 106.5 ps), and its goal on rerouted nets
+fails (52: the 47 nets that its ECO touched and 5 neighbours that the router
+moved); both stand in signoff/pending. The mask check finds nothing below M1 changed
 and 13 metal masks (M1 to M7, V1 to V6), and the equivalence tool finds B1
 different from B0 only in the next state of the malformed register and of the
 spare flop that holds FIN. The bench, coverage and mutants of the patched RTL
@@ -58,14 +57,14 @@ holds twelve runs at most.
 
 | Item | Target | Release 1.1, A0 / B0 (release run of 0d2a86e) | Release 1.2 trial S7: A0 / B0 / B1 | Source | State (1.2) |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 ps / +5.26 ps (S6) | sign-off, slack | met, B1 at +5.3 |
-| Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps (``flm_rx_credit``) | +26.8 ps (registers), +39.8 ps (``flm_rx_`` inputs) / +27.0, +37.7 ps / +8.7 ps at ``flm_rx_credit`` (S6) | sign-off, slack | met |
-| Hold | 0 ps; 5 ps uncertainty (A0), 10 ps (B0, B1); B0 goal +3.8, 1.1 +4.5 ps | +8.2 / +4.5 ps | +8.99 / +5.28 / +5.2 ps (S6) | sign-off, slack | met |
-| Data slew | 120 ps (A0), 90 ps (B0, B1) | 94.2 / 83.5 ps | 96.2 / 84.4 / 110 ps on 5 pins (S6) | sign-off, electrical | B1 open, pending |
+| Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 / +8.23 ps | sign-off, slack | met |
+| Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps (``flm_rx_credit``) | +26.8 ps (registers), +39.8 ps (``flm_rx_`` inputs) / +27.0, +37.7 ps / within B0's | sign-off, slack | met |
+| Hold | 0 ps; 5 ps uncertainty (A0), 10 ps (B0, B1); B0 goal +3.8, 1.1 +4.5 ps | +8.2 / +4.5 ps | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
+| Data slew | 120 ps (A0), 90 ps (B0, B1) | 94.2 / 83.5 ps | 96.2 / 84.4 / 106.5 ps on 10 pins | sign-off, electrical | B1 open, pending |
 | Spare cells | 1% to 2% of placed cells, a cluster within 30 um of every register | none | 162 clusters, 1,782 cells (1.53% of 116,102), farthest register 23.0 um | own, spares | met |
-| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | | 0, 0, 0, 0 and frozen passing (S6); 13 metal masks, none below M1 (S7) | sign-off, frozen, goals; own, masks | met |
-| B1 rerouted nets | the ECO's touched nets (47 on S7) | | 54 (S6: 46 touched and 8 moved by the router) | sign-off, goals | open, pending |
-| B1 function | B1's RTL | | equivalent to B1's synthesis (S6); differs from B0 in 2 registers' next state (S7) | sign-off, equiv; own, equiv_b1 | met |
+| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | | 0, 0, 0, 0 and frozen passing; 13 metal masks, none below M1 | sign-off, frozen, goals; own, masks | met |
+| B1 rerouted nets | the ECO's touched nets (47 on S7) | | 52 (47 touched and 5 moved by the router) | sign-off, goals | open, pending |
+| B1 function | B1's RTL | | equivalent to B1's synthesis; differs from B0 in 2 registers' next state | sign-off, equiv; own, equiv_b1 | met |
 | B0 ECO | at most 4% of cells | 0.25% (290 cells) | 0.24% (280 cells, ECO report) | ECO report | met |
 | Scan chains | 16 within 10% | 1,327 to 1,377 | 1,324 to 1,387 (4.8%), spare flops included | own, scan | met |
 | Placed cells | goal 105,000 (release 1.1) | 115,051 | 116,102 with 1,782 spares | own, spares | open, pending |
