@@ -193,13 +193,13 @@ says so.
    * - V8
      - Tapping a select tree near its root adds load to a net that may be at its limit.
      - minor
-     - Of equal nets the finder prefers those under 75 ps, and a net that the patch pushes over the limit gets its patch loads behind a spare buffer.
-     - Eco B1 01 (B1-8); sign-off electrical of B1
+     - Of equal nets the finder prefers those under 75 ps, and a net that the patch pushes over the limit gets its patch loads behind a spare buffer; where it stays over, all its loads move behind the nearest free spare buffer or inverter pair, if the loads of B0 have 50 ps of setup slack.
+     - Eco B1 01 (B1-8); Eco B1 02 (B1-11, B1-13); sign-off electrical of B1
    * - V9
      - The fill masters and whether the router may move other wires are not stated.
      - minor
-     - Fill is FILLER cells only (no decap), which carry the rails alone. The sign-off's frozen check counts every rerouted net against B1's goal.
-     - sign-off frozen of B1 (nets_rerouted)
+     - Fill is FILLER cells only (no decap), which carry the rails alone. The router moved other nets' wires, so the touched nets are routed in a scratch copy in which every other net is held as a special net. The sign-off's frozen check counts every rerouted net against B1's goal.
+     - Eco B1 02 (B1-13); sign-off frozen and goals of B1 (nets_rerouted)
    * - V10
      - The mask list must fail on a change outside the metal layers, not only list it.
      - minor

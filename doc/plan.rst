@@ -447,10 +447,19 @@ patch's last gate. Of equal nets in a buffer tree it takes the earliest. The ECO
 gate, the nearest free spare of its function to the middle of the cells that
 the patch reads and drives, rewires only the spare pins and the two register
 pins, and routes the touched nets again with every cell, fill and supply wire
-left in place.
+left in place. The router moves wires that are already there to make way for
+new ones, and the first trials moved five nets that the patch did not touch,
+among them a clock leaf. The touched nets are therefore routed in a scratch
+copy of the design in which every other routed net is a special net with its
+exact shapes (each segment at its layer's width with its end extensions, each
+via and patch), which the router cannot move; their routes are written back
+into the design with the database's wire encoder. The clock nets' double
+spacing is not carried into the scratch copy, so a new wire keeps only the
+layer's own spacing from a clock wire.
 
-Nets. A patch of G gates and B repair buffers in C clusters that reads I nets
-of B0 touches at most G + B + I + C + 1 nets: the new gate and buffer outputs,
+Nets. A patch of G gates and B repair cells (buffers and inverters) in C
+clusters that reads I nets of B0 touches at most G + B + I + C + 1 nets: the
+new gate, buffer and inverter outputs,
 the nets that gain a load, the tie nets that lose one, and the old D net of the
 malformed register, which may also be among the I. The new flop's old D net is
 its cluster's tie net, and its output is among the I. The sign-off counts the
@@ -477,7 +486,17 @@ trials.
 Transitions. A patch input adds a load and up to 25 um of wire to a net of
 B0. Of equal nets the finder prefers one under 75 ps, and after routing the
 patch loads of any net that breaks the 90 ps limit move behind the free spare
-buffer nearest its driver, which the ECO then routes too.
+buffer nearest its driver, which the ECO then routes too. Some drivers are too
+weak for any branch: the FIN bit's multiplexer reads two OAI22x1 outputs that
+drive 3.1 and 4.0 fF at 70 ps in B0, and about 15 ps/fF (11 for the
+low-threshold one) leaves 1.3 to 1.9 fF, less than a spare's input (0.6 to
+1.5 fF) and the 10 um of wire to the nearest cluster. Where a net stays over
+the limit, a second round therefore moves all its loads, those of B0 too,
+behind the free spare buffer or inverter pair nearest its driver, so that the
+driver sees one input and a short wire; it does so only where every load of
+B0 has 50 ps of setup slack at SS for the extra stage (these have over
+250 ps). The inverter pair's input (1.15 fF against the buffer's 0.61 fF)
+counts as 4 um of wire in that choice.
 
 Hold. The spare flop is on the ungated tree, and the register it feeds is
 gated, so hold at FF is read from the routed B1 database rather than assumed;

@@ -24,12 +24,13 @@ B1_RTL_SOURCES = $(patsubst %,$(B1_SRC)/%,$(RTL_SOURCES))
 
 # B1 SYNTHESIS
 # The patched RTL is synthesized by the same script and settings as A0. Its netlist is the
-# reference of the metal-only ECO and the sign-off's synthesized netlist of B1.
+# reference of the metal-only ECO and the sign-off's synthesized netlist of B1. The inner make gets
+# a B1 folder of its own, since a B1_BUILD from the command line would make its synthesis this rule.
 B1_BUILD ?= $(FLOW_BUILD)_b1
 B1_SYNTH_NETLIST = $(B1_BUILD)/synth/synp.v
 
 $(B1_SYNTH_NETLIST): $(B1_SRC)/design.json FORCE
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(B1_BUILD) RTL_SOURCES="$(B1_RTL_SOURCES)"
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(B1_BUILD) B1_BUILD=$(B1_BUILD)_b1 RTL_SOURCES="$(B1_RTL_SOURCES)"
 
 b1_synth: $(B1_SYNTH_NETLIST)
 
@@ -62,11 +63,13 @@ $(B1_BUILD)/patch.tcl: $(B1_PATCH) flow/json_tcl.py
 	python3 flow/json_tcl.py $< > $@
 
 # METAL-ONLY ECO
-# It starts from the routed B0 database and changes only connections and wires.
-$(B1_BUILD)/6_final.odb: $(call hashed,$(ECO_BUILD)/6_final.odb flow/eco_b1.tcl $(B1_BUILD)/patch.tcl) $(FLOW_COMMON)
+# It starts from the routed B0 database and changes only connections and wires. The touched nets
+# are routed in a scratch session of the layout tool, which the ECO starts (flow/eco_b1_route.tcl).
+B1_ECO_SCRIPTS = flow/eco_b1.tcl flow/eco_b1_hold.py flow/eco_b1_route.tcl
+$(B1_BUILD)/6_final.odb: $(call hashed,$(ECO_BUILD)/6_final.odb $(B1_ECO_SCRIPTS) $(B1_BUILD)/patch.tcl) $(FLOW_COMMON)
 	@mkdir -p $(B1_BUILD)/logs
 	FLOW_BUILD=$(ECO_BUILD) B1_BUILD=$(B1_BUILD) B1_PATCH=$(B1_BUILD)/patch.tcl SDC_FUNC=$(SDC_B0_FUNC) \
-	  $(LAYOUT_TOOL) flow/eco_b1.tcl > $(B1_BUILD)/logs/eco_b1.log 2>&1 || (tail -20 $(B1_BUILD)/logs/eco_b1.log; false)
+	  LAYOUT_TOOL="$(LAYOUT_TOOL)" $(LAYOUT_TOOL) flow/eco_b1.tcl > $(B1_BUILD)/logs/eco_b1.log 2>&1 || (tail -20 $(B1_BUILD)/logs/eco_b1.log; false)
 	@grep -E '^(ECO|ROUTE) ' $(B1_BUILD)/logs/eco_b1.log
 
 $(B1_BUILD)/6_final.def $(B1_BUILD)/6_final.v $(B1_BUILD)/6_final.spef: $(B1_BUILD)/6_final.odb ;

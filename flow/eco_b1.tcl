@@ -239,25 +239,94 @@ foreach net [$block getNets] {
 }
 
 # ROUTING
-# Only the touched nets lose their wires. Cells, fill and the supply stay as they are.
+# Only the touched nets lose their wires. Cells, fill and the supply stay as they are, and so do
+# the other nets' wires: the router would move them to make way, so the touched nets are routed in
+# a scratch copy of the design in which every other routed net is a special net, whose wires the
+# router cannot move (flow/eco_b1_hold.py writes it from a DEF of this design). Their routes are
+# then written into this design with the database's wire encoder.
+proc encode_routes {file} {
+  global block
+  set tech [[ord::get_db] getTech]
+  source $file
+  dict for {name paths} $eco_routes {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_b1: the scratch route has net $name, which the design lacks"
+    }
+    if {[$net getWire] ne "NULL"} {
+      error "eco_b1: net $name has wires already"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $paths {
+      set layer [$tech findLayer [lindex $path 0]]
+      if {$layer eq "NULL"} {
+        error "eco_b1: net $name has wire on an unknown layer [lindex $path 0]"
+      }
+      $encoder newPath $layer ROUTED
+      foreach item [lrange $path 1 end] {
+        switch [lindex $item 0] {
+          pt {
+            $encoder addPoint {*}[lrange $item 1 end]
+          }
+          via {
+            set via [$tech findVia [lindex $item 1]]
+            if {$via ne "NULL"} {
+              $encoder addTechVia $via
+            } else {
+              set via [$block findVia [lindex $item 1]]
+              if {$via eq "NULL"} {
+                error "eco_b1: net $name uses an unknown via [lindex $item 1]"
+              }
+              $encoder addVia $via
+            }
+          }
+          rect {
+            $encoder addRect {*}[lrange $item 1 end]
+          }
+        }
+      }
+    }
+    $encoder end
+  }
+  dict size $eco_routes
+}
+
 proc route_nets {nets tag} {
-  global reports
-  global_route -start_incremental
+  global reports b1_build
+  set dir $b1_build/hold
+  file mkdir $dir
+  set names [open $dir/$tag.nets w]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts $names [$net getName]
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_b1_congestion_$tag.rpt
-  detailed_route -output_drc $reports/eco_b1_drc_$tag.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  close $names
+  write_def $dir/${tag}_open.def
+  exec python3 flow/eco_b1_hold.py scratch --def $dir/${tag}_open.def --tech $::env(TECH_LEF) \
+    --touched $dir/$tag.nets --out $dir/${tag}_scratch.def >@ stdout 2>@ stderr
+  file delete $dir/${tag}_open.def
+  set ::env(ECO_SCRATCH_DEF) $dir/${tag}_scratch.def
+  set ::env(ECO_ROUTED_DEF) $dir/${tag}_routed.def
+  set ::env(ECO_SCRATCH_REPORTS) $reports
+  set ::env(ECO_TAG) $tag
+  if {[catch {exec {*}$::env(LAYOUT_TOOL) flow/eco_b1_route.tcl > $dir/${tag}_route.log 2>@1} message]} {
+    error "eco_b1: the scratch route of $tag failed ($message); see $dir/${tag}_route.log"
+  }
   set report [open $reports/eco_b1_drc_$tag.rpt]
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
-  puts "ROUTE $tag: $violations violations left by the router"
+  puts "ROUTE $tag: $violations violations left by the router, [llength $nets] nets routed, all others held"
   if {$violations > 0} {
     error "eco_b1: the router left $violations violations"
   }
+  exec python3 flow/eco_b1_hold.py routes --def $dir/${tag}_routed.def --touched $dir/$tag.nets \
+    --out $dir/${tag}_routes.tcl >@ stdout 2>@ stderr
+  file delete $dir/${tag}_scratch.def $dir/${tag}_routed.def
+  puts "ROUTE $tag: wires of [encode_routes $dir/${tag}_routes.tcl] nets written into the design"
 }
 route_nets [dict values $touched] patch
 
@@ -298,38 +367,135 @@ proc slow_nets {file} {
   lmap entry [lsort -real -decreasing -index 0 [dict values $slow]] { lindex $entry 1 }
 }
 
-# One round only: a second one put the same nets behind a farther buffer, which made them worse.
+# A pin's setup slack at the slow corner, in ps, from the database's names.
+proc pin_slack {iterm} {
+  set name [string map {[ \\[ ] \\]} [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  set slack [get_property [get_pins $name] slack_max]
+  expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
+}
+
+# The free spare buffer, or the free pair of inverters of one cluster, that loads a driver least:
+# the nearest, with the pair's larger input (1.15 fF for the inverter against 0.61 fF for the
+# buffer at SS) counted as 4 um of wire at about 0.13 fF/um.
+proc take_isolator {dx dy} {
+  global free dbu
+  set best ""
+  set best_cost 1e18
+  dict for {prefix members} $free {
+    foreach kind {buf pair} {
+      if {$kind eq "buf" && [dict exists $members buf]} {
+        set inst [dict get $members buf]
+        set extra 0
+      } elseif {$kind eq "pair" && [dict exists $members inv0] && [dict exists $members inv1]} {
+        set inst [dict get $members inv0]
+        set extra [expr {4 * $dbu}]
+      } else {
+        continue
+      }
+      lassign [centre $inst] x y
+      set cost [expr {abs($x - $dx) + abs($y - $dy) + $extra}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $prefix $kind]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco_b1: no free spare buffer or inverter pair"
+  }
+  lassign $best prefix kind
+  if {$kind eq "buf"} {
+    set function BUF
+  } else {
+    set function INV
+  }
+  set first [take_spare_of $prefix [expr {$kind eq "buf" ? "buf" : "inv0"}] $function $dx $dy]
+  if {$kind eq "buf"} {
+    return [list $first]
+  }
+  list $first [take_spare_of $prefix inv1 INV $dx $dy]
+}
+
+# A given spare, freed for rewiring as take_spare frees the nearest one.
+proc take_spare_of {prefix role function dx dy} {
+  global free dbu
+  set inst [dict get $free $prefix $role]
+  dict unset free $prefix $role
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  lassign [centre $inst] x y
+  puts [format "ECO %s on %s, %.1f um from its aim" $function [$inst getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+  return $inst
+}
+
+# Round 1 moves a net's patch loads behind the free spare buffer nearest its driver. Where the net
+# stays over the limit, its driver is too weak for any branch at all: round 2 then moves all the
+# net's loads, those of B0 too, behind the free buffer or inverter pair nearest the driver, so that
+# the driver sees only that one input, if every load of B0 has 50 ps of setup slack at SS for the
+# isolator's delay. A third round put the same nets behind farther spares, which made them worse.
 set index 0
-set rounds 1
+set rounds 2
+set slack_for_isolator 50.0
 for {set round 1} {$round <= $rounds} {incr round} {
   set repaired {}
   foreach net [slow_nets $reports/eco_b1_slew_$round.rpt] {
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $used [$iterm getInst]] >= 0} { set iterm } else continue
-    }]
     set driver [$net getFirstOutput]
-    if {[llength $loads] == 0 || $driver eq "NULL"} {
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set patch_loads [lmap iterm $sinks {
+      if {[lsearch -exact $used [$iterm getInst]] >= 0} { set iterm } else continue
+    }]
+    if {[llength $patch_loads] == 0 || $driver eq "NULL"} {
       puts "ECO slew round $round: [$net getName] is over the limit and has no patch load"
       continue
     }
     lassign [centre [$driver getInst]] dx dy
-    set buffer [take_spare BUF $dx $dy]
-    lappend used $buffer
-    set branch [odb::dbNet_create $block eco_b1_buf_$index]
-    incr index
-    lappend repaired [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach iterm $loads {
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $branch
-      [$iterm getInst] setDoNotTouch 1
+    if {$round == 1} {
+      set loads $patch_loads
+      set chain [list [take_spare BUF $dx $dy]]
+    } else {
+      set short {}
+      foreach iterm $sinks {
+        if {[lsearch -exact $used [$iterm getInst]] < 0 && [pin_slack $iterm] < $slack_for_isolator} {
+          lappend short [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      if {[llength $short] > 0} {
+        puts "ECO slew round $round: [$net getName] stays over the limit; its loads $short lack the slack for an isolator"
+        continue
+      }
+      set loads $sinks
+      set chain [take_isolator $dx $dy]
     }
-    $buffer setDoNotTouch 1
-    lappend repaired $net $branch
-    puts "ECO slew round $round: [llength $loads] patch loads of [$net getName] behind [$buffer getName]"
+    # The chain's first input goes on the net, each output on the next input, the last on the branch.
+    set input $net
+    foreach cell $chain {
+      lappend used $cell
+      lappend repaired [[$cell findITerm A] getNet]
+      [$cell findITerm A] disconnect
+      [$cell findITerm A] connect $input
+      set output [odb::dbNet_create $block eco_b1_buf_$index]
+      incr index
+      [$cell findITerm Y] connect $output
+      lappend repaired $output
+      set input $output
+    }
+    foreach iterm $loads {
+      set owner [$iterm getInst]
+      set kept [$owner isDoNotTouch]
+      $owner setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $owner setDoNotTouch $kept
+    }
+    foreach cell $chain {
+      $cell setDoNotTouch 1
+    }
+    lappend repaired $net
+    puts "ECO slew round $round: [llength $loads] [expr {$round == 1 ? {patch loads} : {loads}}] of [$net getName] behind [join [lmap cell $chain { $cell getName }] { and }]"
   }
   foreach net [$block getNets] {
     if {[string match spare_*_low [$net getName]]} {
@@ -344,6 +510,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   route_nets [lsort -unique $repaired] slew_$round
   extract_and_time
+}
+# The wires written back from the scratch routes are checked against the rules in this design,
+# with every wire of B0 beside them.
+detailed_route -check_only -output_drc $reports/eco_b1_drc_final.rpt -verbose 0
+set report [open $reports/eco_b1_drc_final.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "ROUTE final: $violations violations in the design"
+if {$violations > 0} {
+  error "eco_b1: the design has $violations routing violations"
 }
 puts "ECO [llength $used] spare cells in use, [dict size $touched] nets touched"
 puts "ECO nets routed again: [join [lsort [dict keys $touched]] { }]"

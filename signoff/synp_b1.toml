@@ -27,7 +27,9 @@ reason = "stepping B1 changes one parsing rule on metal masks alone, with spare 
 # ECO SIZE
 # No cell is added, removed, moved or resized, and the rerouted nets stay within the number that
 # the plan derives for the change (plan, Stepping B1): on the release flow the patch of 18 gates,
-# 6 repair buffers and a spare flop in 8 clusters touches 47 nets, which the ECO lists.
+# 9 repair buffers, 3 inverter pairs and a spare flop in 10 clusters, reading 14 nets of B0,
+# touches 18 + 15 + 14 + 10 + 1 = 58 nets, which the ECO lists. The other nets are held while the
+# patch routes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 47
+max = 58
 
 # MACROS
 # The kit's 64x256 macro ships no model, and the others OR new data into old words.
