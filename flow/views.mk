@@ -60,10 +60,11 @@ $(VIEWS_DIR)/synp_%.lib: $(call views_source,6_final.odb) $(VIEWS_DIR)/synp.spef
 # writes those of the database in FLOW_BUILD alone.
 views_of: $(VIEWS)
 
+# Each call names its folder, since VIEWS_DIR is exported and would otherwise stay A0's.
 views: final gds eco eco_b1
-	$(MAKE) views_of
-	$(MAKE) views_of FLOW_BUILD=$(ECO_BUILD) VIEWS_CONSTRAINTS=constraints/synp_b0
-	$(MAKE) views_of FLOW_BUILD=$(B1_BUILD) VIEWS_CONSTRAINTS=constraints/synp_b0
+	$(MAKE) views_of VIEWS_DIR=$(FLOW_BUILD)/views
+	$(MAKE) views_of FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=constraints/synp_b0
+	$(MAKE) views_of FLOW_BUILD=$(B1_BUILD) VIEWS_DIR=$(B1_BUILD)/views VIEWS_CONSTRAINTS=constraints/synp_b0
 
 clean_views:
 	rm -rf $(VIEWS_DIR)
