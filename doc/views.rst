@@ -3,8 +3,10 @@ Hand-off views
 
 The views for chip integration are written from a routed database and its GDS.
 They are build products and are never committed. ``make views`` brings the A0
-flow and the B0 ECO up to date and then writes the views of both steppings,
-each into a folder of its own. ``make views_of`` writes those of one database
+flow, the B0 ECO and the B1 metal-only ECO up to date and then writes the
+views of the three steppings, each into a folder of its own (before commit
+2275be4 the B0 views went into A0's folder; release 1.1's views were written
+with ``make views_of``, one stepping at a time, and were not affected). ``make views_of`` writes those of one database
 alone. ``FLOW_BUILD`` names the folder that holds the database
 (``6_final.odb``) and its GDS, and ``VIEWS_DIR`` the folder that receives the
 views (``$(FLOW_BUILD)/views`` by default). ``VIEWS_CONSTRAINTS`` names the
@@ -240,6 +242,25 @@ checks.
   hold slack of 4.92 ps at FF under the stepping's 10 ps hold uncertainty,
   against 4.95 ps in the ECO's own report, and a worst setup slack of 7.09 ps
   at SS. In ``shift`` the worst hold slack is 4.14 ps at FF.
+
+Release 1.2 views
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.2 were written by ``make views`` in a clean checkout
+of commit 2daca30. Its A0 and B0 databases were copied from the build folder
+of the release run of commit e5555fb, and make, which compares the stages'
+inputs by content, found them up to date; its B1 database is the metal-only
+ECO of commit 2daca30 on them. ``make report-views`` on each
+stepping:
+
+* The abstract script finds no mismatch on A0, B0 or B1 (1,563 pins, 1,622
+  shapes, 336.312 x 225.720 um). B1's LEF is byte for byte B0's, so B1 keeps
+  B0's pins pin for pin.
+* B1's models differ from B0's by 0.05 ps at most at the ports that the
+  timing script compares, at SS, TT and FF; the worst flow-link late arc at
+  SS is 236.10 ps in the block against 220.91 ps in the model, as on B0.
+* B1's GDS is byte for byte its ECO's ``6_final.gds``, and its SPEF has
+  7,289,286 lines against 7,289,290 in the ECO's own extraction.
 
 Not checked
 ~~~~~~~~~~~
