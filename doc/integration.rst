@@ -282,23 +282,26 @@ Stepping B1
 
 B1 is a metal-only change of B0 that drops a TCP header setting SYN with FIN
 or RST as malformed (Interface, Steppings). Its pins, outline, macros, cells,
-clock tree and supply grid are those of B0, so a top built on B0's abstract
-and timing views takes B1 with the same pins. B1 is not released yet: its
-whole sign-off and its views have not been run, and the figures here come
-from the trial layouts of the flow that release 1.2 will use.
+clock tree and supply grid are those of B0, and its LEF is byte for byte B0's,
+so a top built on B0's abstract and timing views takes B1 with the same pins;
+B1's timing models differ from B0's by 0.05 ps at most at the compared ports.
+The figures are those of release 1.2 (runs/release_1_2.rst), whose B1
+whole sign-off had not ended when they were written.
 
 =====================================  ===============================================
-Item                                   Value (trial)
+Item                                   Value (release 1.2)
 =====================================  ===============================================
-Masks that B1 changes                  13: M1 to M7 and V1 to V6 (mask check, S7)
+Masks that B1 changes                  13: M1 to M7 and V1 to V6 (mask check)
 Masks that B1 keeps                    everything below M1, V7, M8, V8, M9
-Spare cells that B1 uses               25 of 1,782 (S7), 162 clusters of 11 cells
+Spare cells that B1 uses               34 of 1,782 in 10 of the 162 clusters: 18
+                                       gates, the flop, 9 buffers and 6 inverters
+Nets that B1 reroutes                  58, all of them nets that the patch touches
 Registers whose function changes       ``u_front/u_extract/malformed``; a spare flop
-                                       holds the FIN bit of the TCP flags
-Timing against B0                      same limits; setup +8.2 ps and hold +5.3 ps at
-                                       the block's worst paths (S7, partial sign-off)
-Open                                   10 pins over the 90 ps transition limit, and 5
-                                       nets rerouted beyond the ECO's own 47 (S7)
+                                       (``spare_031_flop``) holds the FIN bit of the
+                                       TCP flags
+Timing against B0                      same limits as B0; setup +8.2 ps and hold +5.3 ps
+                                       at the block's worst paths, as B0 (partial
+                                       sign-off of the same ECO)
 =====================================  ===============================================
 
 Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.

@@ -51,7 +51,8 @@ S3         Spares 01    final            +0.66     0          +6.32      2949   
 S4         Spares 01    final            +11.80    0          +8.94      3177      0      41789    work
 S5         Spares 01    final            +9.44     0          +9.10      2387      0      41720    work
 S6         Spares 01    final            +9.44     0          +9.10      2387      0      41720    fbbe2b7
-S7         Receive 01   final            +11.81    0          +8.42      2576      0      41709    this
+S7         Receive 01   final            +11.81    0          +8.42      2576      0      41709    e014aa3
+1.2        Release 1.2  final            +11.81    0          +8.42      2576      0      41709    e5555fb
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
@@ -75,5 +76,6 @@ Rows S1 to S7 are the spare layouts of release 1.2 (Spares 01) and the
 receive-register trial built on the last of them (Receive 01). S1 to S5 ran
 from the working copy with the change that Spares 01 names for each; "work"
 marks them. S6 is commit fbbe2b7's flow, and S7 the commit that adds the
-receive registers' clock to it (the one that adds this row). S2's hold and
+receive registers' clock to it (e014aa3). Row 1.2 is the release run of
+release 1.2, from a clean checkout of commit e5555fb, to the same DEF as S7. S2's hold and
 area were not read before its folder was rebuilt.

@@ -16,69 +16,58 @@ dropped as malformed; doc/interface.rst, Steppings).
 
 ![Layout of synp after routing and fill](doc/layout.png)
 
-The picture is of the A0 layout of release 1.1 (without spare cells), from its release run (the
-flow of commit f5ad6ba, built from a clean checkout of commit 0d2a86e): the
-sixteen table macros in two rows across the north, the four delay-line
-macros along the south edge, header input on the west, header output on the
-east, the flow link on the north edge and the register port and scan pins on
-the south edge.
+The picture is of the A0 layout of release 1.2, from its release run (built
+from a clean checkout of commit e5555fb; the flow of this commit builds the
+same DEF): the sixteen table macros in two rows across the north, the four
+delay-line macros along the south edge, header input on the west, header
+output on the east, the flow link on the north edge and the register port and
+scan pins on the south edge. The 162 spare-cell clusters are too small to show.
 
 ## State
 
-* **Release 1.1** (commit f7fbeb2; release run of commit 0d2a86e) is the
-  release to integrate. A0: SIGNOFF OPEN, 27 checks pass, only the goals
-  check is open, on its two release goals (placed cells, VSS drop) that stand
-  in signoff/pending; every limit of the specification is met. B0: SIGNOFF
-  PASS, 29 checks. Details in runs/release_1_1.rst.
-* **Release 1.2 is in progress and not signed off.** This commit holds spare
-  cells in the base layout (doc/plan.rst, Spare cells; runs/spares_01.rst),
-  an earlier clock for the link receive registers (runs/receive_01.rst), the
-  B1 sources as patches in eco/b1, the metal-only ECO (flow/eco_b1.tcl with
-  the patch finder flow/eco_b1_patch.py; runs/eco_b1_01.rst), B1's sign-off
-  configuration, the mask check and B1's equivalence with B0. No whole
-  sign-off and no release run of 1.2 has been made. The figures below come
-  from trial layout S7, this commit's flow, and from partial sign-off runs,
-  each named (runs/signoff_11.txt to runs/signoff_13.txt).
-
-On B1 the partial sign-off of S7 (runs/signoff_13.txt) passes structure,
-equivalence with B1's synthesized netlist, frozen (base layers, pins, outline,
-clock tree, and M8 and M9 with their vias unchanged) and slack, with no cell
-added, removed, moved or resized. Electrical is open, on 10 pins of two B0
-nets over the 90 ps limit (worst 106.5 ps), and its goal on rerouted nets
-fails (52: the 47 nets that its ECO touched and 5 neighbours that the router
-moved); both stand in signoff/pending. The mask check finds nothing below M1 changed
-and 13 metal masks (M1 to M7, V1 to V6), and the equivalence tool finds B1
-different from B0 only in the next state of the malformed register and of the
-spare flop that holds FIN. The bench, coverage and mutants of the patched RTL
-pass; the B1 cases run inside the framing and protocol runs, since the bench
-holds twelve runs at most.
+**Release 1.2 is not complete.** Its release run signed off A0 and B0:
+`make signoff` from a clean checkout of commit e5555fb gave A0 SIGNOFF OPEN
+(27 checks pass; only the goals check is open, on release 1.1's two goals,
+placed cells and VSS drop, that stand in signoff/pending; every limit of the
+specification is met) and B0 SIGNOFF PASS (29 checks). That run was stopped
+at its B1 sign-off, because B1's ECO of e5555fb misses two limits (Eco B1 01)
+that commit 88a8f77 closes (Eco B1 02; a partial sign-off passes frozen,
+equivalence, structure, slack, electrical and goals, runs/signoff_14.txt).
+B1's whole sign-off runs in a clean checkout of commit d163a1e on the same A0
+and B0 databases; its verdict is not in this commit. A single `make signoff`
+of one commit for all three levels is still to be run. The project's own
+checks pass on all three (runs/release_1_2.rst). Release 1.1 (commit f7fbeb2)
+stays the last complete release. Release 1.1 and 1.0 (commit 1e604f2) stay buildable from their commits
+(runs/release_1_1.rst, runs/release_1_0.rst).
 
 ## Targets and results
 
-| Item | Target | Release 1.1, A0 / B0 (release run of 0d2a86e) | Release 1.2 trial S7: A0 / B0 / B1 | Source | State (1.2) |
+| Item | Target | Release 1.1, A0 / B0 | Release 1.2, A0 / B0 / B1 (A0, B0: release run of e5555fb; B1: partial sign-off of 88a8f77's ECO) | Source | State (1.2) |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 / +8.23 ps | sign-off, slack | met |
-| Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps (``flm_rx_credit``) | +26.8 ps (registers), +39.8 ps (``flm_rx_`` inputs) / +27.0, +37.7 ps / within B0's | sign-off, slack | met |
-| Hold | 0 ps; 5 ps uncertainty (A0), 10 ps (B0, B1); B0 goal +3.8, 1.1 +4.5 ps | +8.2 / +4.5 ps | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
-| Data slew | 120 ps (A0), 90 ps (B0, B1) | 94.2 / 83.5 ps | 96.2 / 84.4 / 106.5 ps on 10 pins | sign-off, electrical | B1 open, pending |
+| Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 / +8.23 (partial) ps | sign-off, slack | met, margin kept |
+| Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps | +26.8 / +27.0 / +27.0 (partial) ps | sign-off, slack | met, margin kept |
+| Hold, worst | 0 ps; 5 ps uncertainty (A0), 10 ps (B0, B1); 1.1 B0 margin +4.5 ps | +8.2 / +4.5 ps | +8.99 / +5.28 / +5.28 (partial) ps | sign-off, slack | met, margin kept |
+| Data slew, worst at SS | 120 ps (A0), 90 ps (B0, B1) | 94.2 / 83.5 ps | 96.2 / 84.4 / 84.8 (partial) ps | sign-off, electrical | met |
+| Static drop, VDD / VSS | 2% limit; goal 1.49% (release 1.0's) | 1.25% / 1.54% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; goal open, pending |
+| Power at the bench workload | none; 1.1 173.9 mW | 173.9 mW | 175.3 mW (A0) | sign-off, power | |
 | Spare cells | 1% to 2% of placed cells, a cluster within 30 um of every register | none | 162 clusters, 1,782 cells (1.53% of 116,102), farthest register 23.0 um | own, spares | met |
-| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | | 0, 0, 0, 0 and frozen passing; 13 metal masks, none below M1 | sign-off, frozen, goals; own, masks | met |
-| B1 rerouted nets | the ECO's touched nets (47 on S7) | | 52 (47 touched and 5 moved by the router) | sign-off, goals | open, pending |
-| B1 function | B1's RTL | | equivalent to B1's synthesis; differs from B0 in 2 registers' next state | sign-off, equiv; own, equiv_b1 | met |
-| B0 ECO | at most 4% of cells | 0.25% (290 cells) | 0.24% (280 cells, ECO report) | ECO report | met |
+| Placed cells | goal 105,000 (set at release 1.1) | 115,049 | 116,102 with the 1,782 spares | sign-off, goals | goal open, pending |
+| B0 ECO | at most 4% of cells | 0.25% (290 cells) | 0.24% (280 cells) | ECO report | met |
+| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | | 0, 0, 0, 0; frozen passes; 13 metal masks (M1 to M7, V1 to V6) | sign-off, frozen, goals; own, masks | met (partial sign-off) |
+| B1 rerouted nets | the plan's bound for the patch (58) | | 58, all touched by the patch (partial sign-off) | sign-off, goals | met (partial sign-off) |
+| B1 function | B1's RTL; differs from B0 only in the changed registers | | equivalent to B1's RTL; differs from B0 in 2 registers' next state | sign-off, equiv, rtl; own, equiv_b1 | met (partial sign-off; own) |
+| B1 views | LEF equal to B0's pin for pin | | LEF byte for byte B0's; models within 0.05 ps of B0's | own, report-views | met |
 | Scan chains | 16 within 10% | 1,327 to 1,377 | 1,324 to 1,387 (4.8%), spare flops included | own, scan | met |
-| Placed cells | goal 105,000 (release 1.1) | 115,051 | 116,102 with 1,782 spares | own, spares | open, pending |
+| Clock insertion, skew at SS | 300 ps; skew as the plan | 290.7, 51.2 ps | 298.2, 43.0 ps | own, clock | met |
 
-Not run on release 1.2: the whole sign-off of any level (clocks, power, drop,
-DRC, LVS, gate simulation among its checks), the views, and B1's bench on its
-netlist. The cause of release 1.1's VSS drop at the SRAM clock buffer on the
-north edge was not looked for. The spare flops are not balanced by the tree
-step. The B1 routes could not be kept to M2 to M4, where the router finds no
-access to 539 port pins, so B1 costs 13 metal masks.
-
-Release 1.1's full table of every target is in runs/release_1_1.rst, and
-release 1.0 (commit 1e604f2) in runs/release_1_0.rst. Both stay buildable
-from their commits.
+Open: B1's whole sign-off, the single `make signoff` of one commit for all
+three levels (about 2 hours a level at four jobs, so more than six hours for
+the three: the sign-off's job count must be raised or the run split), and the
+two A0 goals above (their causes in signoff/pending and runs/drop_01.rst). The
+spare flops are not balanced by the tree step. B1 costs 13 metal masks: its
+routes could not be kept to M2 to M4, where the router finds no access to 539
+port pins. The B1 ECO's scratch route does not carry the clock nets' double
+spacing, so a new wire keeps only the layer's spacing from a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
 draws, but a second draw on B1 caught 25 of 30 (83%, under the 85% bar), one
