@@ -285,8 +285,7 @@ or RST as malformed (Interface, Steppings). Its pins, outline, macros, cells,
 clock tree and supply grid are those of B0, and its LEF is byte for byte B0's,
 so a top built on B0's abstract and timing views takes B1 with the same pins;
 B1's timing models differ from B0's by 0.05 ps at most at the compared ports.
-The figures are those of release 1.2 (runs/release_1_2.rst), whose B1
-whole sign-off had not ended when they were written.
+The figures are those of release 1.2 (runs/release_1_2.rst) (B1: SIGNOFF PASS).
 
 =====================================  ===============================================
 Item                                   Value (release 1.2)

@@ -3,8 +3,8 @@ Release 1.2 run
 
 Release 1.2 adds spare cells to the base layout (A0, and the B0 timing ECO
 on it) and stepping B1, a metal-only functional change of B0 (plan, Spare
-cells and Stepping B1). It is not complete: B1's whole sign-off was still running when this record
-was written, and no single ``make signoff`` of one commit has signed off all
+cells and Stepping B1). Each level is signed off (A0 open only on release 1.1's pending goals), but no
+single ``make signoff`` of one commit has signed off all
 three levels.
 
 How it was run
@@ -40,6 +40,7 @@ Verdicts
 
   SIGNOFF OPEN synp (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS synp_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS synp_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 A0's goals check failed on the two goals that signoff/pending lists, and on
 nothing else::
@@ -160,7 +161,8 @@ database: 34 spare cells (18 gates, the flop, 9 buffers and 6 inverters in
 removed, moved or resized. Its partial sign-off (``signoff_14.txt``) passes
 frozen, equivalence, structure, slack (setup +8.23 ps, hold +5.28 ps),
 electrical (worst transition 84.8 ps against 90) and the goals it could
-judge. Its whole sign-off had not ended when this record was written.
+judge. Its whole sign-off (eight jobs, 7,780 s, ``signoff_17.txt``) gave SIGNOFF
+PASS, with memory use under 28 GB in its first part.
 
 Views
 -----
