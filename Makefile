@@ -1,6 +1,8 @@
 # SETTINGS
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+# Eight jobs: a whole run's longest part is its single-threaded clock audits, and at four jobs each
+# level took over two hours (release 1.2's first run); eight stay within the memory (peak about 28 GB).
+SIGNOFF_JOBS ?= 8
 # --record in a release run writes runs/signoff.csv, to be committed with the run's commit named.
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/synp.toml
@@ -41,13 +43,23 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
 
 # WHOLE SIGN-OFF
-# The sign-off command runs first, and the project's own checks run even where it fails.
-# A0 is judged first, then the B0 ECO and the B1 metal-only ECO, one whole run at a time.
-signoff: layout eco eco_b1
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; a0=$$?; \
+# The sign-off command runs on A0, B0 and B1, one whole run after the other, and the project's own
+# checks run even where it fails. Three levels take about six hours in a row, so the stages overlap
+# where they share nothing: the B0 and B1 ECOs build (into their own folders, from A0's finished
+# database) while A0 is signed off, and the project's own checks run while B0 and B1 are. Each
+# background part writes its log and exit status to build/logs/signoff_*.
+signoff: layout
+	@mkdir -p build/logs
+	( $(MAKE) eco eco_b1 > build/logs/signoff_ecos.log 2>&1; echo $$? > build/logs/signoff_ecos.rc ) & \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; a0=$$?; \
+	  wait; if [ "$$(cat build/logs/signoff_ecos.rc)" != 0 ]; then tail -30 build/logs/signoff_ecos.log; exit 1; fi; \
+	  ( $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 > build/logs/signoff_own.log 2>&1; \
+	    echo $$? > build/logs/signoff_own.rc ) & \
 	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b0; b0=$$?; \
 	  $(SIGNOFF) run $(CONFIG_B1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b1; b1=$$?; \
-	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 && exit $$((a0 || b0 || b1))
+	  wait; cat build/logs/signoff_own.log; own=$$(cat build/logs/signoff_own.rc); \
+	  echo "signoff exit status: A0 $$a0, B0 $$b0, B1 $$b1, own checks $$own"; \
+	  exit $$((a0 || b0 || b1 || own))
 
 # B1 CHECKS
 # Spares, frozen macros and supply, SLVT share and hold buffers of the B1 layout, its equivalence
