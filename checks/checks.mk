@@ -89,6 +89,10 @@ check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
 	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
 	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
 
+# The same arrivals at TT, with no targets: a figure for the integration notes, not a check.
+report-clock-tt: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
+	$(call openroad_check,checks/clock_tree.tcl,clock_tt,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
+
 # DELAY-LINE CHANNELS
 # Cells by class in the channels between the delay-line macros. A count for the run records, with
 # no bound of its own.
@@ -125,4 +129,4 @@ check-all: check-slvt check-hold check-cells check-spares check-util check-scan 
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop check-all report-channels report-views FORCE
+.PHONY: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop check-all report-channels report-clock-tt report-views FORCE
