@@ -63,7 +63,7 @@ First review
      - Registers in the delay-line channels need 110% of the rows.
      - serious
      - No registers in the channels; 20 um channels with hold buffers only.
-     - placement runs; floorplan check (keep-outs and channels). Soft placement blockages over the channels since Route 04: the routed A0 of layout Q has 24 delay-line registers left at the channels' edges (987 in layout M of Route 03), with 1,187 buffers and inverters and four clock gates there, counted by ``make report-channels`` (runs, Route 04); the release A0 of release 1.1 has 47 registers, 1,498 buffers and inverters and 11 other cells there (same count). No check bounds the count
+     - placement runs; floorplan check (keep-outs and channels). Soft placement blockages over the channels since Route 04: the routed A0 of layout Q has 24 delay-line registers left at the channels' edges (987 in layout M of Route 03), with 1,187 buffers and inverters and four clock gates there, counted by ``make report-channels`` (runs, Route 04); the release A0 of release 1.1 has 47 registers, 1,498 buffers and inverters and 11 other cells there, and that of release 1.2 50 registers, 1,182 buffers and inverters and 39 other cells (same count). No check bounds the count
    * - R10
      - Flow-link outputs miss their budget from a far clock pin.
      - serious

@@ -246,11 +246,9 @@ checks.
 Release 1.2 views
 ~~~~~~~~~~~~~~~~~
 
-The views of release 1.2 were written by ``make views`` in a clean checkout
-of commit 2daca30. Its A0 and B0 databases were copied from the build folder
-of the release run of commit e5555fb, and make, which compares the stages'
-inputs by content, found them up to date; its B1 database is the metal-only
-ECO of commit 2daca30 on them. ``make report-views`` on each
+The views of release 1.2 were written by ``make views`` in the checkout of
+the release run (commit 4e6c45c), from that run's A0, B0 and B1 databases,
+while its B0 sign-off ran; ``make report-views`` ran on each
 stepping:
 
 * The abstract script finds no mismatch on A0, B0 or B1 (1,563 pins, 1,622
