@@ -5,13 +5,12 @@ Tuttlingen-SYNP (module ``synp``) is one slice of the scrubbing chip, and the
 chip holds eight copies. Each copy is a hardened ASAP7 block of one flat level
 with its own clock tree, power grid up to M9 and scan chains. Ports and registers
 are specified in the interface notes (Interface), and the floorplan and clocking
-are derived in the plan (Plan). These notes go with release 1.1: A0 is the
-layout of the flow of commit f5ad6ba (trial T3 of Recovery 01) and B0 the
-timing ECO on it, both built and signed off in one clean-checkout run of
-commit 0d2a86e (Release 1.1 in the runs' records). Release 1.1 keeps release
-1.0's outline, signal pins, macros, supply grid and port budgets, and places
-fewer cells at less power. The figures below come from those databases
-unless a line names another source.
+are derived in the plan (Plan). These notes go with release 1.2: A0 with
+its spare cells, B0 the timing ECO on it, and B1 the metal-only change of B0,
+all three built and signed off in one clean-checkout run of commit 4e6c45c
+(Release 1.2 in the runs' records). Release 1.2 keeps release 1.0's outline,
+signal pins, macros, supply grid and port budgets. The figures below come
+from those databases unless a line names another source.
 
 Outline and pins
 ----------------
@@ -76,10 +75,12 @@ Block's share of the limit             up to 1.7% from the bumps to the cells; 0
                                        and the bumps
 Macro power for the drop analysis      3 mW per 256x128 and 64x256, 2 mW per 256x64
                                        (52 mW for the 20 macros)
-Power at the bench workload            173.9 mW at TT (release run of commit 0d2a86e); 201.5 mW in
-                                       release 1.0
-Static drop measured                   1.25% on VDD and 1.54% on VSS (same run)
-Static drop, coarser bump array        2.73% on VDD and 3.59% on VSS (``make ir-coarse``)
+Power at the bench workload            175.3 mW at TT (A0, release run of commit 4e6c45c); 173.9 mW
+                                       in release 1.1, 201.5 mW in release 1.0
+Static drop measured                   1.33% on VDD and 1.59% on VSS (same run); 1.25% and
+                                       1.54% in release 1.1
+Static drop, coarser bump array        2.73% on VDD and 3.59% on VSS (``make ir-coarse``,
+                                       release 1.1)
 =====================================  ===============================================
 
 The last row shows the margin of the bump plan. It is the sign-off's drop
@@ -109,19 +110,24 @@ a clock gate on its chip enable and a buffer beside the macro, each 256x128
 SRAM through a buffer alone. The
 ``flm_tx_`` output registers (130) take a branch of their own from a buffer at
 the clock pin, straight north on M7 to a hub buffer and one level of leaf
-buffers under the link pins. The figures below are from the released A0
-layout. Register arrivals are late arrivals without derates (the project's
+buffers under the link pins. The 102 registers that capture the ``flm_rx_``
+inputs take leaf buffers of their own, fed from the tree where their edge
+comes about 15 ps before the registers' mean (Plan; Receive 01 in the runs'
+records). The figures below are from the released A0 layout. Register arrivals are late arrivals without derates (the project's
 clock check), link outputs are timed with the 5% derates (Hand-off views,
 Timing models), and the clock-tree paths are those that the timing models
-carry, on a rising edge at the smallest input slew.
+carry, on a rising edge at the smallest input slew. The register rows are
+the project's clock check at SS and FF in the release run and
+``make report-clock-tt`` at TT; the other rows are from ``make views`` and
+``make report-views`` in the same checkout.
 
 ============================================  ==============  ==============  ==============
 After the edge at ``core_clk``                SS              TT              FF
 ============================================  ==============  ==============  ==============
-Main-tree registers, earliest to latest       240 to 291 ps   184 to 228 ps   154 to 196 ps
-Main-tree registers, mean                     263 ps          203 ps          171 ps
-Link outputs, clock to output                 191 to 238 ps   152 to 189 ps   131 to 163 ps
-Clock tree paths in the timing model          128 to 295 ps   107 to 230 ps   96 to 196 ps
+Main-tree registers, earliest to latest       255 to 298 ps   198 to 231 ps   166 to 197 ps
+Main-tree registers, mean                     276 ps          212 ps          179 ps
+Link outputs, clock to output                 192 to 236 ps   152 to 187 ps   131 to 162 ps
+Clock tree paths in the timing model          128 to 281 ps   106 to 221 ps   95 to 189 ps
 ============================================  ==============  ==============  ==============
 
 The timing models must be read with a propagated clock. With an ideal clock,
@@ -215,8 +221,8 @@ granted them. Each of the block's two resets may also be asserted alone
 Scan and shift mode
 -------------------
 
-The block has 16 scan chains of 1,327 to 1,377 flops (21,916 in all), stitched
-after placement. The flops behind one clock gate follow each other in a
+The block has 16 scan chains of 1,324 to 1,387 flops (22,078 in all, the 162
+spare flops among them), stitched after placement. The flops behind one clock gate follow each other in a
 chain, and these units are ordered by location, so that the shift path
 changes clock gate only between units. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and both ports of a chain lie next to each other on the south
@@ -234,7 +240,7 @@ The SRAM macros are not in the chains.
 Views
 -----
 
-``make views`` builds the views of A0 and of B0, each set from its own
+``make views`` builds the views of A0, B0 and B1, each set from its own
 routed database, and ``make views_of`` those of one database (Hand-off
 views). Each set records the checksums of the database and the GDS it came
 from.
@@ -256,18 +262,19 @@ View                                               Use
 Known limits
 ------------
 
-* A0 and B0 of release 1.1 meet every limit of the specification in one
-  clean-checkout run of commit 0d2a86e. B0 ended SIGNOFF PASS. A0 ended
-  SIGNOFF OPEN on two of the project's own release goals, which stand open:
-  115,049 placed cells against a goal of 105,000, and a static drop of 1.54%
-  on VSS against release 1.0's 1.49% (the limit is 2%). The margins are thin
-  against a flow whose timing moves by up to 20 ps between layouts: setup at
-  SS closes by 6.3 ps inside the block and 7.1 ps at the ``flm_tx_`` outputs
-  (A0), and B0's hold by 4.5 ps in the functional mode at FF.
-* 47 delay-line registers stand in the channels between the delay-line
-  macros (``make report-channels``; 24 in release 1.0). Every register of
-  the main tree, these among them, is clocked within 28 ps of the mean
-  arrival at SS, inside the port-register bound.
+* A0, B0 and B1 of release 1.2 meet every limit of the specification in one
+  clean-checkout run of commit 4e6c45c. B0 and B1 ended SIGNOFF PASS. A0
+  ended SIGNOFF OPEN on two of the project's own release goals, which stand
+  open: 116,102 placed cells (1,782 of them spares) against a goal of
+  105,000, and a static drop of 1.59% on VSS against release 1.0's 1.49% (the
+  limit is 2%). Setup at SS closes by 26.8 ps inside the block and 8.2 ps at
+  the ``flm_tx_`` outputs (A0), and B0's and B1's hold by 5.3 ps at FF,
+  against a flow whose timing moves by up to 20 ps between layouts.
+* 50 delay-line registers stand in the channels between the delay-line
+  macros (``make report-channels`` on release 1.2's A0; 47 in release 1.1,
+  24 in release 1.0). Every register of the main tree, these among them, is
+  clocked within 23 ps of the mean arrival at SS, inside the port-register
+  bound.
 * The SRAM macros have only a typical timing view, which serves every corner
   with a 10% derate, and no layout.
 * The kit's extraction rules have one RC corner, so SPEF and timing have no RC
@@ -299,8 +306,8 @@ Registers whose function changes       ``u_front/u_extract/malformed``; a spare 
                                        (``spare_031_flop``) holds the FIN bit of the
                                        TCP flags
 Timing against B0                      same limits as B0; setup +8.2 ps and hold +5.3 ps
-                                       at the block's worst paths, as B0 (partial
-                                       sign-off of the same ECO)
+                                       at the block's worst paths, as B0 (whole
+                                       sign-off in the release run)
 =====================================  ===============================================
 
 Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.

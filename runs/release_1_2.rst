@@ -3,35 +3,52 @@ Release 1.2 run
 
 Release 1.2 adds spare cells to the base layout (A0, and the B0 timing ECO
 on it) and stepping B1, a metal-only functional change of B0 (plan, Spare
-cells and Stepping B1). Each level is signed off (A0 open only on release 1.1's pending goals), but no
-single ``make signoff`` of one commit has signed off all
-three levels.
+cells and Stepping B1). One ``make signoff`` of commit 4e6c45c from a clean
+checkout built all three and signed each off: A0 open only on release 1.1's
+pending goals, B0 and B1 SIGNOFF PASS.
 
 How it was run
 --------------
 
-The run was made in two parts, because the B1 ECO changed after the first
-part had started.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+4e6c45c, with an empty build folder, on 15 cores (47 GB), with nothing else
+running beyond what this record names:
 
-1. ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
-   e5555fb, with an empty build folder, on 15 cores: synthesis, the A0 layout
-   to GDS, the B0 ECO and the B1 ECO, then the sign-off command (signoff 1.6d,
-   four jobs) on synp and synp_b0, one after the other. Its A0, B0 and B1
-   DEFs have the same SHA-256 as those of trial S7 (Spares 01). This run was
-   stopped when its B1 sign-off started: the B1 ECO of e5555fb was known to
-   miss two limits (Eco B1 01), which commit 88a8f77 closed (Eco B1 02).
-2. In a clean checkout of commit d163a1e, whose flow builds the same A0 and
-   B0 (no flow or constraint file of A0 or B0 differs from e5555fb), the A0
-   and B0 build folders were copied from the first part; make compared the
-   stages' inputs by content and rebuilt neither, and built B1's synthesis,
-   patch and ECO anew (its DEF has the same SHA-256 as trial B1-13 of Eco
-   B1 02). The project's own checks of ``make signoff`` (check-all,
-   check-eco-frozen, check-eco-cells, equiv_b0, check-b1) ran in that
-   checkout, and the sign-off command was started on synp_b1 there with eight
-   jobs and ``--record`` once the first part's B0 run had ended.
+=============  ========================================================  ===========
+Start          Stage                                                     Took
+=============  ========================================================  ===========
+14:48          synthesis, the A0 layout to GDS and the picture            8 min
+14:56          A0 sign-off (signoff 1.6d, eight jobs)                     8,289 s
+14:56          beside it: B0 ECO, B1 synthesis, patch and ECO, to GDS     11 min
+17:15          B0 sign-off (eight jobs)                                   7,825 s
+17:15          beside it: the project's own checks on A0, B0 and B1       17 min
+19:26          B1 sign-off (eight jobs)                                   7,676 s
+=============  ========================================================  ===========
 
-A single ``make signoff`` of release 1.2 from one clean checkout has not been
-run; that is still open.
+The whole run took 6 hours 46 minutes and ended with make's exit status 0
+(``signoff exit status: A0 0, B0 0, B1 0, own checks 0``). Its A0 layout
+has the flow's figures of trial S7 and of the earlier release run of
+commit e5555fb (runs table, row 1.2), and its B0 and B1 ECOs the same
+counts (280 cells touched by B0; 34 spare cells and 58 nets in B1). The
+check lines of the three runs are in ``signoff_18.txt`` (A0),
+``signoff_19.txt`` (B0) and ``signoff_20.txt`` (B1) in this folder, and
+their figures in ``signoff.csv``, which the run rewrote with the values it
+already held.
+
+While the B0 sign-off ran its clock audits, the same checkout also ran
+``make views`` and ``make report-views`` on the three steppings (four
+minutes and a few single-threaded sessions), ``make report-channels`` and
+``make report-clock-tt`` on A0, and CI (``.ci/run``, in a checkout of its
+own, 14 minutes, passed) ran during A0's audits.
+
+Time. The plan of this run was eight sign-off jobs in place of four, and
+the ECO builds and own checks beside the sign-off runs, which one after
+another stay alone on the machine. It still took more than six hours: each
+sign-off took about two hours, of which the clock audits (one session a
+mode, single-threaded) took about 70 minutes after the parasitics were
+ready, and the routing check about 15 minutes after them. Most other checks
+had ended within 55 minutes. Release 1.1's levels took 87 and 97 minutes at
+four jobs.
 
 Verdicts
 --------
@@ -48,24 +65,21 @@ nothing else::
   fail placed_cells: 1.161e+05 (at most 1.05e+05)
   fail ir_drop_pct: 1.5856 (at most 1.49)
 
-The run read the pending rows in e5555fb's wording, which gave release 1.1's
-figures; the rows now give release 1.2's. The check lines of the runs are in
-``signoff_15.txt`` (A0) and ``signoff_16.txt`` (B0) in this folder, and
-their figures in ``signoff.csv``. B1's partial sign-off on the same ECO is in
-``signoff_14.txt``.
+Earlier runs
+------------
 
-Time. Each whole run took over two hours at four jobs (A0 8,271 s, with trial runs beside it, B0
-8,034 s), against about 80 minutes a level for release 1.1. The clock
-check's single-threaded audits and the DRC windows are the longest, and only
-four ran at a time while eleven cores stood idle. Three levels at four jobs
-therefore take more than six hours; the next release run needs more jobs
-(within the memory) or its levels in sessions of their own.
+Before this run, release 1.2 had been signed off in two parts: a clean
+checkout of commit e5555fb (four jobs) gave the same A0 and B0 verdicts
+(``signoff_15.txt``, ``signoff_16.txt``; 8,271 and 8,034 s, with trial runs
+beside them) and was stopped at its B1 sign-off, because the B1 ECO of that
+commit missed two limits (Eco B1 01) that commit 88a8f77 closed (Eco B1 02);
+B1's whole sign-off then ran in a clean checkout of commit d163a1e on those
+A0 and B0 databases (eight jobs, 7,780 s, SIGNOFF PASS, ``signoff_17.txt``).
 
 Own checks
 ----------
 
-Lines as the checks print them, from the second part's checkout (A0 and B0
-are the first part's databases):
+Lines as the checks print them in the release run (make's own-check part):
 
 ::
 
@@ -122,20 +136,21 @@ buffers (Receive 01) and the tree's reach to the 162 spare flops.
 Main figures
 ------------
 
-=====================================  ==============  ==============  ==============
-Figure (sign-off)                      1.1 A0 / B0     1.2 A0          1.2 B0
-=====================================  ==============  ==============  ==============
-Setup at SS, inside / link outputs     +6.3 / +7.1 ps  +26.8 / +8.19   +27.0 / +8.23
-                                       (A0)            ps              ps
-Hold, worst (uncertainty)              +8.2 / +4.5 ps  +8.99 ps (5)    +5.28 ps (10)
-Data slew, worst at SS (limit)         94.2 / 83.5 ps  96.2 ps (120)   84.4 ps (90)
-Clock slew, worst at TT                25.3 ps         25.8 ps         not read
-Port-register skew at SS               21.8 ps         19.1 ps         not read
-Static drop, VDD / VSS                 1.25% / 1.54%   1.33% / 1.59%   1.33% / 1.59%
-Power at the bench workload (TT)       173.9 mW        175.3 mW        175.3 mW
-Placed cells (sign-off's count)        115,049         116,102         116,382
-Cells touched by the ECO               0.25% (B0)      n/a             0.24% (280)
-=====================================  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+Figure (sign-off)                      1.1 A0 / B0     1.2 A0          1.2 B0          1.2 B1
+=====================================  ==============  ==============  ==============  ==============
+Setup at SS, inside / link outputs     +6.3 / +7.1 ps  +26.8 / +8.19   +27.0 / +8.23   +8.23 ps (worst,
+                                       (A0)            ps              ps              link outputs)
+Hold, worst (uncertainty)              +8.2 / +4.5 ps  +8.99 ps (5)    +5.28 ps (10)   +5.28 ps (10)
+Data slew, worst at SS (limit)         94.2 / 83.5 ps  96.2 ps (120)   84.4 ps (90)    84.8 ps (90)
+Clock slew, worst at TT                25.3 ps         25.8 ps         25.8 ps         25.8 ps
+Port-register skew at SS               21.8 ps         19.1 ps         19.0 ps         19.0 ps
+Static drop, VDD / VSS                 1.25% / 1.54%   1.33% / 1.59%   1.33% / 1.59%   VSS 1.59%
+Power at the bench workload (TT)       173.9 mW        175.3 mW        175.3 mW        175.3 mW
+Placed cells (sign-off's count)        115,049         116,102         116,382         116,382
+Cells touched by the ECO               0.25% (B0)      n/a             0.24% (280)     none (34 spares
+                                                                                       connected)
+=====================================  ==============  ==============  ==============  ==============
 
 The worst setup path inside the block at SS runs from a table SRAM's read
 data into ``u_table/u_lookup/entry_high[18]``; the worst link output is
@@ -158,15 +173,16 @@ Stepping B1
 B1 is the metal-only ECO of Eco B1 02 (B1-13) on the release run's B0
 database: 34 spare cells (18 gates, the flop, 9 buffers and 6 inverters in
 10 clusters), 58 rerouted nets, all touched by the patch, and no cell added,
-removed, moved or resized. Its partial sign-off (``signoff_14.txt``) passes
-frozen, equivalence, structure, slack (setup +8.23 ps, hold +5.28 ps),
-electrical (worst transition 84.8 ps against 90) and the goals it could
-judge. Its whole sign-off (eight jobs, 7,780 s, ``signoff_17.txt``) gave SIGNOFF
-PASS, with memory use under 28 GB in its first part.
+removed, moved or resized. Its whole sign-off in the release run gave SIGNOFF
+PASS (``signoff_20.txt``): frozen, equivalence, structure, slack (setup
++8.23 ps, hold +5.28 ps), electrical (worst transition 84.8 ps against 90)
+and the goals pass.
 
 Views
 -----
 
 The views of all three steppings were written by ``make views`` in the
-second part's checkout and checked as Hand-off views, Release 1.2 views,
-describes: B1's LEF is byte for byte B0's.
+release run's checkout, from its databases, and checked as Hand-off views,
+Release 1.2 views, describes: no abstract mismatch on A0, B0 or B1, B1's LEF
+byte for byte B0's, and B1's models within 0.05 ps of B0's at the compared
+ports.

@@ -53,6 +53,7 @@ S5         Spares 01    final            +9.44     0          +9.10      2387   
 S6         Spares 01    final            +9.44     0          +9.10      2387      0      41720    fbbe2b7
 S7         Receive 01   final            +11.81    0          +8.42      2576      0      41709    e014aa3
 1.2        Release 1.2  final            +11.81    0          +8.42      2576      0      41709    e5555fb
+1.2        Release 1.2  final            +11.81    0          +8.42      2576      0      41709    4e6c45c
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
@@ -77,5 +78,8 @@ receive-register trial built on the last of them (Receive 01). S1 to S5 ran
 from the working copy with the change that Spares 01 names for each; "work"
 marks them. S6 is commit fbbe2b7's flow, and S7 the commit that adds the
 receive registers' clock to it (e014aa3). Row 1.2 is the release run of
-release 1.2, from a clean checkout of commit e5555fb, to the same DEF as S7. S2's hold and
+release 1.2: first from a clean checkout of commit e5555fb, to the same DEF as
+S7, then, as the single run that signed off A0, B0 and B1, from a clean
+checkout of commit 4e6c45c (printed by ``run_row.py`` from that run's build
+folder, the same figures). S2's hold and
 area were not read before its folder was rebuilt.

@@ -17,32 +17,29 @@ dropped as malformed; doc/interface.rst, Steppings).
 ![Layout of synp after routing and fill](doc/layout.png)
 
 The picture is of the A0 layout of release 1.2, from its release run (built
-from a clean checkout of commit e5555fb; the flow of this commit builds the
-same DEF): the sixteen table macros in two rows across the north, the four
+from a clean checkout of commit 4e6c45c): the sixteen table macros in two rows across the north, the four
 delay-line macros along the south edge, header input on the west, header
 output on the east, the flow link on the north edge and the register port and
 scan pins on the south edge. The 162 spare-cell clusters are too small to show.
 
 ## State
 
-**Release 1.2 is signed off level by level, not in one run.** Its release run signed off A0 and B0:
-`make signoff` from a clean checkout of commit e5555fb gave A0 SIGNOFF OPEN
-(27 checks pass; only the goals check is open, on release 1.1's two goals,
-placed cells and VSS drop, that stand in signoff/pending; every limit of the
-specification is met) and B0 SIGNOFF PASS (29 checks). That run was stopped
-at its B1 sign-off, because B1's ECO of e5555fb misses two limits (Eco B1 01)
-that commit 88a8f77 closes (Eco B1 02; a partial sign-off passes frozen,
-equivalence, structure, slack, electrical and goals, runs/signoff_14.txt).
-B1's whole sign-off, in a clean checkout of commit d163a1e on the same A0 and
-B0 databases (eight jobs), gave SIGNOFF PASS (29 checks; runs/signoff_17.txt). A single `make signoff`
-of one commit for all three levels is still to be run. The project's own
-checks pass on all three (runs/release_1_2.rst). Release 1.1 (commit f7fbeb2)
-stays the last complete release. Release 1.1 and 1.0 (commit 1e604f2) stay buildable from their commits
-(runs/release_1_1.rst, runs/release_1_0.rst).
+**Release 1.2 is signed off.** Its release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 4e6c45c with an empty
+build folder, built A0, B0 and B1 and gave A0 SIGNOFF OPEN (27 checks pass;
+only the goals check is open, on release 1.1's two goals, placed cells and VSS
+drop, that stand in signoff/pending; every limit of the specification is
+met), B0 SIGNOFF PASS (29 checks) and B1 SIGNOFF PASS (29 checks), and the
+project's own checks passed on all three (runs/release_1_2.rst). The run took
+6 hours 46 minutes, more than the six hours that its plan aimed at: each sign-off took
+about two hours, two thirds of it in the sign-off's clock audits and the
+routing check after them. Release 1.1 (commit f7fbeb2) and 1.0 (commit
+1e604f2) stay buildable from their commits (runs/release_1_1.rst,
+runs/release_1_0.rst).
 
 ## Targets and results
 
-| Item | Target | Release 1.1, A0 / B0 | Release 1.2, A0 / B0 / B1 (A0, B0: release run of e5555fb; B1: whole sign-off of d163a1e) | Source | State (1.2) |
+| Item | Target | Release 1.1, A0 / B0 | Release 1.2, A0 / B0 / B1 (release run of 4e6c45c) | Source | State (1.2) |
 |---|---|---|---|---|---|
 | Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 / +8.23  ps | sign-off, slack | met, margin kept |
 | Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps | +26.8 / +27.0 / +27.0  ps | sign-off, slack | met, margin kept |
@@ -60,14 +57,13 @@ stays the last complete release. Release 1.1 and 1.0 (commit 1e604f2) stay build
 | Scan chains | 16 within 10% | 1,327 to 1,377 | 1,324 to 1,387 (4.8%), spare flops included | own, scan | met |
 | Clock insertion, skew at SS | 300 ps; skew as the plan | 290.7, 51.2 ps | 298.2, 43.0 ps | own, clock | met |
 
-Open: the single `make signoff` of one commit for all
-three levels (about 2 hours a level at four jobs, so more than six hours for
-the three: the sign-off's job count must be raised or the run split), and the
-two A0 goals above (their causes in signoff/pending and runs/drop_01.rst). The
-spare flops are not balanced by the tree step. B1 costs 13 metal masks: its
-routes could not be kept to M2 to M4, where the router finds no access to 539
-port pins. The B1 ECO's scratch route does not carry the clock nets' double
-spacing, so a new wire keeps only the layer's spacing from a clock wire.
+Open: the two A0 goals above (their causes in signoff/pending and
+runs/drop_01.rst), and a release run that ends within six hours (this one
+took 6 hours 46 minutes). The spare flops are not balanced by the tree step. B1 costs 13
+metal masks: its routes could not be kept to M2 to M4, where the router finds
+no access to 539 port pins. The B1 ECO's scratch route does not carry the
+clock nets' double spacing, so a new wire keeps only the layer's spacing from
+a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
 draws, but a second draw on B1 caught 25 of 30 (83%, under the 85% bar), one
@@ -80,7 +76,7 @@ MISS counters are driven past 8,192 events by the bench; the flow-link
 transmit queue holds 24 beats against 27 in the worst case; throughput loses
 about one slot in 5,000 when manager operations come at six times the planned
 rate; the flow's timing moves by up to 20 ps from one layout to the next on
-small changes (runs/runs.rst), so the margins are thin; 47 delay-line
+small changes (runs/runs.rst), so the margins are thin; 50 delay-line
 registers remain in the channels between the delay-line macros (review R9
 wanted none); the timing models and the written shift constraints have the
 limits that doc/views.rst gives.
@@ -128,7 +124,7 @@ Verilator 5, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
 |---|---|
 | `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
 | `make place` | RTL to the placed database under build/synp |
-| `make signoff` | every stage to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on A0, B0 and B1 (one whole run after the other) and the project's own checks |
+| `make signoff` | every stage to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on A0, B0 and B1 (one whole run after the other; the ECOs build during A0's run and the project's own checks run during B0's) |
 | `make eco` | the B0 timing ECO on the routed A0 database, to its own database and GDS |
 | `make b1_src`, `make eco_b1` | B1's patched sources and design description; the B1 metal-only ECO on the routed B0 database, to its own database and GDS |
 | `make check-b1` | B1's own checks: spares, frozen macros and supply, SLVT, hold buffers, equivalence with B0 (`equiv_b1`) and the mask layers (`check-masks`; `check-masks-moved` shows the mask check failing on one moved cell) |
