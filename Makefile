@@ -17,6 +17,7 @@ include flow/views.mk
 include tools/equiv.mk
 include flow/eco.mk
 include eco/b1.mk
+include eco/c0.mk
 include tools/equiv_b0.mk
 include tools/equiv_b1.mk
 -include model/model.mk

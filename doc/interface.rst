@@ -384,6 +384,7 @@ Offset   Name          Acc   Reset          Function
 0x00C    SLOT_LEN      RW    0x00000400     [15:0] timestamp ticks per time slot, 0 reads as 1
 0x010    TS_PRESCALE   RW    0x00124F7F     [23:0] core cycles per timestamp tick, less one
 0x014    STATUS        RO    core           [1:0] slot, [5:2] epoch, [8] table clear running
+0x018    REVISION      RO    stepping       [7:4] base layers, [3:0] metal stepping (C0 only)
 0x020    KEY0_0..3     RW    0              MAC key 0, words 0 to 3 (0x020 to 0x02C)
 0x030    KEY1_0..3     RW    0              MAC key 1, words 0 to 3 (0x030 to 0x03C)
 0x040    MSS0..7       RW    see below      [15:0] MSS table (0x040 to 0x05C)
@@ -458,3 +459,22 @@ closed by SYN with RST, no EVICT is sent, and the next header of the flow is
 translated with the entry's deltas. A header with RST and without SYN keeps the
 A0 rule on an established entry. The ``ID`` register reads the same on every
 stepping.
+
+C0 is a full-mask stepping for a core clock of 1.25 GHz. It has B1's parsing
+rule and one more register, ``REVISION`` at 0x018, which reads the stepping
+code: bits [7:4] name the base layers (0xC for C) and bits [3:0] the metal
+stepping (0 for the base), so C0 reads 0x000000C0. Bits [31:8] read 0. The code
+is wired from tie cells, so it reads the same during and after either reset,
+also in the first ``cfg_clk`` cycle after ``cfg_rst_n`` ends, and it answers
+with OKAY while the core domain is in reset. Writes to it are ignored with
+OKAY. In A0, B0 and B1 the address is not listed and reads 0.
+
+============================  ==========  ==========  ==========  ==========
+Item                          A0          B0          B1          C0
+============================  ==========  ==========  ==========  ==========
+``core_clk``                  1.2 GHz     1.2 GHz     1.2 GHz     1.25 GHz
+``cfg_clk``                   600 MHz     600 MHz     600 MHz     625 MHz
+``REVISION`` (0x018)          0           0           0           0x000000C0
+SYN with FIN or RST           A0 rule     A0 rule     malformed   malformed
+Masks                         base        base        metal ECO   base
+============================  ==========  ==========  ==========  ==========
