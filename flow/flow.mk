@@ -18,13 +18,17 @@ LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 RTL_SOURCES = rtl/synp_pkg.sv $(filter-out rtl/synp_pkg.sv,$(wildcard rtl/*.sv))
 SDC_FUNC = constraints/synp_func.sdc
-# The B0 stepping's constraints belong to its ECO stage alone.
-SDC_FILES = $(filter-out constraints/synp_b0_%,$(wildcard constraints/*.sdc))
+# The B0 and C0 steppings' constraints belong to their own builds.
+SDC_FILES = $(filter-out constraints/synp_b0_% constraints/synp_c0_%,$(wildcard constraints/*.sdc))
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synp.v
 
 export FLOW_BUILD FLOW_THREADS PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export RTL_SOURCES SDC_FUNC SYNTH_DIR SYNTH_NETLIST
+
+# A level other than A0 names a file of its own settings, which override flow/settings.tcl.
+FLOW_LEVEL_SETTINGS ?=
+export FLOW_LEVEL_SETTINGS
 
 # CONTENT STAMPS
 # A stage depends on checksums of its inputs, not on their dates. Each checksum file is written
@@ -48,7 +52,8 @@ FORCE:
 
 # STAGES
 # A stage's inputs are the database before it, its script, the shared setup and the constraints.
-FLOW_COMMON = $(call hashed,flow/setup.tcl $(SDC_FILES) $(LAYOUT_TOOL_FILES)) $(HASH_DIR)/settings.sha256
+FLOW_COMMON = $(call hashed,flow/setup.tcl flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(SDC_FILES) $(LAYOUT_TOOL_FILES)) \
+  $(HASH_DIR)/settings.sha256
 
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -127,11 +132,22 @@ check_floorplan: $(FLOW_BUILD)/3_4_place.odb flow/check_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/3_4_place.odb $(LAYOUT_TOOL) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
+# Worst setup path of each class of path that the plan weighs, on the database of PATHS_STAGE as it
+# stands: the report builds nothing.
+PATHS_STAGE ?= 3_4_place
+paths:
+	test -f $(FLOW_BUILD)/$(PATHS_STAGE).odb || (echo "paths: no database $(FLOW_BUILD)/$(PATHS_STAGE).odb"; false)
+	PATHS_DB=$(PATHS_STAGE).odb PATHS_OUT=$(FLOW_BUILD)/reports/paths_$(PATHS_STAGE).tsv \
+	  PATHS_TREE=$(if $(filter 4_% 5_% 6_%,$(PATHS_STAGE)),1,0) \
+	  $(LAYOUT_TOOL) flow/path_classes.tcl > $(FLOW_BUILD)/logs/paths_$(PATHS_STAGE).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/paths_$(PATHS_STAGE).log; false)
+	column -t -s '	' $(FLOW_BUILD)/reports/paths_$(PATHS_STAGE).tsv
+
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
 .PHONY: FORCE floorplan scan_swap macros pins tapcells pdn global_place spares scan_stitch place place_repair cts
-.PHONY: global_route route final gds picture layout check_floorplan clean_flow
+.PHONY: global_route route final gds picture layout check_floorplan paths clean_flow
 
 # BUMP-PLAN MARGIN
 # The static drop under a coarser bump array than the planned one: every other column and every
