@@ -181,6 +181,40 @@ foreach port [get_ports flm_tx_*] {
   }
 }
 
+# A link register's output net may carry other loads beside the gate ahead of its pin: its own
+# enable multiplexer and the scan chain. Repairs for those loads then put repeaters into the pin's
+# path. Where the setting asks for it, those loads move behind a buffer of their own and the
+# register's output net is kept as it stands.
+if {$link_split_loads} {
+  set split 0
+  foreach register [dict keys $link_registers] {
+    set net [[$register findITerm QN] getNet]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $link_kept [$iterm getInst]] < 0} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $others] == 0} {
+      continue
+    }
+    set name link_output_split_$split
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+    $inst setLocation {*}[$register getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_output]
+    [$inst findITerm Y] connect $output
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $net setDoNotTouch 1
+    incr split
+  }
+  puts "CTS $split link register outputs split from their other loads"
+}
+
 set link_sinks {}
 set gates {}
 foreach register [dict keys $link_registers] {
@@ -263,18 +297,20 @@ set trunk [add_buffer link_clock_root BUFx24_ASAP7_75t_SL $pin_x [expr {$pin_y +
 set branch_nets [list $trunk]
 set trunk [add_buffer link_clock_repeater BUFx24_ASAP7_75t_SL $pin_x [expr {($pin_y + $sinks_y) / 2}] $trunk]
 lappend branch_nets $trunk
-# A hub among the sinks drives the leaves over short wires, so that the long trunk wire ends on one
-# input rather than on every leaf.
-set sinks_x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 0 }]] / [llength $placed]}]
-set trunk [add_buffer link_clock_hub BUFx24_ASAP7_75t_SL $sinks_x [expr {$sinks_y - 4}] $trunk]
-set group_size 8
-set groups [expr {int(ceil(double([llength $placed]) / $group_size))}]
+# With a hub among the sinks, the long trunk wire ends on one input rather than on every leaf, and
+# the hub drives the leaves over short wires. Without one, the trunk feeds a few large leaves
+# directly, which saves a buffer level of the pin budget.
+if {$link_hub} {
+  set sinks_x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 0 }]] / [llength $placed]}]
+  set trunk [add_buffer link_clock_hub BUFx24_ASAP7_75t_SL $sinks_x [expr {$sinks_y - 4}] $trunk]
+}
+set groups [expr {int(ceil(double([llength $placed]) / $link_group_size))}]
 set group_size [expr {int(ceil(double([llength $placed]) / $groups))}]
 for {set group 0} {$group < $groups} {incr group} {
   set members [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / [llength $members]}]
-  set leaf [add_buffer link_clock_leaf_$group BUFx12f_ASAP7_75t_SL $x $y $trunk]
+  set leaf [add_buffer link_clock_leaf_$group $link_leaf_cell $x $y $trunk]
   foreach entry $members {
     [lindex $entry 2] connect $leaf
   }
@@ -294,7 +330,6 @@ foreach inst $link_kept {
 # arrival brings the SRAM's edge about 35 ps before the registers' mean. That gives the table
 # compare cycle time and the SRAM inputs their hold margin from skew rather than from buffers.
 set ::clock_tree_built 1
-set sram_lead 35
 set sram_buffer_delay 20                 ;# estimates, before the loads are known
 set sram_gate_delay 40
 estimate_parasitics -placement
@@ -360,7 +395,7 @@ foreach entry $srams {
   if {$input eq $pin} {
     lassign [tree_source $x $y [expr {$mean - $sram_lead - $sram_buffer_delay}]] arrival output
     set side [expr {[[$pin getInst] getOrient] in {MY R180} ? 1.0 : -1.0}]
-    set net [add_buffer sram_clock_[llength $sram_buffers] BUFx6f_ASAP7_75t_SL [expr {$x + 2 * $side}] $y [$output getNet]]
+    set net [add_buffer sram_clock_[llength $sram_buffers] $sram_buffer_cell [expr {$x + 2 * $side}] $y [$output getNet]]
     $pin connect $net
     set input [[[driver $net] getInst] findITerm A]
   } else {

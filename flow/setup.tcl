@@ -1,3 +1,10 @@
+# SETTINGS
+# A0's settings come first, and a level's own file (FLOW_LEVEL_SETTINGS) overrides some of them.
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}
+
 # LIBRARIES
 # Standard cells come first, since the first library gives the session its units (ps, fF). Stages that
 # repair hold set corners to {slow fast} before this file; the SRAM macros have one view for both.

@@ -192,6 +192,54 @@ dict for {group patterns} $control_groups {
     {*}[lmap v [dict get $regions $group] { expr {double($v) / $dbu} }]]
 }
 
+# REVISION TIES
+# The stepping code's tie cells stand in one row beside the register port's read data registers,
+# each bit's high and low cell side by side, so that a metal-only stepping can move a bit's wire from
+# one to the other over a short distance. They are fixed and kept from the repairs, and the spare
+# clusters keep off their span.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_revision_bit([0-9]+)_(hi|lo)$} [$inst getName] -> bit level]} {
+    lappend ties [list $bit [expr {$level eq "hi" ? 0 : 1}] $inst]
+  }
+}
+if {[llength $ties]} {
+  set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    if {[string match u_regs/r_data* [lindex $flop 0]]} {
+      lappend xs [lindex $flop 1]
+      lappend ys [lindex $flop 2]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "spares: no read data registers for the revision ties"
+  }
+  set row_width 0
+  foreach tie $ties {
+    incr row_width [[[lindex $tie 2] getMaster] getWidth]
+  }
+  set saved_width $cluster_width
+  set cluster_width $row_width
+  set span [find_span [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 0]
+  set cluster_width $saved_width
+  if {$span eq ""} {
+    error "spares: no room for the revision ties"
+  }
+  lassign $span x y orient index
+  dict lappend hard $index [list $x [expr {$x + $row_width}]]
+  puts [format "SPARES revision ties: %d cells at %.3f %.3f" [llength $ties] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach tie $ties {
+    set inst [lindex $tie 2]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIXED
+    $inst setDoNotTouch 1
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+
 # PLACING THE CLUSTERS
 set clusters {}
 proc place_cluster {x y kind use_soft} {
