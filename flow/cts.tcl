@@ -181,38 +181,81 @@ foreach port [get_ports flm_tx_*] {
   }
 }
 
-# A link register's output net may carry other loads beside the gate ahead of its pin: its own
-# enable multiplexer and the scan chain. Repairs for those loads then put repeaters into the pin's
-# path. Where the setting asks for it, those loads move behind a buffer of their own and the
-# register's output net is kept as it stands.
+# The nets from a link register to its pin may carry other loads beside the cells of that path:
+# the register's own enable multiplexer and the scan chain. Repairs for those loads then put
+# repeaters into the pin's path, and a net that is kept can't take hold buffers for them. Where the
+# setting asks for it, those loads move behind a buffer of their own and the path's nets are kept
+# as they stand.
 if {$link_split_loads} {
+  set path_nets {}
+  foreach inst $link_kept {
+    foreach pin {QN Y} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend path_nets [$iterm getNet]
+      }
+    }
+  }
   set split 0
-  foreach register [dict keys $link_registers] {
-    set net [[$register findITerm QN] getNet]
+  foreach net $path_nets {
     set others {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [lsearch -exact $link_kept [$iterm getInst]] < 0} {
         lappend others $iterm
       }
     }
-    if {[llength $others] == 0} {
-      continue
+    if {[llength $others]} {
+      set name link_output_split_$split
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+      $inst setLocation {*}[[[driver $net] getInst] getLocation]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_output]
+      [$inst findITerm Y] connect $output
+      foreach iterm $others {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $load setDoNotTouch $kept
+      }
+      incr split
     }
-    set name link_output_split_$split
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
-    $inst setLocation {*}[$register getLocation]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block ${name}_output]
-    [$inst findITerm Y] connect $output
-    foreach iterm $others {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $net setDoNotTouch 1
-    incr split
   }
-  puts "CTS $split link register outputs split from their other loads"
+
+  # Repeaters that are left with the path's one load are bypassed as above.
+  set names [lmap inst $link_kept { $inst getName }]
+  set removed 0
+  foreach port [get_ports flm_tx_*] {
+    set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
+    set gate [driver [[$port_buffer findITerm A] getNet]]
+    if {$gate ne "" && ![string match SDF* [[[$gate getInst] getMaster] getName]]} {
+      foreach iterm [[$gate getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          incr removed [bypass_repeaters $iterm]
+        }
+      }
+    }
+  }
+  set link_kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend link_kept $inst
+    }
+  }
+  set kept_nets 0
+  foreach inst $link_kept {
+    foreach pin {QN Y} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr kept_nets
+      }
+    }
+  }
+  puts "CTS $split link output path nets split from their other loads, $removed repeaters then bypassed, $kept_nets nets kept"
 }
 
 set link_sinks {}
@@ -368,14 +411,14 @@ foreach inst [$block getInsts] {
 # The ungated tree driver nearest in arrival to the one wanted, among those within reach of the pin.
 proc tree_source {x y wanted} {
   set best ""
-  foreach radius {60 120 400} {
+  foreach radius $::sram_source_radii {
     foreach candidate $::tree_drivers {
       lassign $candidate cx cy arrival output
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$arrival eq "" || $distance > $radius} {
         continue
       }
-      set cost [expr {abs($arrival - $wanted) + 0.02 * $distance}]
+      set cost [expr {abs($arrival - $wanted) + $::sram_wire_cost * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $arrival $output]
       }

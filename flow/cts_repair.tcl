@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # SETUP REPAIR
-set setup_margin 15
+set setup_margin [dict get $setup_margins tree]
 repair_timing -setup -setup_margin $setup_margin
 
 # HOLD MARGIN

@@ -59,7 +59,7 @@ global_route -start_incremental
 # Slews are repaired to 90 ps rather than the 120 ps limit. Detailed routes then stay under the
 # limit, and the B0 stepping's 90 ps limit finds few nets to repair.
 repair_design -slew_margin 25
-set setup_margin 10
+set setup_margin [dict get $setup_margins global_route]
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin

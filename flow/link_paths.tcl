@@ -13,6 +13,10 @@ proc link_driver {net} {
 
 proc link_bypass {sink} {
   set net [$sink getNet]
+  # A path that the tree stage kept has no repeaters in it.
+  if {[$net isDoNotTouch]} {
+    return 0
+  }
   set chain {}
   set shared 0
   while {1} {

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # SETUP REPAIR
 # Repair aims past the period at SS, to keep some slack for the clock tree's skew and derates and for
 # the routes, which the placement's wire estimate does not see.
-set setup_margin 20
+set setup_margin [dict get $setup_margins place]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -25,7 +25,7 @@ keep_scan_enable_tree 0
 source [file join [file dirname [info script]] link_paths.tcl]
 puts "ROUTE [link_bypass_all $block] buffers taken off the link output paths"
 repair_design -slew_margin 25
-set setup_margin 0
+set setup_margin [dict get $setup_margins route]
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin

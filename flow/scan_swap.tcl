@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tie cells that drove only those enables go.
+# Tie cells that drove only those enables go. The stepping code's tie cells stay, also the one of
+# each pair that nothing reads.
 foreach inst [$block getInsts] {
-  if {![string match TIELO* [[$inst getMaster] getName]]} {
+  if {![string match TIELO* [[$inst getMaster] getName]] || [regexp {u_revision_bit[0-9]+_lo$} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm L] getNet]

@@ -1,3 +1,7 @@
+# REPAIR
+# Setup repair aims this far past the period at each stage, ps.
+set setup_margins {place 20 tree 15 global_route 10 route 0}
+
 # CLOCK TREE
 set link_hub 1                           ;# a hub buffer between the link trunk and its leaves
 set link_group_size 8                    ;# link registers on each leaf buffer
@@ -5,6 +9,8 @@ set link_leaf_cell BUFx12f_ASAP7_75t_SL
 set link_split_loads 0                   ;# other loads of a link register behind a buffer of their own
 set sram_lead 35                         ;# SRAM clock edge ahead of the registers' mean, ps
 set sram_buffer_cell BUFx6f_ASAP7_75t_SL ;# drives an ungated SRAM's clock pin
+set sram_source_radii {60 120 400}       ;# reach of an SRAM's tree source, nearest first, um
+set sram_wire_cost 0.02                  ;# ps of aim given up for each um to the source
 
 # POWER GRID
 set channel_straps 0                     ;# added M7 straps in the channels between SRAMs

@@ -193,10 +193,10 @@ dict for {group patterns} $control_groups {
 }
 
 # REVISION TIES
-# The stepping code's tie cells stand in one row beside the register port's read data registers,
-# each bit's high and low cell side by side, so that a metal-only stepping can move a bit's wire from
-# one to the other over a short distance. They are fixed and kept from the repairs, and the spare
-# clusters keep off their span.
+# The stepping code's tie cells stand in one row where the gates that read them were placed, each
+# bit's high and low cell side by side, so that a metal-only stepping moves a bit's wire from one to
+# the other over a fraction of a micron. They are held in place and kept from the repairs, and the
+# spare clusters keep off their span.
 set ties {}
 foreach inst [$block getInsts] {
   if {[regexp {u_revision_bit([0-9]+)_(hi|lo)$} [$inst getName] -> bit level]} {
@@ -207,14 +207,21 @@ if {[llength $ties]} {
   set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
   set xs {}
   set ys {}
-  foreach flop $flops {
-    if {[string match u_regs/r_data* [lindex $flop 0]]} {
-      lappend xs [lindex $flop 1]
-      lappend ys [lindex $flop 2]
+  foreach tie $ties {
+    set net [[[lindex $tie 2] findITerm [expr {[lindex $tie 1] ? "L" : "H"}]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
     }
   }
   if {[llength $xs] == 0} {
-    error "spares: no read data registers for the revision ties"
+    error "spares: nothing reads the revision ties"
   }
   set row_width 0
   foreach tie $ties {
@@ -234,7 +241,7 @@ if {[llength $ties]} {
     set inst [lindex $tie 2]
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
     incr x [[$inst getMaster] getWidth]
   }
