@@ -118,9 +118,11 @@ report-views: $(VIEWS_DIR)/synp.lef $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VI
 # The simulator's run that writes the log is in the tools' make include.
 XPROP_LOG ?= $(CHECK_BUILD)/xprop.log
 
-$(CHECK_BUILD)/xprop.f: design.json checks/design_sources.tcl FORCE
+CHECK_DESIGN ?= design.json
+
+$(CHECK_BUILD)/xprop.f: $(CHECK_DESIGN) checks/design_sources.tcl FORCE
 	@mkdir -p $(CHECK_BUILD)
-	$(TCLSH) checks/design_sources.tcl design.json $(wildcard tb/models/*.sv) checks/xprop_tb.sv > $@
+	$(TCLSH) checks/design_sources.tcl $(CHECK_DESIGN) $(wildcard tb/models/*.sv) checks/xprop_tb.sv > $@
 
 check-xprop: $(XPROP_LOG)
 	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)

@@ -56,7 +56,7 @@ $(VIEWS_DIR)/synp_%.lib: $(call views_source,6_final.odb) $(VIEWS_DIR)/synp.spef
 	$(call views_session,views_liberty,liberty_$*,VIEWS_CORNER=$*)
 
 # TARGETS
-# views writes every stepping's views, A0's from the flow, B0's and B1's from their ECOs. views_of
+# views writes every stepping's views, A0's and C0's from the flow, B0's and B1's from their ECOs. views_of
 # writes those of the database in FLOW_BUILD alone.
 views_of: $(VIEWS)
 
@@ -65,6 +65,7 @@ views: final gds eco eco_b1
 	$(MAKE) views_of VIEWS_DIR=$(FLOW_BUILD)/views
 	$(MAKE) views_of FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=constraints/synp_b0
 	$(MAKE) views_of FLOW_BUILD=$(B1_BUILD) VIEWS_DIR=$(B1_BUILD)/views VIEWS_CONSTRAINTS=constraints/synp_b0
+	$(MAKE) views_c0
 
 clean_views:
 	rm -rf $(VIEWS_DIR)
