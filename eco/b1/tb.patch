@@ -16,7 +16,7 @@
          flow_result(flows[r.flow], r.step, verdict_e'(seen_meta[63:60]), seen, seen_meta);
        end
      endfunction
-@@ -3289,11 +3291,277 @@
+@@ -3289,11 +3291,319 @@
        case_filter_next_slot();
        case_evicted_pending();
        case_stall_after_read();
@@ -291,10 +291,52 @@
 +      if (!mgr_held.exists(flows[oldest].key)) fail("the entry hit by a SYN with FIN and ACK was not the one displaced");
 +    endtask
 +
++    // L4 OFFSETS
++    // Translated segments at every L4 offset that leaves room for a TCP header. Their options hold
++    // timestamps and SACK blocks in both orders, on both sides, so that every byte of the TCP window is
++    // used at every alignment. Below offset 20 the IPv4 header is placed after the TCP header.
++    task automatic l4_offset_sweep(int est);
++      packet_t p;
++      bit [31:0] edges [8];
++      int room;
++      int blocks;
++      for (int l4 = 0; l4 <= 108; l4++) begin
++        room = (l4 <= 68) ? 40 : 108 - l4;
++        for (int variant = 0; variant < 4; variant++) begin
++          p = variant[0] ? flows[est].server_packet(rng) : flows[est].client_packet(rng);
++          p.flags = F_ACK;
++          p.l4 = l4;
++          p.l3 = (l4 >= 20) ? l4 - 20 : l4 + 62;
++          for (int i = 0; i < 8; i++) edges[i] = rng.next32();
++          options.clear();
++          for (int part = 0; part < 2; part++) begin
++            if (part == variant[1]) begin
++              if (room - options.bytes.size() >= 12) begin
++                options.nop();
++                options.nop();
++                options.timestamps(rng.next32(), rng.next32());
++              end
++            end else begin
++              blocks = (room - options.bytes.size() - 4) / 8;
++              if (blocks > 3) blocks = 3;
++              if (blocks > 0) begin
++                options.nop();
++                options.nop();
++                options.sack(blocks, edges);
++              end
++            end
++          end
++          options.pad();
++          queue_packet(p, -1, STEP_OTHER, 0);
++        end
++      end
++      drain();
++    endtask
++
      // Options and framing corner cases.
      task automatic framing_probe(int id, packet_t p, verdict_e want, string what, int gap = 0);
        probe(id, p, gap);
-@@ -3655,6 +3923,11 @@
+@@ -3655,6 +3965,12 @@
        end
        drain();
  
@@ -302,6 +344,7 @@
 +      syn_fin_rst_without_entry(est);
 +      syn_fin_rst_on_established(est);
 +      syn_fin_rst_on_pending(est);
++      l4_offset_sweep(est);
 +
        // Enough headers to carry a counter past bit 13
        for (int i = 0; i < 8300; i++) begin
