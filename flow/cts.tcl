@@ -363,6 +363,15 @@ for {set group 0} {$group < $groups} {incr group} {
 # with M6 for the short runs across to the leaves.
 tool_step net_layers [lmap net $branch_nets { $net getName }] M6-M7
 
+# A wider trunk, where the settings ask for one, cuts the resistance of its 220 um run. The width is
+# one of those that the layers' width table allows, and the spacing doubles with it.
+if {$link_trunk_width > 0} {
+  create_ndr -name link_trunk -width [list M6 $link_trunk_width M7 $link_trunk_width] -spacing {M6 0.064 M7 0.064}
+  foreach net $branch_nets {
+    assign_ndr -ndr link_trunk -net [$net getName]
+  }
+}
+
 # The repairs leave the link registers and the cells ahead of their pins as sized here.
 foreach inst $link_kept {
   $inst setDoNotTouch 1
@@ -665,6 +674,44 @@ foreach net [$block getNets] {
   }
 }
 puts "CTS $sized_drivers clock drivers sized up for a net across a macro"
+
+# LATE CLOCKS
+# Registers that the settings name take their clock later than the tree gives it, through buffers
+# of their own on each net that clocks them. This is useful skew for endpoints whose own paths out
+# have time to give, set from a report of the layout rather than found by the tree builder.
+set delayed 0
+set late_nets [dict create]
+if {[llength $late_clock_registers]} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $late_clock_registers {
+      if {[string match $pattern $name]} {
+        set pin [$inst findITerm CLK]
+        dict lappend late_nets [[$pin getNet] getName] $pin
+        break
+      }
+    }
+  }
+}
+set index 0
+dict for {net_name pins} $late_nets {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex [location $pin] 0 }]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex [location $pin] 1 }]] / [llength $pins]}]
+  set net [$block findNet $net_name]
+  for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
+    set net [add_buffer late_clock_${index}_$stage $late_clock_cell $x $y $net]
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  incr delayed [llength $pins]
+  incr index
+}
+puts "CTS $delayed registers on [dict size $late_nets] late clock nets"
 
 # LEGAL PLACEMENT
 global_connect

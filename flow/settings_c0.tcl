@@ -7,3 +7,9 @@ set link_hub 0
 set link_group_size 26
 set link_leaf_cell BUFx24_ASAP7_75t_SL
 set link_split_loads 1
+# The trunk's 220 um of wire took about 70 ps of the branch on the first C0 layouts. At 0.16 um, five
+# times the layers' width, its resistance falls to a fifth for about twice the capacitance.
+set link_trunk_width 0.16
+# The table's compare registers missed by up to 13 ps on the baseline, while every path out of them
+# had at least 59 ps to give and hold into them at least 65 ps at SS: they take their clock later.
+set late_clock_registers {u_table/u_lookup/entry_*}
