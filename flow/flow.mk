@@ -33,20 +33,19 @@ export FLOW_LEVEL_SETTINGS
 # CONTENT STAMPS
 # A stage depends on checksums of its inputs, not on their dates. Each checksum file is written
 # again only when the content changes, so a stage whose inputs came out the same is not run again.
+# Levels built side by side share some stamps, so each writer takes a file name of its own first.
 HASH_DIR = $(FLOW_BUILD)/hash
 hashed = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
 
 $(HASH_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< | cut -d ' ' -f 1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Settings that reach the scripts through the environment count as an input of every stage.
 FLOW_SETTINGS = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_TOOL=$(LAYOUT_TOOL)
 $(HASH_DIR)/settings.sha256: FORCE
 	@mkdir -p $(@D)
-	@echo '$(FLOW_SETTINGS)' | sha256sum | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo '$(FLOW_SETTINGS)' | sha256sum | cut -d ' ' -f 1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
