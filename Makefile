@@ -28,8 +28,8 @@ include tools/equiv_b1.mk
 help:
 	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
-	@echo "make signoff   every stage to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all three and the project's own checks"
-	@echo "make views     hand-off views of the A0, B0 and B1 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff   A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all four side by side and the project's own checks"
+	@echo "make views     hand-off views of the A0, B0, B1 and C0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
 # FUNCTION
@@ -44,23 +44,38 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
 
 # WHOLE SIGN-OFF
-# The sign-off command runs on A0, B0 and B1, one whole run after the other, and the project's own
-# checks run even where it fails. Three levels take about six hours in a row, so the stages overlap
-# where they share nothing: the B0 and B1 ECOs build (into their own folders, from A0's finished
-# database) while A0 is signed off, and the project's own checks run while B0 and B1 are. Each
-# background part writes its log and exit status to build/logs/signoff_*.
-signoff: layout
+# The sign-off command runs on A0, B0, B1 and C0, and the project's own checks run even where it
+# fails. A level's sign-off takes about two hours, most of it in single-threaded audits, so the
+# four run side by side, each with its own folder and a share of the cores: A0 and C0 as soon as
+# their layouts stand, B0 and B1 once their ECOs (built from A0's database) stand, and the own
+# checks beside them. Each background part writes its log and exit status to build/logs/signoff_*.
+SIGNOFF_SHARE ?= 4
+CONFIG_C0 = signoff/synp_c0.toml
+
+define signoff_level
+( $(SIGNOFF) run $(1) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) --out build/$(2) > build/logs/$(2).log 2>&1; \
+  echo $$? > build/logs/$(2).rc ) &
+endef
+
+signoff: layout c0-layout
 	@mkdir -p build/logs
-	( $(MAKE) eco eco_b1 > build/logs/signoff_ecos.log 2>&1; echo $$? > build/logs/signoff_ecos.rc ) & \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; a0=$$?; \
-	  wait; if [ "$$(cat build/logs/signoff_ecos.rc)" != 0 ]; then tail -30 build/logs/signoff_ecos.log; exit 1; fi; \
-	  ( $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 > build/logs/signoff_own.log 2>&1; \
-	    echo $$? > build/logs/signoff_own.rc ) & \
-	  $(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b0; b0=$$?; \
-	  $(SIGNOFF) run $(CONFIG_B1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_b1; b1=$$?; \
-	  wait; cat build/logs/signoff_own.log; own=$$(cat build/logs/signoff_own.rc); \
-	  echo "signoff exit status: A0 $$a0, B0 $$b0, B1 $$b1, own checks $$own"; \
-	  exit $$((a0 || b0 || b1 || own))
+	$(call signoff_level,$(CONFIG),signoff) \
+	$(call signoff_level,$(CONFIG_C0),signoff_c0) \
+	$(MAKE) eco eco_b1 > build/logs/signoff_ecos.log 2>&1; echo $$? > build/logs/signoff_ecos.rc; \
+	if [ "$$(cat build/logs/signoff_ecos.rc)" = 0 ]; then \
+	  $(call signoff_level,$(CONFIG_B0),signoff_b0) \
+	  $(call signoff_level,$(CONFIG_B1),signoff_b1) \
+	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 check-c0 > build/logs/signoff_own.log 2>&1; \
+	  echo $$? > build/logs/signoff_own.rc; \
+	fi; \
+	wait; \
+	for level in signoff signoff_c0 signoff_b0 signoff_b1; do tail -1 build/logs/$$level.log 2>/dev/null; done; \
+	test -f build/logs/signoff_own.log && tail -40 build/logs/signoff_own.log; \
+	status=0; for part in signoff signoff_c0 signoff_ecos signoff_b0 signoff_b1 signoff_own; do \
+	  rc=$$(cat build/logs/$$part.rc 2>/dev/null || echo missing); echo "signoff exit status: $$part $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # B1 CHECKS
 # Spares, frozen macros and supply, SLVT share and hold buffers of the B1 layout, its equivalence
