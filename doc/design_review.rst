@@ -225,3 +225,97 @@ says so.
      - note
      - A constant 1 costs an inverter; said in the plan.
      - none needed
+
+Review of stepping C0
+---------------------
+
+The plan's section on stepping C0 was reviewed against the requirements, the
+interface and the plan alone, after the baseline layout at C0's clock and
+before C0's settings were chosen. The reviewer worked eight cases with numbers
+(C1 to C8) and listed further weaknesses (C9 to C15). The plan and the
+interface were changed where the fix column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Four link leaves of 33 registers break the fanout limit of 32, and the branch's 125 ps has no term list; A0's branch overran its plan by 11 to 15%.
+     - serious
+     - Five leaves of 26 straight on the trunk, and a trunk 0.16 um wide on M6 and M7. The plan gives the branch's terms from the layouts.
+     - sign-off slack (output setup of ``flm_tx_``) and electrical (fanout) of C0; ``make paths`` class link out
+   * - C2
+     - The compare cycle rests on a spread of SRAM clock edges that the plan does not bound: +8 ps with the baseline's spread shifted, +66 ps with every SRAM on its aim.
+     - serious
+     - The compare registers take their clock later instead (useful skew), since every path out of them had at least 59 ps to give on the baseline; the SRAM aim stays A0's.
+     - sign-off slack of C0 (setup at SS, hold at FF); ``make paths`` classes SRAM read to compare and into a table SRAM
+   * - C3
+     - A header port at 320 ps leaves about 354 ps inside for the first and last stages; the hold buffers at 10 ps are not counted.
+     - note
+     - Closes with 62 ps in and 78 ps out on the baseline.
+     - sign-off slack (port setup and hold) and clocks (port skew) of C0
+   * - C4
+     - Hold at FF with 10 ps on the link receive registers' early branch takes one or two buffers an input, which uses the 14 ps of setup left on ``flm_rx_``.
+     - serious
+     - Read from the routed layouts at SS and FF; no change to the branch.
+     - sign-off slack of C0 (input setup at SS, hold at FF); check-hold
+   * - C5
+     - ``cfg_clk`` at 625 MHz: core to cfg and cfg to core are single-cycle 800 ps paths with no exception; cfg to core kept 10 ps on the baseline, inside the layouts' noise.
+     - note
+     - No multicycle or false path is added; the generated clock stays at the gate's output.
+     - sign-off slack, clocks and exceptions of C0
+   * - C6
+     - "Reads the same during either reset" cannot be tested for ``cfg_rst_n``, when the port accepts nothing.
+     - minor
+     - The interface says what a read returns in the first ``cfg_clk`` cycle after ``cfg_rst_n`` ends and during a core reset.
+     - C0 bench runs ``registers``, ``cfg_reset`` and ``core_reset``
+   * - C7
+     - The drop with the scaled macro power is predicted near 1.66% on VSS, and the channel straps are not specified.
+     - minor
+     - The straps were tried on C0's grid and measured against A0's (runs' folder).
+     - sign-off ir of C0; Drop 02
+   * - C8
+     - With the link registers' other loads split off, the shift path from a link register to the next scan flop leaves an early branch for the main tree.
+     - minor
+     - Shift hold is repaired like any other path, since the flow leaves ``scan_en`` free.
+     - check-shift on C0 (16 chains); sign-off slack of C0 in shift mode
+   * - C9
+     - The baseline text said two classes missed while four were negative, and called the MAC and builder misses clock-side.
+     - minor
+     - The plan's baseline text was corrected.
+     - plan, Stepping C0
+   * - C10
+     - The baseline reports setup alone, while C0 is to meet B0's hold and slew figures from its first run.
+     - minor
+     - Every C0 layout is judged by the sign-off at 10 ps and 90 ps, and by the SLVT and hold-buffer checks.
+     - sign-off of C0; check-c0
+   * - C11
+     - C0's cell count and utilization are not given.
+     - minor
+     - Reported, not held, by the utilization check and the sign-off's figures.
+     - check-c0 (utilization); sign-off figures of C0
+   * - C12
+     - Spares are not derived again for C0's cell count.
+     - minor
+     - The same grids; the spare check holds the share and reach on C0's layout.
+     - check-c0 (spares)
+   * - C13
+     - The REVISION ties help a metal-only change only if synthesis keeps gates that read them next to them.
+     - serious
+     - Synthesis keeps the ties and does not fold their constants (each used tie drives a gate); the flow places each pair side by side where those gates were placed.
+     - spares stage report; netlist of C0
+   * - C14
+     - ``TS_PRESCALE`` keeps A0's reset value, a tick of 0.96 ms at 1.25 GHz.
+     - minor
+     - C0 keeps B1's function and reset values; the interface gives the value for 1 ms.
+     - C0 bench run ``registers`` (reset values)
+   * - C15
+     - The interface's clock section still gives 1.2 GHz alone.
+     - minor
+     - It points to the stepping table.
+     - interface

@@ -15,7 +15,7 @@ Clocks and resets
 clock gate whose enable is the ``cfg_clken`` input, which the chip's clock
 generator asserts in every other ``core_clk`` cycle, so ``cfg_clk`` runs at
 600 MHz. The AXI4-Lite port is timed on ``cfg_clk``. Every other port is timed
-on ``core_clk``.
+on ``core_clk``. Stepping C0 runs at 1.25 GHz and 625 MHz (Steppings).
 
 Both resets are active low and asynchronous at the pin. Each is synchronized in
 its own domain by three register stages, so its effect starts three cycles
@@ -464,10 +464,12 @@ C0 is a full-mask stepping for a core clock of 1.25 GHz. It has B1's parsing
 rule and one more register, ``REVISION`` at 0x018, which reads the stepping
 code: bits [7:4] name the base layers (0xC for C) and bits [3:0] the metal
 stepping (0 for the base), so C0 reads 0x000000C0. Bits [31:8] read 0. The code
-is wired from tie cells, so it reads the same during and after either reset,
-also in the first ``cfg_clk`` cycle after ``cfg_rst_n`` ends, and it answers
-with OKAY while the core domain is in reset. Writes to it are ignored with
-OKAY. In A0, B0 and B1 the address is not listed and reads 0.
+is wired from tie cells and has no reset: a read accepted in the first
+``cfg_clk`` cycle after ``cfg_rst_n`` ends returns it, and so does a read while
+the core domain is in reset, with OKAY, since ``REVISION`` is not a core
+register. Writes to it are ignored with OKAY. In A0, B0 and B1 the address is not listed and reads 0. C0 keeps every
+other reset value, so ``TS_PRESCALE`` counts a tick of 0.96 ms at 1.25 GHz;
+software that wants 1 ms writes 0x001312CF.
 
 ============================  ==========  ==========  ==========  ==========
 Item                          A0          B0          B1          C0

@@ -501,3 +501,134 @@ counts as 4 um of wire in that choice.
 Hold. The spare flop is on the ungated tree, and the register it feeds is
 gated, so hold at FF is read from the routed B1 database rather than assumed;
 a miss could be repaired only from spare buffers and inverter pairs.
+
+Stepping C0
+-----------
+
+C0 is a full-mask base of the block for a core clock of 1.25 GHz (800 ps),
+with B1's parsing rule and the ``REVISION`` register of Interface, Steppings.
+It keeps A0's die, pins and macros, and it is closed at B0's stricter figures
+from its first run: 10 ps of hold uncertainty at SS and FF, and a data
+transition limit of 90 ps. The chip keeps the split of the period that it gives
+each interface at 1.2 GHz:
+
+===========================  ==============  =================================
+Interface                    Outside         Inside the block
+===========================  ==============  =================================
+Header in and out            320 ps (40%)    480 ps less setup and uncertainty
+Flow link in                 520 ps (65%)    280 ps to the first register
+Flow link out                520 ps (65%)    800 - 520 - 25 = 255 ps from the
+                                             clock pin, tree included
+AXI4-Lite (625 MHz)          800 ps (half)   800 ps
+===========================  ==============  =================================
+
+The flow link's 255 ps is 11 ps less than A0's 266 ps. A0's output path used
+about 250 ps of its budget, 155 to 161 ps of that in the clock branch.
+
+C0's settings are the flow's settings file for the level
+(``flow/settings_c0.tcl``), read by the same scripts as A0's; ``make
+c0-layout`` builds it in its own folder. Its other targets are the
+specification's: at most 25% of the cells in SLVT, hold buffers under 10% of
+the cell area, 2% drop on each rail, 16 scan chains within 10%, one header
+every two cycles and a fixed latency of 23 cycles (at most 25). Utilization is
+reported, not held.
+
+Baseline
+~~~~~~~~
+
+We first ran the release 1.2 flow unchanged on C0's sources and constraints,
+from synthesis to the routed database (A0's settings), and read the worst
+setup path of each class with ``make paths`` at SS: after placement repair,
+after the tree and its repair, and on the routed database with the flow's own
+extraction. The run is recorded in the runs' folder (C0 Closure 01).
+
+=========================  ============  ============  ============
+Class (worst path, ps)     Placed        Tree          Routed
+=========================  ============  ============  ============
+SRAM read to compare       31.3          17.6          -13.1
+Into a table SRAM          --            --            82.4
+Flow link out              54.7          -23.4         -14.3
+Flow link in               135.9         65.0          16.6
+Header in                  92.7          20.4          62.2
+Header out                 125.3         65.6          77.8
+AXI in / out               607 / 472     544 / 470     543 / 476
+cfg_clk to core_clk        43.3          20.8          10.4
+Option walk                54.2          41.6          31.5
+MAC (SipHash rounds)       11.8          17.3          -2.0
+Builder and checksums      29.7          17.9          -2.6
+=========================  ============  ============  ============
+
+Placement repair aims 20 ps past the period, so the placed column is read
+against 20 ps. The sign-off's timing of the same layout agreed within 3 ps:
+-16.9 ps at the link outputs, -11.7 ps at the compare, hold +4.4 ps at FF, and
+two pins at 91.6 ps against the 90 ps transition limit. Four classes miss on
+the routed layout:
+
+* Flow link out (-14.3 ps). The branch reaches the link registers at 161 ps
+  at SS: the pin and root buffer 39 ps, the repeater halfway 42 ps, the hub
+  50 ps (it drives seventeen leaves, 46 fF) and a leaf 29 ps. Clock to output
+  is 47 ps. The route repair had put an inverter pair (21 ps) between each
+  register and the gate ahead of its pin, because the register's output also
+  feeds its own enable multiplexer and the scan chain. The gate and port
+  buffer take 38 ps.
+* SRAM read to compare (-13.1 ps). The failing endpoints are the table's
+  compare registers (``u_table/u_lookup/entry_*``), 39 of them. Every path
+  out of them had at least 59 ps of setup to give, and hold into them had at
+  least 65 ps at SS. The macros' edges spread over 89 ps at SS (199 to
+  288 ps against a register mean of 265 ps): the ungated 256x128 macros of the
+  north row find only late tree nets within reach.
+* MAC and builder (-2 and -3 ps). These are long paths between registers,
+  within the layouts' noise of about 20 ps from one run to the next.
+
+What C0 changes
+~~~~~~~~~~~~~~~
+
+Six trials followed (C0 Closure 01). Changes to the SRAMs' clock aim (a 60 ps
+lead, stronger pin buffers, tree sources anywhere on the die) and higher
+repair margins made the routed layouts worse, by moving the tree and the
+placement, and were dropped. C0 keeps these changes:
+
+* Flow link branch. The trunk feeds five leaves of 26 registers directly
+  (BUFx24 in SLVT, within the fanout limit of 32), and the hub goes. The
+  trunk nets run 0.16 um wide on M6 and M7, five times the layers' width,
+  which cuts the resistance of the 220 um run to a fifth. Each link
+  register's path to its pin is kept from the repairs, and the other loads on
+  it (the enable multiplexer, the scan chain) move behind a buffer of their
+  own at the tree stage. On the chosen layout (T6) the output path is:
+
+  ===================================  ========
+  Term (SS, routed)                    ps
+  ===================================  ========
+  Pin and root buffer                  44
+  Repeater and trunk                   40
+  Leaf and its share of the trunk      49
+  Clock to output (SDFHx4, SLVT)       48
+  Buffer placement left on the path    19
+  Gate, port buffer and wire           41
+  Total                                241
+  ===================================  ========
+
+  against 255 ps, so 14 ps remain. The buffer that placement put on the path
+  stays, because the split-off loads hang on its output; removing it would
+  give another 19 ps.
+* Compare registers. They take their clock through two BUFx4f buffers of
+  their own behind the tree (about 30 ps later), which is useful skew paid
+  by the paths out of them. The SRAMs' clock aim stays A0's.
+* Floorplan, pins and macros stay as A0's: C0 must drop into the chip's slice
+  footprint, and no class missed for distance.
+* Repairs. Hold repair aims at the 10 ps uncertainty and the design rules at
+  90 ps in every stage, from the constraints, so no B0-style ECO is needed.
+  The stage margins stay A0's.
+* RTL. No patch for timing.
+* Spares. C0 carries A0's spare clusters (1% to 2% of the cells, a cluster
+  within 30 um of every register).
+* REVISION. Its sixteen tie cells (a high and a low one for each of the eight
+  code bits, named ``u_regs/u_revision_bitN_hi`` and ``_lo``) are kept
+  through synthesis, which does not fold their constants, so each used tie
+  drives a gate of the read multiplexer. The spares stage places them in one
+  row, each pair side by side, where the gates that read them were placed. A
+  later metal-only stepping changes a code bit by moving the bit's wire to the
+  other tie of its pair, on M1 and M2 within a micron.
+* Power grid. C0 draws about 4% more than A0. Drop 01 left one cause untried,
+  the channels beside the SRAMs beyond the outer VSS bump rows; C0's grid was
+  tried with straps in those channels (Drop 02).
