@@ -1,13 +1,14 @@
 # SETTINGS
 SIGNOFF ?= signoff
-# Eight jobs: a whole run's longest part is its single-threaded clock audits, and at four jobs each
-# level took over two hours (release 1.2's first run); eight stay within the memory (peak about 28 GB).
+# Eight jobs for the partial runs (bench, mutants, early sign-off). The whole sign-off runs its four
+# levels side by side, SIGNOFF_SHARE jobs each.
 SIGNOFF_JOBS ?= 8
 # --record in a release run writes runs/signoff.csv, to be committed with the run's commit named.
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/synp.toml
 CONFIG_B0 = signoff/synp_b0.toml
 CONFIG_B1 = signoff/synp_b1.toml
+CONFIG_C0 = signoff/synp_c0.toml
 
 .DEFAULT_GOAL := help
 
@@ -26,7 +27,7 @@ include tools/equiv_b1.mk
 -include tools/checks.mk
 
 help:
-	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, flow through placement, equivalence, early sign-off)"
+	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, C0's bench, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
 	@echo "make signoff   A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all four side by side and the project's own checks"
 	@echo "make views     hand-off views of the A0, B0, B1 and C0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
@@ -39,6 +40,10 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
+# C0's bench: its design description and patched sources are built first
+bench-c0: c0_src
+	$(SIGNOFF) run $(CONFIG_C0) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-c0
+
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
@@ -50,7 +55,6 @@ early: place
 # their layouts stand, B0 and B1 once their ECOs (built from A0's database) stand, and the own
 # checks beside them. Each background part writes its log and exit status to build/logs/signoff_*.
 SIGNOFF_SHARE ?= 4
-CONFIG_C0 = signoff/synp_c0.toml
 
 define signoff_level
 ( $(SIGNOFF) run $(1) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) --out build/$(2) > build/logs/$(2).log 2>&1; \
@@ -90,6 +94,6 @@ check-b1: eco_b1
 	$(MAKE) equiv_b1 check-masks
 
 # LANDING CHECKS
-test: mutants place check_floorplan equiv early
+test: mutants bench-c0 place check_floorplan equiv early
 
-.PHONY: help bench mutants early signoff check-b1 test
+.PHONY: help bench bench-c0 mutants early signoff check-b1 test

@@ -41,7 +41,7 @@ sdc = ["constraints/synp_c0_shift.sdc"]
 # TIMING
 [[timing.offset]]
 name = ["u_table/u_link_tx/flm_tx_data*", "u_table/u_link_tx/flm_tx_valid*", "u_table/u_link_rx/flm_tx_credit*"]
-reason = "the flm_tx outputs are timed from the clock pin, so their registers sit on a short branch taken at the root, about 160 ps from the pin against the main tree's mean of about 280 ps at SS"
+reason = "the flm_tx outputs are timed from the clock pin, so their registers sit on a short branch taken at the root, about 135 ps from the pin against the main tree's mean of about 280 ps at SS"
 
 # SCAN
 [[inserted]]
