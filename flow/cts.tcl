@@ -156,7 +156,7 @@ foreach port [get_ports flm_tx_*] {
       set master [[$inst getMaster] getName]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
       if {[string match BUF* $master]} {
-        set master BUFx6f_ASAP7_75t_SL
+        set master $link_port_buffer_cell
       } elseif {[regexp {^(NOR2|NAND2|INV)x1_} $master -> kind]} {
         set master ${kind}x2_ASAP7_75t_SL
       } else {
@@ -324,8 +324,9 @@ foreach inst $spare_flops {
 set root_net [[$block findBTerm core_clk] getNet]
 
 # LINK BRANCH
-# From a buffer at the clock pin straight north to a repeater halfway and a hub among the sinks, then
-# one leaf level of buffers, each over a group of the branch's sinks in the west-to-east order.
+# From a buffer at the clock pin straight north through evenly spaced repeaters (one, halfway, for
+# A0) to a hub among the sinks, then one leaf level of buffers, each over a group of the branch's
+# sinks in the west-to-east order.
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
 set pin_x [expr {double($pin_x) / $dbu}]
 set pin_y [expr {double($pin_y) / $dbu}]
@@ -338,8 +339,12 @@ set sinks_y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] 
 
 set trunk [add_buffer link_clock_root BUFx24_ASAP7_75t_SL $pin_x [expr {$pin_y + 2}] $root_net]
 set branch_nets [list $trunk]
-set trunk [add_buffer link_clock_repeater BUFx24_ASAP7_75t_SL $pin_x [expr {($pin_y + $sinks_y) / 2}] $trunk]
-lappend branch_nets $trunk
+for {set repeater 1} {$repeater <= $link_repeaters} {incr repeater} {
+  set name [expr {$link_repeaters == 1 ? "link_clock_repeater" : "link_clock_repeater_$repeater"}]
+  set y [expr {$pin_y + ($sinks_y - $pin_y) * $repeater / ($link_repeaters + 1)}]
+  set trunk [add_buffer $name BUFx24_ASAP7_75t_SL $pin_x $y $trunk]
+  lappend branch_nets $trunk
+}
 # With a hub among the sinks, the long trunk wire ends on one input rather than on every leaf, and
 # the hub drives the leaves over short wires. Without one, the trunk feeds a few large leaves
 # directly, which saves a buffer level of the pin budget.

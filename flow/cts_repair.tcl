@@ -18,7 +18,7 @@ repair_timing -setup -setup_margin $setup_margin
 # meet hold by less than the margin are padded now, so the histogram before repair shows what each
 # margin costs here and what it leaves to B0.
 report_timing_histogram -hold -bin_size 5 > $reports/cts_hold_histogram.rpt
-set hold_margin 5
+set hold_margin $hold_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 report_timing_histogram -hold -bin_size 5 > $reports/cts_hold_histogram_repaired.rpt
 

@@ -61,7 +61,7 @@ global_route -start_incremental
 repair_design -slew_margin 25
 set setup_margin [dict get $setup_margins global_route]
 repair_timing -setup -setup_margin $setup_margin
-set hold_margin 5
+set hold_margin $hold_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -27,7 +27,7 @@ puts "ROUTE [link_bypass_all $block] buffers taken off the link output paths"
 repair_design -slew_margin 25
 set setup_margin [dict get $setup_margins route]
 repair_timing -setup -setup_margin $setup_margin
-set hold_margin 5
+set hold_margin $hold_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -25,6 +25,9 @@ T5        T4 with setup margins 40, 25, 20 and 5 ps by stage (A0: 20, 15,    002
           10, 0)
 T6        T4 with a 0.16 um link trunk and a later clock for the compare      ca9aa85
           registers
+T7        T6 with two trunk repeaters and a trunk of the layers' width,      see below
+          BUFx12f port buffers on the link outputs, hold repair 8 ps past
+          the uncertainty
 ========  ==================================================================  ============
 
 T1 to T3 ran on working copies between commits 493595d and 0027537; the
@@ -108,6 +111,30 @@ Sign-off timing of the baseline
   fail output_setup/func/SS: -0.01694 ns, u_table/u_link_tx/flm_tx_data[11]$_DFFE_PP_/QN to flm_tx_data[11]; 53 of 763 endpoints miss
   fail slew/func/SS: 2 pins over; worst load_slew333845/A 0.09161 ns (at most 0.09)
   figures: setup_slack_ns=-0.01694 hold_slack_ns=0.004444
+
+Sign-off timing of T6
+---------------------
+
+The same partial sign-off on T6 (2,150 s at six cores, beside other runs):
+
+::
+
+  fail slew/func/SS: 5 pins over; worst link_clock_leaf_0/A 0.0949 ns (at most 0.09)
+  fail output_setup/func/SS: -0.008933 ns, u_table/u_link_tx/flm_tx_data[84]$_DFFE_PP_/QN to flm_tx_data[84]; 13 of 763 endpoints miss
+  fail hold/func/FF: -0.000691 ns, u_table/u_link_tx/flm_tx_data[103]$_DFFE_PP_/QN to u_table/u_link_tx/flm_tx_data[65]$_DFFE_PP_/SI; 2 of 49321 endpoints miss
+  figures: setup_slack_ns=-0.008933 hold_slack_ns=-0.000691
+
+Every other class met. The link outputs read 22 ps worse than in the flow's
+own extraction. The sign-off's parasitics of the trunk net after the repeater
+give 2,202 ohm and 19.9 fF, the router's 899 ohm and 31.6 fF: the sign-off
+reads the 0.16 um trunk at the layers' own 0.032 um width, although the DEF
+gives the net its non-default rule. The leaves' input transition then reached
+95 ps, and the branch 154 ps (the flow: 131 ps). The wider trunk is therefore
+no help at sign-off, and T7 replaces it with a second repeater, so that the
+trunk runs in three lengths of about 72 um, and takes BUFx12f port buffers on
+the link outputs. The two hold misses (0.7 ps, on a shift path between two
+link registers) are within the 4.5 ps by which the sign-off read hold below
+the flow; T7 repairs hold 8 ps past the uncertainty (A0: 5 ps).
 
 Not done
 --------
