@@ -118,11 +118,13 @@ report-views: $(VIEWS_DIR)/synp.lef $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VI
 # The simulator's run that writes the log is in the tools' make include.
 XPROP_LOG ?= $(CHECK_BUILD)/xprop.log
 
+# C0's RTL instantiates the kit's tie cells, which the simulator takes from checks/tie_cells.sv.
 CHECK_DESIGN ?= design.json
+CHECK_CELL_MODELS ?=
 
 $(CHECK_BUILD)/xprop.f: $(CHECK_DESIGN) checks/design_sources.tcl FORCE
 	@mkdir -p $(CHECK_BUILD)
-	$(TCLSH) checks/design_sources.tcl $(CHECK_DESIGN) $(wildcard tb/models/*.sv) checks/xprop_tb.sv > $@
+	$(TCLSH) checks/design_sources.tcl $(CHECK_DESIGN) $(wildcard tb/models/*.sv) $(CHECK_CELL_MODELS) checks/xprop_tb.sv > $@
 
 check-xprop: $(XPROP_LOG)
 	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)

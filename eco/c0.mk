@@ -42,7 +42,8 @@ c0-%: $(C0_SRC)/design.json FORCE
 # A0's own checks on C0's layout, with C0's figures: the specification's 25% of cells in SLVT, and
 # the utilization reported rather than held to A0's 52%. The abstract's pins must be A0's, pin for
 # pin, since C0 drops into the chip's slice footprint unchanged.
-C0_CHECKS = SLVT_MAX_PCT=25 UTIL_TOLERANCE_PCT=100 CHECK_DESIGN=$(C0_SRC)/design.json
+C0_CHECKS = SLVT_MAX_PCT=25 UTIL_TOLERANCE_PCT=100 CHECK_DESIGN=$(C0_SRC)/design.json \
+  CHECK_CELL_MODELS=checks/tie_cells.sv
 
 check-c0: $(C0_SRC)/design.json
 	$(MAKE) --no-print-directory check-all $(C0_FLOW) $(C0_CHECKS)
