@@ -21,3 +21,4 @@ set late_clock_cell BUFx4f_ASAP7_75t_SL
 
 # POWER GRID
 set channel_straps 0                     ;# added M7 straps in the channels between SRAMs
+set rail_end_straps 0                    ;# an added M5 strap where a row ends past its rail's last one
