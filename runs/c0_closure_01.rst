@@ -25,10 +25,16 @@ T5        T4 with setup margins 40, 25, 20 and 5 ps by stage (A0: 20, 15,    002
           10, 0)
 T6        T4 with a 0.16 um link trunk and a later clock for the compare      ca9aa85
           registers
-T7        T6 with two trunk repeaters and a trunk of the layers' width,      see below
+T7        T6 with two trunk repeaters and a trunk of the layers' width,      4413daf
           BUFx12f port buffers on the link outputs, hold repair 8 ps past
           the uncertainty
+T8        T6 with the rail-end straps of Drop 02                             da9b80b
 ========  ==================================================================  ============
+
+T7 came out at -34.0 ps (the link outputs; branch 178 ps with two repeaters)
+and TNS -3,389 ps, hold -5.3 ps. T8 came out at -105.1 ps and TNS -20,897 ps:
+the grid change moved the whole placement, and the compare (-75.8 ps) and MAC
+(-46.8 ps) paths lost what T6 had. Neither is taken; C0 is T6.
 
 T1 to T3 ran on working copies between commits 493595d and 0027537; the
 settings named here are all that differed. T2 stopped at the route repair,
