@@ -311,3 +311,47 @@ Timing against B0                      same limits as B0; setup +8.2 ps and hold
 =====================================  ===============================================
 
 Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.
+
+Stepping C0
+-----------
+
+C0 is a full-mask base for a core clock of 1.25 GHz (800 ps) and a
+``cfg_clk`` of 625 MHz, with B1's parsing rule and the ``REVISION`` register
+(Interface, Steppings). It drops into the chip's slice footprint unchanged:
+its outline, macros and pins are A0's, pin for pin, which the project's check
+``make check-c0-pins`` compares on the two abstracts. The chip's clock
+generator asserts ``cfg_clken`` in every other cycle as before. The figures
+are those of C0's layout at commit 4413daf (``make c0-layout``), which is the
+layout of trial T6 (C0 Closure 01).
+
+=====================================  ===========================================================
+Item                                   C0 against A0 and B1
+=====================================  ===========================================================
+Clock                                  800 ps; ``cfg_clk`` 1,600 ps (A0, B1: 833.3 and 1,666.6 ps)
+Port budgets outside the block         header 320 ps, flow link 520 ps each way (transmit from
+                                       the clock pin), AXI4-Lite 800 ps; control, scan and resets
+                                       40% of their clock, as A0
+Hold uncertainty, data transition      10 ps and 90 ps, as B0 and B1 (A0: 5 ps and 120 ps)
+``REVISION`` at 0x018                  reads 0x000000C0 (A0, B0 and B1 answer 0, unmapped)
+SYN with FIN or RST                    malformed, as B1
+Masks                                  a full set of its own
+Standard cells                         143,196 placed, fillers aside (A0: 126,861), among them
+                                       34,599 repair buffers (A0: 23,100) and 5,143 hold buffers
+                                       (A0: 3,218)
+Spare cells                            173 clusters, 1,903 cells (1.44%), farthest register 24.0 um
+Utilization at the floorplan           51.9% (reported, not held)
+=====================================  ===========================================================
+
+The ``flm_tx_`` registers take their branch from the clock pin through a
+root buffer and one repeater to five leaf buffers of 26 registers each, with
+no hub. The trunk runs 0.16 um wide on M6 and M7, under a non-default rule
+that the DEF names. The 192 compare registers of the flow table
+(``u_table/u_lookup/entry_*``) are clocked through two buffers of their own
+behind the tree, about 30 ps after their neighbours; a chip that times the
+block flat sees this as designed skew.
+
+``REVISION``'s code comes from sixteen tie cells, a high and a low one for
+each bit (``u_regs/u_revision_bitN_hi`` and ``_lo``), which stand side by
+side in one row at (37.2, 141.2) um. A later metal-only stepping changes a
+code bit by moving the bit's wire from one cell of its pair to the other; the
+code in bits [3:0] names the metal stepping.

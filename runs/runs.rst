@@ -54,6 +54,14 @@ S6         Spares 01    final            +9.44     0          +9.10      2387   
 S7         Receive 01   final            +11.81    0          +8.42      2576      0      41709    e014aa3
 1.2        Release 1.2  final            +11.81    0          +8.42      2576      0      41709    e5555fb
 1.2        Release 1.2  final            +11.81    0          +8.42      2576      0      41709    4e6c45c
+C0 base    C0 Closure   final            -14.26    -341.59    5.69       4333      0      43353    1fa9aff
+C0 T1      C0 Closure   final            -17.47    -2668.43   0.73       2894      0      43988    work
+C0 T3      C0 Closure   final            -34.75    -1332.12   0.37       3417      0      43941    work
+C0 T4      C0 Closure   final            -12.40    -56.50     0.23       3261      0      43740    0027537
+C0 T5      C0 Closure   final            -27.47    -901.10    0.05       3800      0      43920    0027537
+C0 T6      C0 Closure   final            0.42      0.00       3.78       4419      0      43572    ca9aa85
+C0 T7      C0 Closure   final            -34.00    -3388.51   -5.32      4758      0      43595    4413daf
+C0 T8      C0 Closure   final            -105.14   -20897.03  3.32       4354      0      43643    da9b80b
 =========  ===========  ===============  ========  =========  =========  ========  =====  =======  ========
 
 (s) sign-off's figure, where the record gives no flow figure. Layouts B to J
@@ -83,3 +91,9 @@ S7, then, as the single run that signed off A0, B0 and B1, from a clean
 checkout of commit 4e6c45c (printed by ``run_row.py`` from that run's build
 folder, the same figures). S2's hold and
 area were not read before its folder was rebuilt.
+
+Rows "C0" are stepping C0 at 800 ps (C0 Closure 01), printed by
+``run_row.py`` from their build folders; "work" marks trials that ran on a
+working copy with the settings that the record names. C0 T2 stopped at the
+route repair and has no row. C0 T6 is C0's layout, rebuilt the same, byte for
+byte, from commits 4413daf and da9b80b.

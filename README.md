@@ -12,7 +12,9 @@ closed at SS, 0.63 V, 100 C. Three databases are delivered: A0, B0 after one
 timing ECO (hold uncertainty 10 ps, data transition 90 ps), and, from release
 1.2 on, B1: a functional change of B0 on metal masks alone, built from spare
 cells that the base layout carries (a header that sets SYN with FIN or RST is
-dropped as malformed; doc/interface.rst, Steppings).
+dropped as malformed; doc/interface.rst, Steppings). Release 1.3 adds C0, a
+full-mask speed grade at 1.25 GHz with B1's function, B0's hold and transition
+figures and a `REVISION` register, in A0's footprint pin for pin.
 
 ![Layout of synp after routing and fill](doc/layout.png)
 
@@ -66,8 +68,12 @@ clock nets' double spacing, so a new wire keeps only the layer's spacing from
 a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
-draws, but a second draw on B1 caught 25 of 30 (83%, under the 85% bar), one
-survivor in the L4 byte alignment; one mutant (the table's write enable held
+draws; a second draw on B1 (seed 2) caught 25 of 30 before B1's bench took a
+sweep of every L4 offset, and 27 of 30 after it. Its survivors include a
+mutant of the register reset synchronizer that lets the register port take a
+second request while one is outstanding, which no bench master offers, and
+control enables in the builder, options and checksum units; ``REVISION`` is
+read in the registers run only, not during traffic. One mutant (the table's write enable held
 high in the write phase) survives because it rewrites each word with the
 value it already holds, and a second (the builder's c21 stage loading without
 its valid bit) because an extra load copies the header that the stage already
@@ -94,7 +100,9 @@ sites by 820 rows (a die of 336.312 x 225.72 um, 1.5:1), derived in the plan
 (doc/plan.rst) from 15,126 um2 of cells and 23,078 um2 of macros at 52%
 utilization. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test. Stepping B1's RTL change is a patch in eco/b1 that
-make applies to a copy, so rtl/ stays that of A0 and B0.
+make applies to a copy, so rtl/ stays that of A0 and B0. C0 applies B1's
+patch and its own (eco/c0: the `REVISION` register and its tie cells) the same
+way; C0 needed no RTL change for timing.
 
 ## Layout of the repository
 
@@ -104,8 +112,8 @@ make applies to a copy, so rtl/ stays that of A0 and B0.
 | tb/ | self-checking top-level testbench, flow-manager model, SRAM and clock-gate models |
 | model/ | reference model used by the testbench, and the Murphi models of the flow link and table pipeline |
 | constraints/ | SDC by mode (`func`, `shift`), by clock and interface |
-| flow/ | floorplan, scan, macro, pin, power grid, placement, spare cells, clock tree, routing and ECO scripts, and the B1 patch finder |
-| eco/ | stepping B1's patches of the RTL, reference model and bench, applied to copies by make |
+| flow/ | floorplan, scan, macro, pin, power grid, placement, spare cells, clock tree, routing and ECO scripts, the B1 patch finder, and the settings by level (`settings.tcl` for A0, `settings_c0.tcl` for C0) |
+| eco/ | the patches of steppings B1 and C0 to the RTL, reference model and bench, applied to copies by make |
 | checks/ | the project's own checks for what the sign-off command does not measure |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | plan, interface, design review, model checking, integration notes |
@@ -122,14 +130,17 @@ Verilator 5, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
+| `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, C0's bench, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
 | `make place` | RTL to the placed database under build/synp |
-| `make signoff` | every stage to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on A0, B0 and B1 (one whole run after the other; the ECOs build during A0's run and the project's own checks run during B0's) |
+| `make signoff` | A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on A0, B0, B1 and C0 side by side, four cores each, and the project's own checks beside them |
+| `make c0-layout`, `make c0-TARGET` | C0's flow (any flow target) in build/synp_c0, from C0's patched sources, constraints and settings |
+| `make check-c0` | A0's own checks on C0's layout, and C0's LEF pins against A0's |
+| `make paths` | worst setup path of each path class on a stage's database (`PATHS_STAGE`), for the C0 plan's table |
 | `make eco` | the B0 timing ECO on the routed A0 database, to its own database and GDS |
 | `make b1_src`, `make eco_b1` | B1's patched sources and design description; the B1 metal-only ECO on the routed B0 database, to its own database and GDS |
 | `make check-b1` | B1's own checks: spares, frozen macros and supply, SLVT, hold buffers, equivalence with B0 (`equiv_b1`) and the mask layers (`check-masks`; `check-masks-moved` shows the mask check failing on one moved cell) |
 | `make ir-coarse` | the sign-off's drop check on the routed A0 database under a bump array twice as coarse as the planned one (a margin figure, not a sign-off) |
-| `make views` | the hand-off views of A0, B0 and B1 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
+| `make views` | the hand-off views of A0, B0, B1 and C0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
 | `make model` | the Murphi models (outside CI) |
 
 The test command of the project is `make test`, which `.ci/run` calls.
