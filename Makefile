@@ -1,7 +1,7 @@
 # SETTINGS
 SIGNOFF ?= signoff
-# Eight jobs for the partial runs (bench, mutants, early sign-off). The whole sign-off runs its four
-# levels side by side, SIGNOFF_SHARE jobs each.
+# Eight jobs for the partial runs (bench, mutants, early sign-off). The whole sign-off runs its
+# levels two at a time, SIGNOFF_SHARE jobs each.
 SIGNOFF_JOBS ?= 8
 # --record in a release run writes runs/signoff.csv, to be committed with the run's commit named.
 SIGNOFF_FLAGS ?=
@@ -29,7 +29,7 @@ include tools/equiv_b1.mk
 help:
 	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, C0's bench, flow through placement, equivalence, early sign-off)"
 	@echo "make place     flow from RTL to the placed database"
-	@echo "make signoff   A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all four side by side and the project's own checks"
+	@echo "make signoff   A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all four, two at a time, and the project's own checks"
 	@echo "make views     hand-off views of the A0, B0, B1 and C0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make model     Murphi models of the flow link and the table pipeline"
 
@@ -51,10 +51,13 @@ early: place
 # WHOLE SIGN-OFF
 # The sign-off command runs on A0, B0, B1 and C0, and the project's own checks run even where it
 # fails. A level's sign-off takes about two hours, most of it in single-threaded audits, so the
-# four run side by side, each with its own folder and a share of the cores: A0 and C0 as soon as
-# their layouts stand, B0 and B1 once their ECOs (built from A0's database) stand, and the own
-# checks beside them. Each background part writes its log and exit status to build/logs/signoff_*.
-SIGNOFF_SHARE ?= 4
+# levels run two at a time, each with its own folder, log and half the cores: A0 and C0 first,
+# while the ECOs build B0 and B1 from A0's database, then B0 and B1 with the own checks beside
+# them. Two runs that end together could write runs/signoff.csv over each other, so a recorded run
+# ends by looking for every level's figures in it. Four at once were not tried: a whole run and a
+# partial one at six cores, beside two drop analyses, took 45.6 of the 47 GB and the whole run was
+# killed for memory, while one whole run with builds beside it peaked at 29.7 GB.
+SIGNOFF_SHARE ?= 7
 
 define signoff_level
 ( $(SIGNOFF) run $(1) -j $(SIGNOFF_SHARE) $(SIGNOFF_FLAGS) --out build/$(2) > build/logs/$(2).log 2>&1; \
@@ -66,19 +69,23 @@ signoff: layout c0-layout
 	$(call signoff_level,$(CONFIG),signoff) \
 	$(call signoff_level,$(CONFIG_C0),signoff_c0) \
 	$(MAKE) eco eco_b1 > build/logs/signoff_ecos.log 2>&1; echo $$? > build/logs/signoff_ecos.rc; \
+	wait; \
 	if [ "$$(cat build/logs/signoff_ecos.rc)" = 0 ]; then \
 	  $(call signoff_level,$(CONFIG_B0),signoff_b0) \
 	  $(call signoff_level,$(CONFIG_B1),signoff_b1) \
 	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 check-c0 > build/logs/signoff_own.log 2>&1; \
 	  echo $$? > build/logs/signoff_own.rc; \
+	  wait; \
 	fi; \
-	wait; \
 	for level in signoff signoff_c0 signoff_b0 signoff_b1; do tail -1 build/logs/$$level.log 2>/dev/null; done; \
 	test -f build/logs/signoff_own.log && tail -40 build/logs/signoff_own.log; \
 	status=0; for part in signoff signoff_c0 signoff_ecos signoff_b0 signoff_b1 signoff_own; do \
 	  rc=$$(cat build/logs/$$part.rc 2>/dev/null || echo missing); echo "signoff exit status: $$part $$rc"; \
 	  [ "$$rc" = 0 ] || status=1; \
 	done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for name in synp synp_b0 synp_b1 synp_c0; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \
+	done;; esac; \
 	exit $$status
 
 # B1 CHECKS
