@@ -10,7 +10,8 @@ its spare cells, B0 the timing ECO on it, and B1 the metal-only change of B0,
 all three built and signed off in one clean-checkout run of commit 4e6c45c
 (Release 1.2 in the runs' records). Release 1.2 keeps release 1.0's outline,
 signal pins, macros, supply grid and port budgets. The figures below come
-from those databases unless a line names another source.
+from those databases unless a line names another source. Stepping C0, the
+1.25 GHz speed grade of release 1.3, has a section of its own at the end.
 
 Outline and pins
 ----------------

@@ -608,9 +608,12 @@ placement, and were dropped. C0 keeps these changes:
   Total                                241
   ===================================  ========
 
-  against 255 ps, so 14 ps remain. The buffer that placement put on the path
-  stays, because the split-off loads hang on its output; removing it would
-  give another 19 ps.
+  against 255 ps, so 14 ps remain in the router's extraction. The buffer that
+  placement put on the path stays, because the split-off loads hang on its
+  output; removing it would give another 19 ps. The sign-off's parasitics read
+  the wide trunk at the layers' own width (2,202 ohm against 899), so the
+  sign-off puts the branch at 154 ps and the outputs 8.9 ps short; that item
+  stands open (signoff/pending).
 * Compare registers. They take their clock through two BUFx4f buffers of
   their own behind the tree (about 30 ps later), which is useful skew paid
   by the paths out of them. The SRAMs' clock aim stays A0's.

@@ -17,6 +17,12 @@ the constraints of its stepping::
   make views
   make views_of FLOW_BUILD=build/synp_b0 VIEWS_CONSTRAINTS=constraints/synp_b0
 
+C0's views come from its own flow folder with its constraints (``make
+views_c0``, which ``make views`` calls). They were written from C0's layout of
+commit e76343e (the layout of trial T6 of C0 Closure 01); its abstract has A0's
+pins, pin for pin, by ``make check-c0-pins``. The comparison of C0's timing
+models with the block's own timing (``make report-views``) was not run.
+
 ``views_of`` reads the database as it stands and never starts a flow stage, so
 a frozen database is not rebuilt. The views follow the database and the GDS by
 content, and ``VIEWS_DIR/stamps`` keeps the checksum of each, which names the
