@@ -341,6 +341,12 @@ Standard cells                         143,196 placed, fillers aside (A0: 126,86
                                        (A0: 3,218)
 Spare cells                            173 clusters, 1,903 cells (1.44%), farthest register 24.0 um
 Utilization at the floorplan           51.9% (reported, not held)
+Power at the bench workload            189.2 mW at TT (A0: 175.3 mW)
+Static drop, VDD / VSS                 1.34% / 1.78% (A0: 1.33% / 1.59%), limit 2%
+Sign-off                               not passed: link outputs 8.9 ps short at SS, two link
+                                       shift paths 0.7 ps short of hold at FF, five link leaf
+                                       inputs over 90 ps, all on the sign-off's reading of the
+                                       wide link trunk (signoff/pending; runs/signoff_21.txt)
 =====================================  ===========================================================
 
 The ``flm_tx_`` registers take their branch from the clock pin through a

@@ -13,7 +13,7 @@ What stands
   release 1.2's DEF byte for byte (checksum 8c49204b...), so release 1.2's
   sign-off of A0, and of B0 and B1 built from it, still describes the
   layouts; B1's bench now has the L4 sweep, which its sign-off has not run yet.
-* C0. ``make c0-layout`` at commit e76343e builds trial T6 of C0 Closure 01,
+* C0. ``make c0-layout`` at commit e76343e and later builds trial T6 of C0 Closure 01,
   byte for byte (DEF checksum cfac5858...), rebuilt three times. Its whole
   sign-off (below) and the project's own checks (``make check-c0``, all
   passing) were run on it.
@@ -29,7 +29,33 @@ analyses and was killed for memory after 16 minutes (the machine's 47 GB
 reached 45.6 GB used); the second ran with builds beside it. Its check lines
 are in signoff_21.txt.
 
-SIGNOFF_RESULT
+The run took 8,131 s (2 hours 16 minutes) at six cores and ended SIGNOFF
+FAIL: 26 checks pass (lock, size, structure, design, bench, coverage,
+mutants, crossings, equiv, rtl, gatesim, placement, grid, macros, lvs, drc,
+parasitics, corners, power, ir, clocks, sdc, constrained, exceptions,
+routing, goals), and three fail:
+
+* slack: the flow-link outputs 8.9 ps short at SS (13 of 130), and two shift
+  paths between link registers 0.7 ps short of hold at FF;
+* electrical: the five link leaf buffers' inputs at 94.5 to 99.0 ps against
+  90 ps;
+* record: C0 has no row in runs/signoff.csv until a run with ``--record``.
+
+The first two stand in signoff/pending with their cause: the sign-off's
+parasitics read the link trunk, drawn 0.16 um wide under a non-default rule,
+at the layers' 0.032 um width (C0 Closure 01). The pending rows were added
+after the run had started, and its verdict does not count them.
+
+=====================================  ==================  ==================
+Figure                                 C0 (this run)       A0 (release 1.2)
+=====================================  ==================  ==================
+Setup at SS, worst                     -8.9 ps (link out)  +8.19 ps
+Hold, worst                            -0.7 ps (FF)        +8.99 ps
+Power at the bench workload            189.2 mW            175.3 mW
+Static drop, VDD / VSS                 1.34% / 1.78%       1.33% / 1.59%
+Port-register skew at SS (limit 40)    34.7 ps             --
+Clock slew, worst at TT                26.5 ps             --
+=====================================  ==================  ==================
 
 The release run
 ---------------

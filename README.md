@@ -26,42 +26,53 @@ scan pins on the south edge. The 162 spare-cell clusters are too small to show.
 
 ## State
 
-**Release 1.2 is signed off.** Its release run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 4e6c45c with an empty
-build folder, built A0, B0 and B1 and gave A0 SIGNOFF OPEN (27 checks pass;
-only the goals check is open, on release 1.1's two goals, placed cells and VSS
-drop, that stand in signoff/pending; every limit of the specification is
-met), B0 SIGNOFF PASS (29 checks) and B1 SIGNOFF PASS (29 checks), and the
-project's own checks passed on all three (runs/release_1_2.rst). The run took
-6 hours 46 minutes, more than the six hours that its plan aimed at: each sign-off took
-about two hours, two thirds of it in the sign-off's clock audits and the
-routing check after them. Release 1.1 (commit f7fbeb2) and 1.0 (commit
-1e604f2) stay buildable from their commits (runs/release_1_1.rst,
-runs/release_1_0.rst).
+**Release 1.2 is signed off; release 1.3 is not yet.** Release 1.2's release
+run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+4e6c45c, gave A0 SIGNOFF OPEN (only release 1.1's two goals, placed cells and
+VSS drop, open in signoff/pending; every limit of the specification met), B0
+and B1 SIGNOFF PASS, and the project's own checks passed on all three
+(runs/release_1_2.rst). A0 rebuilt at this release's scripts gives release
+1.2's DEF byte for byte.
+
+C0, release 1.3's 1.25 GHz stepping, is built by `make c0-layout` and was
+signed off once, not in a release run: SIGNOFF FAIL, 26 checks passing and
+slack, electrical and record failing (runs/signoff_21.txt,
+runs/release_1_3.rst). The slack and electrical items all lie on the flow
+link's clock trunk: the sign-off's parasitics read it at the layers' 0.032 um
+width where the layout draws it 0.16 um wide, and the items stand in
+signoff/pending with a `tool:` reason; the router's own extraction of the same
+layout meets setup (+0.4 ps worst, link outputs +13.6 ps) and hold (+3.8 ps).
+The project's own checks pass on C0. The release run of all four levels has
+not been made. Figures for release 1.2 are from the release run of 4e6c45c,
+for C0 from the layout of commit e76343e (trial T6 of runs/c0_closure_01.rst).
 
 ## Targets and results
 
-| Item | Target | Release 1.1, A0 / B0 | Release 1.2, A0 / B0 / B1 (release run of 4e6c45c) | Source | State (1.2) |
+| Item | Target (A0 / B0, B1 / C0) | Release 1.2, A0 / B0 / B1 | C0 | Source | State |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | 542 ps budget from the pin; 1.1 margin +7.1 ps | +7.1 / +6.8 ps | +8.19 / +8.23 / +8.23  ps | sign-off, slack | met, margin kept |
-| Setup at SS, inside | 0 ps at 833.3 ps; 1.1 margin +6.3 ps | +6.3 / +6.4 ps | +26.8 / +27.0 / +27.0  ps | sign-off, slack | met, margin kept |
-| Hold, worst | 0 ps; 5 ps uncertainty (A0), 10 ps (B0, B1); 1.1 B0 margin +4.5 ps | +8.2 / +4.5 ps | +8.99 / +5.28 / +5.28  ps | sign-off, slack | met, margin kept |
-| Data slew, worst at SS | 120 ps (A0), 90 ps (B0, B1) | 94.2 / 83.5 ps | 96.2 / 84.4 / 84.8  ps | sign-off, electrical | met |
-| Static drop, VDD / VSS | 2% limit; goal 1.49% (release 1.0's) | 1.25% / 1.54% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; goal open, pending |
-| Power at the bench workload | none; 1.1 173.9 mW | 173.9 mW | 175.3 mW (A0) | sign-off, power | |
-| Spare cells | 1% to 2% of placed cells, a cluster within 30 um of every register | none | 162 clusters, 1,782 cells (1.53% of 116,102), farthest register 23.0 um | own, spares | met |
-| Placed cells | goal 105,000 (set at release 1.1) | 115,049 | 116,102 with the 1,782 spares | sign-off, goals | goal open, pending |
-| B0 ECO | at most 4% of cells | 0.25% (290 cells) | 0.24% (280 cells) | ECO report | met |
-| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | | 0, 0, 0, 0; frozen passes; 13 metal masks (M1 to M7, V1 to V6) | sign-off, frozen, goals; own, masks | met |
-| B1 rerouted nets | the plan's bound for the patch (58) | | 58, all touched by the patch | sign-off, goals | met |
-| B1 function | B1's RTL; differs from B0 only in the changed registers | | equivalent to B1's RTL; differs from B0 in 2 registers' next state | sign-off, equiv, rtl; own, equiv_b1 | met  |
-| B1 views | LEF equal to B0's pin for pin | | LEF byte for byte B0's; models within 0.05 ps of B0's | own, report-views | met |
-| Scan chains | 16 within 10% | 1,327 to 1,377 | 1,324 to 1,387 (4.8%), spare flops included | own, scan | met |
-| Clock insertion, skew at SS | 300 ps; skew as the plan | 290.7, 51.2 ps | 298.2, 43.0 ps | own, clock | met |
+| Setup at SS, link outputs | budget from the pin: 542 ps / 542 ps / 520 ps | +8.19 / +8.23 / +8.23 ps | -8.9 ps (router's extraction +13.6 ps) | sign-off, slack | A0, B0, B1 met; C0 open, pending (tool) |
+| Setup at SS, inside | 0 ps at 833.3 ps / 833.3 ps / 800 ps | +26.8 / +27.0 / +27.0 ps | met; worst path is a link output | sign-off, slack | met |
+| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +8.99 / +5.28 / +5.28 ps | -0.7 ps, two link shift paths at FF (router's extraction +3.8 ps) | sign-off, slack | A0, B0, B1 met; C0 open, pending (tool) |
+| Data slew, worst at SS | 120 / 90 / 90 ps | 96.2 / 84.4 / 84.8 ps | 94.9 ps at five link leaf inputs | sign-off, electrical | A0, B0, B1 met; C0 open, pending (tool) |
+| Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.33% / 1.59% (A0) | 1.34% / 1.78% | sign-off, ir; goals | met; A0 goal open, pending |
+| Power at the bench workload | reported | 175.3 mW (A0) | 189.2 mW | sign-off, power | |
+| Spare cells | 1% to 2%, a cluster within 30 um of every register | 1,782 cells (1.53%), 23.0 um | 1,903 cells (1.44%), 24.0 um | own, spares | met |
+| Placed cells | A0 goal 105,000 | 116,102 | 132,437 (utilization 51.9% at the floorplan, reported) | sign-off, goals; own | A0 goal open, pending |
+| SLVT share, hold buffers | 22.6% (A0) / 25% (C0); hold buffers under 10% of cell area | met (release 1.2) | 20.7%; 2.12% | own, slvt, hold | met |
+| B0 ECO | at most 4% of cells | 0.24% (280 cells) | | ECO report | met |
+| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | 0, 0, 0, 0; 13 metal masks | | sign-off, frozen, goals; own, masks | met |
+| C0 pins | A0's, pin for pin | | 1,563 pins, 0 differences | own, check-c0-pins | met |
+| C0 function | B1's function and REVISION | | bench, equivalence and mutants (29 of 30) pass | sign-off | met |
+| Scan chains | 16 within 10% | 1,324 to 1,387 (4.8%) | 1,324 to 1,387 (4.8%), shifted through all 16 | own, scan, shift | met |
+| Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 298.2 ps; link as the plan | 329.4 ps; link 128.5 ps | own, clock | met |
 
-Open: the two A0 goals above (their causes in signoff/pending and
-runs/drop_01.rst), and a release run that ends within six hours (this one
-took 6 hours 46 minutes). The spare flops are not balanced by the tree step. B1 costs 13
+Open: C0's three sign-off items above, the release run of release 1.3 (the
+four levels, two at a time, from a clean checkout; B1's bench has gained the
+L4 sweep since its last sign-off), the two A0 goals (their causes in
+signoff/pending, runs/drop_01.rst and runs/drop_02.rst, whose rail-end straps
+lower C0's drop on a held placement but are not in any level yet), and a
+release run within six hours (release 1.2's took 6 hours 46 minutes). C0's
+timing models were not compared with its own timing (make report-views). The spare flops are not balanced by the tree step. B1 costs 13
 metal masks: its routes could not be kept to M2 to M4, where the router finds
 no access to 539 port pins. The B1 ECO's scratch route does not carry the
 clock nets' double spacing, so a new wire keeps only the layer's spacing from
