@@ -180,9 +180,10 @@ core reset      ``core_rst_n``                                          ``core_c
 register reset  ``cfg_rst_n``                                           ``cfg_clk``   mean arrival  666.6 ps
 ==============  ======================================================  ============  ============  ========
 
-Both reset inputs are asynchronous at the pin and enter only through their
-synchronizers. Their paths are bounded to one period of the synchronizer's
-clock (``set_max_delay -ignore_clock_latency``) and have no hold check.
+Both reset inputs may change at any time and enter only through their
+synchronizers, which sample them on their own clocks. Their paths are bounded to
+one period of the synchronizer's clock (``set_max_delay -ignore_clock_latency``)
+and have no hold check.
 ``scan_en`` is held at 0 in the functional mode.
 
 In the shift mode (``synp_shift.sdc``) the clock ``shift_clk`` is defined on
@@ -192,17 +193,22 @@ arrival. The resets are bounded to 10,000 ps.
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized in its
-own domain by three register stages, so it acts three cycles after the pin
-falls and ends three cycles after the pin rises. The ``cfg_rst_n`` synchronizer
-runs on ``cfg_clk``, so ``cfg_clken`` must toggle while that reset is held. No
-port accepts a transfer while the logic behind it is in reset.
+``core_rst_n`` and ``cfg_rst_n`` are active low, and asynchronous only in that a
+pin may change at any time. Each pin is sampled on its own clock and
+synchronized by three register stages, so a reset acts three cycles after the
+pin falls and ends three cycles after the pin rises. Each must be held low for
+at least four cycles of its own clock (eight ``core_clk`` cycles for
+``cfg_rst_n``), because a shorter pulse can be missed, and a core reset that the
+block misses and the flow manager sees leaves the link's credits out of step.
+The ``cfg_rst_n`` synchronizer runs on ``cfg_clk``, so ``cfg_clken`` must toggle
+while that reset is held. No port accepts a transfer while the logic behind it
+is in reset.
 
-* ``core_rst_n``: every header in flight is lost, the link queues empty and
-  the transmit credits return to zero, and the table is cleared over 256
-  cycles after the reset ends. ``hdr_in_ready`` stays low until the clear
-  ends, and ``flm_rx`` beats are ignored during the reset. Keys and settings
-  keep their values.
+* ``core_rst_n``: every header in flight is lost, the link queues empty and the
+  transmit credits return to zero, and the table is cleared in the 256 cycles
+  after the reset ends. ``hdr_in_ready`` rises 257 cycles after the reset ends,
+  one cycle after the clear, and ``flm_rx`` beats are ignored during the reset.
+  Keys and settings keep their values.
 * ``cfg_rst_n``: keys, MSS table and settings return to their reset values,
   so ENABLE is clear and every SYN and every ACK that misses is punted.
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until the reset

@@ -17,10 +17,13 @@ generator asserts in every other ``core_clk`` cycle, so ``cfg_clk`` runs at
 600 MHz. The AXI4-Lite port is timed on ``cfg_clk``. Every other port is timed
 on ``core_clk``. Stepping C0 runs at 1.25 GHz and 625 MHz (Steppings).
 
-Both resets are active low and asynchronous at the pin. Each is synchronized in
-its own domain by three register stages, so its effect starts three cycles
-after the pin falls and ends three cycles after the pin rises. Only the
-synchronized reset matters below.
+Both resets are active low, and asynchronous only in that a pin may change at
+any time. Each pin is sampled on its own clock and synchronized by three
+register stages, so a reset takes effect three cycles after the pin falls and
+ends three cycles after the pin rises. Each reset must be held low for at least
+four cycles of its own clock (eight ``core_clk`` cycles for ``cfg_rst_n``),
+because a shorter pulse can be missed. Only the synchronized reset matters
+below.
 
 Ports
 -----
@@ -68,8 +71,8 @@ accepted in any cycle. Beat 1 is accepted only in the first cycle of a slot. The
 parser may leave gaps between beats: beat 0 waits in the capture register until
 beat 1 is accepted, and the header's schedule starts with that acceptance. ``hdr_in_ready`` is also low
 
-* while the core domain is in reset and while the table is cleared after it
-  (256 cycles),
+* while the core domain is in reset and for 257 cycles after it ends (the
+  table clear of 256 cycles and one more),
 * while the pipeline is stalled,
 * while the transmit queue could not take two beats for every slot in flight
   (see Flow link),
@@ -78,7 +81,8 @@ beat 1 is accepted, and the header's schedule starts with that acceptance. ``hdr
 
 A header that breaks the framing (beat 0 with ``last`` high, or beat 1 with
 ``last`` low) is a framing error. A one-beat header is completed with a beat of
-zeros, and it starts its schedule in the first slot in which it is admitted.
+zeros, and it starts its schedule in the first slot after its acceptance that
+none of the conditions listed for ``hdr_in_ready`` holds back.
 After a beat 1 with ``last`` low, further beats are taken and discarded up to and
 including the next one with ``last`` high. The header leaves with
 verdict drop and is counted in ``FRAMING``.
@@ -136,6 +140,9 @@ Code   Verdict     Meaning for the deparser
 6      drop        discard the packet
 =====  ==========  =============================================================
 
+A header with verdict pass, punt, hold or drop leaves unchanged but for the
+verdict bits (a one-beat header with its zero beat).
+
 Parsing
 -------
 
@@ -157,7 +164,7 @@ timestamps        8     10              TSval and TSecr
 ================  ====  ==============  ==========================================
 
 An option of a known kind with another length is skipped as unknown. Where a
-kind appears twice, the first is used.
+kind appears twice, the first with a valid length is used.
 
 Flags give the class: SYN (SYN set, ACK clear), SYN-ACK (SYN and ACK set), ACK
 (SYN clear, ACK set) and other (SYN and ACK clear).
@@ -295,10 +302,10 @@ therefore punted.
 
 Cookie filter. When an established entry is displaced as a victim (not when it
 is closed or deleted), the set's filter entry
-(64 entries, indexed by set bits [5:0]) takes the current slot. A client ACK
-whose cookie is valid but whose set's filter entry holds the current or the
-previous slot is punted with a MISS instead of starting a server handshake,
-unless metadata bit 19 is set. The flow manager returns such a header through
+(64 entries, indexed by set bits [5:0]) takes the current slot as its stamp.
+A stamp filters in its own slot and in the next one, and never again. A client
+ACK whose cookie is valid and whose set's filter entry filters is punted with a
+MISS instead of starting a server handshake, unless metadata bit 19 is set. The flow manager returns such a header through
 ``hdr_in`` with bit 19 set when it does not hold the flow.
 
 One header and one flow-manager operation never meet on one entry in a way
@@ -326,18 +333,32 @@ DELETE        9      1       manager to block: remove a key
 ============  =====  ======  ====================================================
 
 Beat 0 of every message is ``{type[3:0], flags[3:0], class[1:0], dir, 21'b0,
-key[95:0]}``. Class and direction are filled in MISS and are zero in the other
-messages. Flags: bit 3 closed (EVICT of an RST), bit 2 inserted (EVICT that
-also reports an INSERT written in the same slot). Beat 1 of EVICT and INSERT is
-``{32'b0, seq_delta[31:0], entry_low[63:0]}`` with ``entry_low`` as in the
-package ``synp_pkg`` (type ``entry_low_t``).
+key[95:0]}``. Class (0 other, 1 SYN, 2 SYN-ACK, 3 ACK) and direction are filled
+in MISS and are zero in the other messages. Flags: bit 3 closed (EVICT of an
+RST), bit 2 inserted (EVICT that also reports an INSERT written in the same
+slot). Beat 1 of EVICT and INSERT is
+``{32'b0, seq_delta[31:0], entry_low[63:0]}``, with ``entry_low`` laid out as
+below.
+
+=======  ==============================================================
+Bits     ``entry_low`` field
+=======  ==============================================================
+[63:32]  timestamp delta (the cookie TSval while pending)
+[31:16]  client window
+[15:14]  state: 0 invalid, 1 pending, 2 established (2 in an INSERT)
+[13:10]  age (the block writes the epoch in its place on an INSERT)
+[9:6]    client window scale, 15 when absent
+[5:2]    server window scale, 15 when absent
+[1]      SACK permitted
+[0]      timestamps
+=======  ==============================================================
 
 Rules:
 
 * A slot sends at most one message. ``hdr_in_ready`` falls while the transmit
   queue, less the beats already reserved, has fewer than two beats free for
   every slot between capture and the table update, so no message is dropped.
-* ESTABLISHED leaves only after the header of its own slot (the server ACK) has
+* ESTABLISHED leaves only after beat 1 of the server ACK of its own slot has
   been taken at ``hdr_out``, so it follows every hold verdict of its flow. It
   waits at the head of the transmit queue, and the messages behind it wait with
   it, so the order of messages is kept.
@@ -345,12 +366,18 @@ Rules:
   reserved for it. An INSERT whose key is in the set overwrites that way. The
   manager inserts only established entries.
 * A DELETE of a key that is not present does nothing. No message answers it.
-* Manager operations use slots whose header needs no table access. An INSERT
+* Manager operations are applied in the order in which they arrive, in slots
+  whose header needs no table access. An INSERT
   takes only a slot that sends no message of its own (no header, a client SYN
   while ENABLE is set for it, server-side SYN, not TCP, framing error,
-  malformed); a DELETE may take any client SYN slot. After 256 slots of waiting, ``hdr_in_ready`` is held low for one slot.
+  malformed); a DELETE may take any client SYN slot. An INSERT reserves its
+  two transmit beats from the cycle after it reaches the head of the receive
+  queue, so headers admitted while it waits leave room for it. After 256
+  slots of waiting, ``hdr_in_ready`` is held low for one slot, and the waiting
+  operation takes the empty slot that this makes.
   Operations that arrive during the table clear wait in the receive queue until
-  it ends. An unknown message type is dropped and its credit returned.
+  it ends. Every type but INSERT and DELETE is dropped on ``flm_rx`` and its
+  credit returned.
 * The manager takes every ``flm_tx`` beat for which it has granted a credit and
   returns its credits, whether or not it can send on ``flm_rx``. It postpones
   INSERTs instead.
@@ -358,9 +385,9 @@ Rules:
   handshake; the client's next ACK starts it again.
 * The manager returns at most one filtered client ACK of a flow (with metadata
   bit 19) until ESTABLISHED or an EVICT of that flow arrives.
-* An operation taken into a slot reserves its two transmit beats beyond the
-  reservations already held, and ``hdr_in_ready`` counts them before it admits
-  the next header. The filter is read in the update cycle (c16). An operation
+* A waiting INSERT reserves its two transmit beats beyond the reservations
+  already held, and ``hdr_in_ready`` counts them before it admits the next
+  header. The filter is read in the update cycle (c16). An operation
   waits at most 263 slots (256 and the slots already in flight).
 * Messages of one direction keep the order of the slots that made them.
 
@@ -368,12 +395,14 @@ Registers
 ---------
 
 The AXI4-Lite port has 12-bit addresses and 32-bit data. It takes one read and
-one write at a time; a write's address and data may come in either order. Byte
-strobes apply to every writable register. An address that is not listed reads
-0 and ignores writes, with OKAY. Registers marked core are in the ``core_clk``
-domain; a read of one while the core domain is in reset returns 0 with SLVERR.
-A read and a write of one register that are accepted in the same cycle: the
-read returns the old value.
+one write at a time; a write's address and data may come in either order.
+Address bits [1:0] are ignored, and the byte strobes select the bytes of every
+writable register. An address that is not listed reads 0 and ignores writes,
+with OKAY, and so do the bits that the table below does not name. Registers
+marked core are in the ``core_clk`` domain; a read of one while the core domain
+is in reset returns 0 with SLVERR. A read returns the value written to its
+register when it is accepted after both channels of the write, and the old value
+when it is accepted no later than the later of the two.
 
 =======  ============  ====  =============  ====================================================
 Offset   Name          Acc   Reset          Function
@@ -395,39 +424,52 @@ Offset   Name          Acc   Reset          Function
 0x090    PUNT          RO    core
 0x094    HOLD          RO    core
 0x098    DROP          RO    core
-0x09C    MISS          RO    core           MISS messages sent
-0x0A0    EVICT         RO    core           EVICT messages sent
+0x09C    MISS          RO    core           MISS messages queued
+0x0A0    EVICT         RO    core           EVICT messages queued
 0x0A4    INSERT        RO    core           INSERTs written
 0x0A8    FRAMING       RO    core           framing errors
 0x0AC    FORCED        RO    core           forced slots
 =======  ============  ====  =============  ====================================================
 
 MSS reset values, index 0 to 7: 536, 1220, 1360, 1400, 1440, 1452, 1460, 8960.
-A verdict counter counts a header when its beat 0 is taken at ``hdr_out``.
+A read of ``STATUS`` or of a counter returns the value held in the last
+``core_clk`` cycle of the ``cfg_clk`` cycle after its address handshake. A
+verdict counter and ``FRAMING`` count a header when its beat 0 is taken at
+``hdr_out``, and hold the new count from the third ``core_clk`` cycle after the
+one in which the beat is taken. ``MISS`` and ``EVICT`` count a message when the
+table update of its slot (c16, 16 advancing cycles after the slot's beat 1 is
+accepted) queues it, before it is sent, and ``INSERT`` counts in the update that
+writes the entry. These three hold the new count from the second ``core_clk``
+cycle after the update. ``FORCED`` holds it from the cycle after the forced slot
+starts.
 
 Time. The timestamp counter ``ts`` (32 bits) counts in steps of ``TS_PRESCALE +
 1`` core cycles. The slot (2 bits) and the epoch (4 bits) advance together every
 ``SLOT_LEN`` ticks. At each slot boundary ``KEY_PTR`` is latched into a
-four-entry table indexed by the new slot, so a pointer write takes effect at the
-next slot. A SYN uses the key of the current slot, an ACK the key of its
-cookie's slot. While the core domain is in reset, all four entries take
+four-entry table indexed by the new slot, so a pointer write takes effect at a
+slot boundary after its data is accepted and no later than the first boundary
+after its response. A SYN uses the key of the current slot, an ACK the key of
+its cookie's slot. While the core domain is in reset, all four entries take
 ``KEY_PTR``. Software keeps a replaced key for two slot lengths.
 
-A key write and a header that uses that key in the same cycle: the order is
-free, and the header's MAC uses either value. Likewise a header that is inside
-the block while ENABLE, WSCALE or an MSS entry changes, by a write or by
-``cfg_rst_n``, may use the old or the new value of that setting.
+A header that is inside the block while its key is written may use either
+value, and one whose beat 1 is accepted after the write's response uses the new
+key. Likewise a header that is inside the block while ENABLE, WSCALE or an MSS
+entry changes, by a write or by ``cfg_rst_n``, may use the old or the new value
+of that setting, and its MSS index and MSS value may come from different
+versions of the table.
 
 Resets
 ------
 
 ``core_rst_n`` alone: the pipeline empties and every header in flight is lost,
 both link queues empty and the transmit credits return to zero, the time
-counters restart, the counters return to zero, and the table is cleared over 256 cycles after the reset
-ends. ``hdr_in_ready`` stays low until the clear ends. ``flm_rx`` beats are
-ignored during the reset; credits are granted as above, and operations received
-during the clear wait for its end. Core registers read SLVERR during the
-reset. Keys, MSS table and settings keep their values.
+counters restart, the counters return to zero, and the table is cleared in the
+256 cycles after the reset ends. ``hdr_in_ready`` rises 257 cycles after the
+reset ends, because admission is registered one cycle behind the clear.
+``flm_rx`` beats are ignored during the reset; credits are granted as above, and
+operations received during the clear wait for its end. Core registers read
+SLVERR during the reset. Keys, MSS table and settings keep their values.
 
 ``cfg_rst_n`` alone: keys, MSS table and settings return to their reset values,
 so ENABLE is clear, every SYN and every ACK that misses is punted, and

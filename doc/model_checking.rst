@@ -396,16 +396,3 @@ forced slot (``FORCED_SLOT=false``)       318,924    INSERT waiting under back-t
                                                      written within 263 slots, with
                                                      ``FORCED`` counting one
 ========================================  =========  ====================================
-
-Open points
------------
-
-* The forced slot gives a waiting manager operation a slot, but not its two
-  transmit beats. While headers keep the transmit queue full, an empty slot
-  created for an INSERT can reach c14 after later headers have taken the
-  room. Reserving the two beats when the forced slot is made would close
-  this. Neither model covers it, because it depends on the manager's rate.
-* The cookie slot has two bits, so an old cookie checks again four slots
-  later. A client that still acknowledges the cookie ISN after four slots,
-  for a flow that was displaced, can start a second handshake. The models
-  leave time slots out.
