@@ -2,30 +2,6 @@ set input_db 3_2_spares.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # NETLIST WALKS
-# The flop that drives a net, looking back through buffers and inverters.
-proc driving_flop {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 # The flops whose D pins a net reaches, looking ahead through buffers and inverters.
 proc reached_flops {net} {
   set found {}
@@ -63,19 +39,25 @@ foreach inst [$block getInsts] {
 set total [dict size $flops]
 
 # The link's output registers take a clock branch of their own for pin timing. They go last in a
-# chain, where only a scan output follows them.
-set link_flops {}
-foreach port [$block getBTerms] {
-  if {[string match flm_tx_* [$port getName]] && [set flop [driving_flop [$port getNet]]] ne ""} {
-    lappend link_flops $flop
-    dict unset flops $flop
+# chain, where only a scan output follows them. They are found by the ports' fan-in, since each
+# output passes the gate that holds it low in shift.
+# The tree stage moves each of them under its pin, so they are chained in the order of their pins.
+set placed {}
+foreach port [get_ports flm_tx_*] {
+  set pin_x [lindex [[$block findBTerm [get_full_name $port]] getFirstPinLocation] 1]
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+    set flop [$block findInst [get_full_name $cell]]
+    if {$flop ne "NULL" && [dict exists $flops $flop]} {
+      lappend placed [list $pin_x $flop]
+      dict unset flops $flop
+    }
   }
 }
-set placed {}
-foreach flop [lsort -unique $link_flops] {
-  lappend placed [list {*}[location $flop] $flop]
+if {[llength $placed] == 0} {
+  error "no flop drives the flm_tx_ ports"
 }
-set link_flops [lmap entry [lsort -real -index 0 $placed] { lindex $entry 2 }]
+set link_flops [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+puts "SCAN [llength $link_flops] link registers close the chain of the middle strip"
 
 # Each reset synchronizer stays in one piece, in stage order, so that its first stage feeds only
 # its second one and never ends a chain.

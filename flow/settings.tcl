@@ -2,12 +2,13 @@
 # Setup repair aims this far past the period at each stage, ps.
 set setup_margins {place 20 tree 15 global_route 10 route 0}
 set hold_repair_margin 5                 ;# hold repair aims this far past the uncertainty, ps
+set clock_slew_aim 50                    ;# clock-net transition at SS on the routes, against 60 ps
 
 # CLOCK TREE
 set link_hub 1                           ;# a hub buffer between the link trunk and its leaves
 set link_group_size 8                    ;# link registers on each leaf buffer
 set link_leaf_cell BUFx12f_ASAP7_75t_SL
-set link_split_loads 0                   ;# other loads of a link register behind a buffer of their own
+set link_split_loads 1                   ;# other loads of a link register behind a buffer of their own
 set link_trunk_width 0                   ;# M6 and M7 width of the link trunk, um (0: the layers' own)
 set link_repeaters 1                     ;# repeaters along the link trunk
 set link_port_buffer_cell BUFx6f_ASAP7_75t_SL

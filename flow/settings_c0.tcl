@@ -6,7 +6,6 @@
 set link_hub 0
 set link_group_size 26
 set link_leaf_cell BUFx24_ASAP7_75t_SL
-set link_split_loads 1
 # The trunk's 220 um of wire took about 70 ps of the branch on the first C0 layouts. At 0.16 um, five
 # times the layers' width, its resistance falls to a fifth for about twice the capacitance.
 set link_trunk_width 0.16
