@@ -27,7 +27,7 @@ include tools/equiv_b1.mk
 -include tools/checks.mk
 
 help:
-	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, C0's bench, flow through placement, equivalence, early sign-off)"
+	@echo "make test      checks run on every landing (lock, bench, coverage, mutants, C0's bench, A0 and C0 through placement, equivalence, early sign-off of every level)"
 	@echo "make place     flow from RTL to the placed database"
 	@echo "make signoff   A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on all four, two at a time, and the project's own checks"
 	@echo "make views     hand-off views of the A0, B0, B1 and C0 databases (GDS, LEF, Liberty, netlist, SPEF, SDC)"
@@ -45,8 +45,13 @@ bench-c0: c0_src
 	$(SIGNOFF) run $(CONFIG_C0) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-c0
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
-early: place
+# Every level's constraints on its placed design. B0 and B1 are built from A0's layout, so they are
+# judged on A0's placement.
+early: place c0-place b1_src
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
+	$(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
+	$(SIGNOFF) run $(CONFIG_B1) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
+	$(SIGNOFF) run $(CONFIG_C0) -j $(SIGNOFF_JOBS) --early $(C0_BUILD)/3_4_place.def
 
 # WHOLE SIGN-OFF
 # The sign-off command runs on A0, B0, B1 and C0, and the project's own checks run even where it
@@ -73,7 +78,7 @@ signoff: layout c0-layout
 	if [ "$$(cat build/logs/signoff_ecos.rc)" = 0 ]; then \
 	  $(call signoff_level,$(CONFIG_B0),signoff_b0) \
 	  $(call signoff_level,$(CONFIG_B1),signoff_b1) \
-	  $(MAKE) check-all check-eco-frozen check-eco-cells equiv_b0 check-b1 check-c0 > build/logs/signoff_own.log 2>&1; \
+	  $(MAKE) check-all check-eco-frozen check-eco-cells check-eco-clock equiv_b0 check-b1 check-c0 > build/logs/signoff_own.log 2>&1; \
 	  echo $$? > build/logs/signoff_own.rc; \
 	  wait; \
 	fi; \
@@ -89,15 +94,15 @@ signoff: layout c0-layout
 	exit $$status
 
 # B1 CHECKS
-# Spares, frozen macros and supply, SLVT share and hold buffers of the B1 layout, its equivalence
-# with B0 outside the changed registers, and the mask layers that B1 changes.
+# Spares, frozen macros and supply, SLVT share, hold buffers and clock-net transitions of the B1
+# layout, its equivalence with B0 outside the changed registers, and the mask layers that B1 changes.
 check-b1: eco_b1
 	$(MAKE) check-spares CHECK_ROUTED_DB=$(B1_BUILD)/6_final.odb CHECK_BUILD=$(B1_BUILD)/checks
 	FROZEN_START=$(ECO_BUILD)/6_final.odb FROZEN_FINAL=$(B1_BUILD)/6_final.odb \
 	  $(LAYOUT_TOOL) checks/eco_frozen.tcl > $(B1_BUILD)/logs/eco_frozen.log 2>&1; \
 	  status=$$?; grep '^frozen_' $(B1_BUILD)/logs/eco_frozen.log || tail -5 $(B1_BUILD)/logs/eco_frozen.log; exit $$status
-	$(MAKE) check-slvt check-hold CHECK_NETLIST=$(B1_BUILD)/6_final.v CHECK_ROUTED_DB=$(B1_BUILD)/6_final.odb \
-	  CHECK_BUILD=$(B1_BUILD)/checks
+	$(MAKE) check-slvt check-hold check-clock-slew CHECK_NETLIST=$(B1_BUILD)/6_final.v CHECK_ROUTED_DB=$(B1_BUILD)/6_final.odb \
+	  CHECK_BUILD=$(B1_BUILD)/checks CLOCK_SLEW_SDC=$(SDC_B0_FUNC)
 	$(MAKE) equiv_b1 check-masks
 
 # LANDING CHECKS

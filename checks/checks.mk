@@ -89,6 +89,17 @@ check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
 	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
 	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
 
+# Every pin of every clock net against the specification's 60 ps at SS, TT and FF, one corner a
+# session. The constraints' clock-path limit does not reach these pins once clocks are propagated.
+CLOCK_SLEW_PS = 60
+CLOCK_SLEW_SDC ?= $(SDC_FUNC)
+CLOCK_SLEW_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(CLOCK_SLEW_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIMIT=$(CLOCK_SLEW_PS)
+
+check-clock-slew: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ss,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_tt,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ff,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
+
 # The same arrivals at TT, with no targets: a figure for the integration notes, not a check.
 report-clock-tt: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
 	$(call openroad_check,checks/clock_tree.tcl,clock_tt,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
@@ -129,8 +140,8 @@ $(CHECK_BUILD)/xprop.f: $(CHECK_DESIGN) checks/design_sources.tcl FORCE
 check-xprop: $(XPROP_LOG)
 	$(TCLSH) checks/xprop_judge.tcl $(XPROP_LOG)
 
-check-all: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop
+check-all: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-clock-slew check-xprop
 
 FORCE:
 
-.PHONY: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-xprop check-all report-channels report-clock-tt report-views FORCE
+.PHONY: check-slvt check-hold check-cells check-spares check-util check-scan check-shift check-clock check-clock-slew check-xprop check-all report-channels report-clock-tt report-views FORCE

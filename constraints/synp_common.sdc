@@ -4,6 +4,8 @@ set_load 10 [all_outputs]
 
 # DESIGN RULES
 set_max_transition 120 [current_design]
+# The timer applies the clock-path limit to ideal clocks only. The project's clock-net check holds
+# the routed tree to it.
 set_max_transition 60 -clock_path [all_clocks]
 set_max_fanout 32 [current_design]
 

@@ -13,5 +13,6 @@ Hold uncertainty, every clock, SS and FF 5 ps    10 ps
 Maximum transition on data pins          120 ps  90 ps
 ======================================== ======= =======
 
-Every other limit and goal is A0's. Note that the 60 ps transition limit on
-clock pins is not part of the change.
+Every other limit and goal is A0's. The 60 ps transition limit on clock nets
+is not part of the change, and the project's clock-net check holds it on B0
+as on A0.

@@ -162,7 +162,8 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in the
 constraints. The clock uncertainty is 25 ps for setup and 5 ps for hold, with
 5% early and late derates on cells and wires (10% on the SRAM macros, which
 have only a typical view). The limits are 120 ps transition on data, 60 ps on
-clocks, and a fanout of 32. In each row the budget is the time outside the
+clocks, and a fanout of 32. The timer applies the clock limit only to ideal
+clocks, so the project's clock-net check holds it on the routed tree. In each row the budget is the time outside the
 block, and the minimum is 0.
 
 ==============  ======================================================  ============  ============  ========

@@ -183,6 +183,14 @@ clock check holds with its 10% allowance. Every picosecond of insertion costs
 5% OCV on both sides of a path; setup and hold repair take the figure as it
 stands.
 
+The specification's 60 ps transition on clock nets is held by the project's
+clock-net check, on every pin of every net from the clock pin to the
+registers' and macros' clock pins, at SS, TT and FF. The timer applies the
+constraints' clock-path limit only to an ideal clock network, so with
+propagated clocks it holds these pins to the data limit. The route repair
+gives a clock net that reads over 50 ps at SS on the extracted routes the next
+larger driver of its kind.
+
 The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
 timed from the clock pin. Its output registers take a branch at the root that
 runs straight north on M7 to a hub buffer among them and one leaf level, with

@@ -34,6 +34,11 @@ check-eco-cells: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.odb
 	$(MAKE) check-slvt check-hold CHECK_NETLIST=$(ECO_BUILD)/6_final.v CHECK_ROUTED_DB=$(ECO_BUILD)/6_final.odb \
 	  CHECK_BUILD=$(ECO_BUILD)/checks
 
+# Clock-net transitions of the B0 layout at SS, TT and FF.
+check-eco-clock: $(ECO_BUILD)/6_final.odb
+	$(MAKE) check-clock-slew CHECK_ROUTED_DB=$(ECO_BUILD)/6_final.odb CHECK_BUILD=$(ECO_BUILD)/checks \
+	  CLOCK_SLEW_SDC=$(SDC_B0_FUNC)
+
 # TARGETS
 eco_b0: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
 eco_b0_gds: $(ECO_BUILD)/6_final.gds
@@ -42,4 +47,4 @@ eco: eco_b0 eco_b0_gds
 clean_eco:
 	rm -rf $(ECO_BUILD)
 
-.PHONY: eco_b0 eco_b0_gds eco check-eco-frozen check-eco-cells clean_eco
+.PHONY: eco_b0 eco_b0_gds eco check-eco-frozen check-eco-cells check-eco-clock clean_eco

@@ -45,8 +45,38 @@ proc mark_new {class} {
 }
 
 # B0 MISSES
-# Hold is judged at each corner and slew over both. Clock pins keep their 60 ps limit, so data
-# and clock pins are told apart by the limit of their row.
+# Hold is judged at each corner and slew over both. With propagated clocks the timer holds clock
+# pins to the data limit too, so the clock nets' pins are also counted against the specification's
+# 60 ps. They are found by walking from the clock port through every cell up to the clock pins of
+# registers and macros.
+proc clock_pins {} {
+  global block
+  set pins {}
+  set seen [dict create]
+  set pending [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 proc slew_violators {file} {
   report_check_types -max_slew -violators > $file
   set report [open $file]
@@ -67,16 +97,17 @@ proc report_b0 {stage} {
     puts [format "ECO %s hold %s: worst %.2f ps, %d endpoints under 0" $stage $corner \
       [sta::time_sta_ui [tcl::mathfunc::min {*}$worst]] [llength $ends]]
   }
-  set data 0
+  set data [expr {[llength [slew_violators $reports/eco_${stage}_drv.rpt]] / 3}]
   set clock 0
-  foreach {-> pin limit} [slew_violators $reports/eco_${stage}_drv.rpt] {
-    if {$limit < 90} {
+  set worst 0.0
+  foreach name [clock_pins] {
+    set slew [get_property [get_pins $name] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60} {
       incr clock
-    } else {
-      incr data
     }
   }
-  puts "ECO $stage slew: $data data pins and $clock clock pins over their limits"
+  puts [format "ECO %s slew: %d pins over their limits, %d clock-net pins over 60 ps (worst %.1f ps)" $stage $data $clock $worst]
   puts "ECO $stage load: [sta::max_capacitance_violation_count] pins over the capacitance limit, [sta::max_fanout_violation_count] over the fanout limit"
   puts [format "ECO %s setup: worst %.2f ps, %d endpoints under 0" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]

@@ -25,6 +25,8 @@ keep_scan_enable_tree 0
 source [file join [file dirname [info script]] link_paths.tcl]
 puts "ROUTE [link_bypass_all $block] buffers taken off the link output paths"
 repair_design -slew_margin 25
+source [file join [file dirname [info script]] clock_slew.tcl]
+repair_clock_slews $block $clock_slew_aim
 set setup_margin [dict get $setup_margins route]
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin $hold_repair_margin
