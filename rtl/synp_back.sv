@@ -82,7 +82,7 @@ module synp_back
     .valid_c21   (valid_q[21]),
     .raw_c3      (dl_wr_data),
     .l3_off_c3   (dl_wr_meta[7:0]),
-    .l4_off_c3   (dl_wr_meta[15:8]),
+    .ihl_c3      (dl_wr_meta[63:60]),
     .front       (front),
     .cookie      (cookie),
     .decision    (decision),

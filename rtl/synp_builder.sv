@@ -20,7 +20,7 @@ module synp_builder
   input  logic             valid_c21,
   input  logic [1023:0]    raw_c3,
   input  logic [7:0]       l3_off_c3,
-  input  logic [7:0]       l4_off_c3,
+  input  logic [3:0]       ihl_c3,
   input  front_t           front,          // c7
   input  cookie_t          cookie,         // c14
   input  decision_t        decision,       // c17
@@ -120,7 +120,6 @@ module synp_builder
   logic                 swap_side;
   logic [5:0]           tcp_len;
   logic [15:0]          ip_len_new;
-  logic                 offsets_agree;
   logic [7:0]           ttl_new;
   logic [6:0]           ts_pos;
   logic [7:0][18:0]     fixed_terms;
@@ -191,7 +190,7 @@ module synp_builder
     .valid_c6 (valid_c6),
     .header   (raw_c3),
     .l3_off   (l3_off_c3),
-    .l4_off   (l4_off_c3),
+    .ihl      (ihl_c3),
     .sum      (ip_sum_c7)
   );
 
@@ -213,7 +212,6 @@ module synp_builder
   assign swap_side = reflect || kind == BUILD_SERVER_ACK[1:0];
   assign tcp_len = (kind != BUILD_SERVER_ACK[1:0]) ? 6'd40 : (front.ts_ok ? 6'd32 : 6'd20);
   assign ip_len_new = {10'd0, front.ihl, 2'b00} + {10'd0, tcp_len};
-  assign offsets_agree = {1'b0, front.l4_off} == {1'b0, front.l3_off} + {3'd0, front.ihl, 2'b00};
   assign ttl_new = (kind == BUILD_SERVER_SYN[1:0]) ? front.ttl : 8'd64;
   assign ts_pos = {1'b0, front.ts_off} + (front.dir ? 7'd0 : 7'd4);
 
@@ -221,8 +219,7 @@ module synp_builder
   // The fixed sum holds the pseudo-header and the words that the handshake
   // header takes unchanged or only swaps: ports, and the server SYN's window.
   // The IPv4 sum replaces length, TTL and old checksum in the sum of the raw
-  // header. Where the IHL disagrees with the offsets that sum is not the
-  // header's, and the old checksum is updated instead.
+  // header's IHL words.
   assign fixed_terms[0] = {3'd0, front.key.client_ip[31:16]};
   assign fixed_terms[1] = {3'd0, front.key.client_ip[15:0]};
   assign fixed_terms[2] = {3'd0, front.key.server_ip[31:16]};
@@ -232,7 +229,7 @@ module synp_builder
   assign fixed_terms[6] = {3'd0, front.key.server_port};
   assign fixed_terms[7] = (kind == BUILD_SERVER_SYN[1:0]) ? {3'd0, front.window} : 19'd0;
 
-  assign ip_terms[0] = offsets_agree ? {3'd0, ip_sum_c7} : 19'd0;
+  assign ip_terms[0] = {3'd0, ip_sum_c7};
   assign ip_terms[1] = {3'd0, ~front.ip_len};
   assign ip_terms[2] = {3'd0, ~front.ip_csum};
   assign ip_terms[3] = {3'd0, ~front.ttl, 8'hFF};

@@ -11,6 +11,7 @@ module synp_cookie_filter (
 );
 
   logic [63:0][1:0]  taken_slot;
+  logic [63:0]       live;              // the stamp is the current or the previous slot
   logic [1:0]        entry_slot;
   logic [1:0]        previous_slot;
 
@@ -19,17 +20,27 @@ module synp_cookie_filter (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      filtered <= entry_slot == slot || entry_slot == previous_slot;
+      filtered <= live[read_index] && (entry_slot == slot || entry_slot == previous_slot);
     end
   end
 
   // The reset marks every entry with slot 0, the slot at which the time base restarts, because
-  // the flow manager may hold displaced flows of any set whose cookies still check.
+  // the flow manager may hold displaced flows of any set whose cookies still check. A stamp dies
+  // once it is older than the previous slot, since the two-bit slot would match it again four
+  // slots later.
   always_ff @(posedge clk) begin
     if (rst) begin
       taken_slot <= '0;
-    end else if (write_enable) begin
-      taken_slot[write_index] <= slot;
+      live <= '1;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (write_enable && write_index == 6'(i)) begin
+          taken_slot[i] <= slot;
+          live[i] <= 1'b1;
+        end else if (taken_slot[i] != slot && taken_slot[i] != previous_slot) begin
+          live[i] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -32,6 +32,7 @@ module synp_extract
   output logic [7:0]        l3_off,
   output logic [7:0]        l4_off,
   output logic [3:0]        ihl,
+  output logic [3:0]        ihl_c3,
   output logic [3:0]        doff,
   output logic [7:0]        ttl,
   output logic [15:0]       ip_len,
@@ -136,6 +137,9 @@ module synp_extract
       dst_ip_q <= {l3_window[16], l3_window[17], l3_window[18], l3_window[19]};
     end
   end
+
+  // The IHL is loaded with the delay line's write data, for the IPv4 sum at c3.
+  assign ihl_c3 = ihl_q;
 
   // C2: FINE SHIFT
   assign fine_offset = header_meta[10:8];

@@ -44,6 +44,8 @@ module synp_front
   logic [7:0]        l3_off;
   logic [7:0]        l4_off;
   logic [3:0]        ihl;
+  logic [3:0]        ihl_c3;
+  logic [63:0]       ingress_meta;
   logic [3:0]        doff;
   logic [7:0]        ttl;
   logic [15:0]       ip_len;
@@ -71,8 +73,11 @@ module synp_front
     .header_framing_err (header_framing_err),
     .dl_wr_valid        (dl_wr_valid),
     .dl_wr_data         (dl_wr_data),
-    .dl_wr_meta         (dl_wr_meta)
+    .dl_wr_meta         (ingress_meta)
   );
+
+  // The IHL goes in the unused top bits of the write metadata.
+  assign dl_wr_meta = {ihl_c3, ingress_meta[59:0]};
 
   synp_extract u_extract (
     .clk                (clk),
@@ -83,7 +88,7 @@ module synp_front
     .capture_l3_off     (capture_l3_off),
     .capture_l4_off     (capture_l4_off),
     .header_valid       (header_valid),
-    .header_meta        (dl_wr_meta[19:0]),
+    .header_meta        (ingress_meta[19:0]),
     .header_framing_err (header_framing_err),
     .fields_valid       (dl_wr_valid),
     .option_bytes       (option_bytes),
@@ -97,6 +102,7 @@ module synp_front
     .l3_off             (l3_off),
     .l4_off             (l4_off),
     .ihl                (ihl),
+    .ihl_c3             (ihl_c3),
     .doff               (doff),
     .ttl                (ttl),
     .ip_len             (ip_len),

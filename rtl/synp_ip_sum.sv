@@ -8,10 +8,11 @@ module synp_ip_sum (
   input  logic          valid_c6,
   input  logic [1023:0] header,        // c3
   input  logic [7:0]    l3_off,
-  input  logic [7:0]    l4_off,
+  input  logic [3:0]    ihl,
   output logic [15:0]   sum            // c7, in IPv4 word order
 );
 
+  logic [8:0]            l3_end;
   logic [127:0]          in_header;
   logic [63:0][15:0]     words;
   logic [13:0][19:0]     partial_next;
@@ -29,11 +30,13 @@ module synp_ip_sum (
   logic                  odd_c6;
 
   // MASKED WORDS
-  // The header runs from the L3 offset to the L4 offset. Words are taken at even
+  // The header runs over IHL words from the L3 offset. Words are taken at even
   // header bytes, so an odd L3 offset gives the byte-swapped sum.
+  assign l3_end = {1'b0, l3_off} + {3'd0, ihl, 2'b00};
+
   always_comb begin
     for (int k = 0; k < 128; k++) begin
-      in_header[k] = (k >= l3_off) && (k < l4_off);
+      in_header[k] = (k >= l3_off) && (9'(k) < l3_end);
     end
     for (int w = 0; w < 64; w++) begin
       words[w][15:8] = header[16*w +: 8] & {8{in_header[2*w]}};
