@@ -9,6 +9,7 @@ package synp_ref;
     bit [1:0]  slot;
     bit [3:0]  epoch;
     bit [3:0]  slot_key;
+    bit [31:0] slots;                    // slots since the core reset
   } time_t;
 
   // ONE HEADER'S RESULT
@@ -27,7 +28,7 @@ package synp_ref;
     entry_low_t      wr_low;
     bit              flt_valid;
     int              flt_index;
-    bit [1:0]        flt_slot;
+    bit [31:0]       flt_slot;           // slots since the core reset
     bit              framing;
     int              path;
   } outcome_t;
@@ -636,7 +637,7 @@ package synp_ref;
     o.wr_low = '0;
     o.flt_valid = 1'b0;
     o.flt_index = 0;
-    o.flt_slot = 2'd0;
+    o.flt_slot = '0;
     o.framing = 1'b0;
     o.path = 0;
     return o;
@@ -647,7 +648,7 @@ package synp_ref;
     entry_high_t high [SETS*WAYS];
     entry_low_t  low [SETS*WAYS];
     bit          filter_valid [64];
-    bit [1:0]    filter_slot [64];
+    bit [31:0]   filter_slot [64];       // slots since the core reset
     bit [31:0]   counters [NUM_COUNTERS];
 
     function new();
@@ -661,13 +662,13 @@ package synp_ref;
       end
       for (int i = 0; i < 64; i++) begin
         filter_valid[i] = 1'b0;
-        filter_slot[i] = 2'd0;
+        filter_slot[i] = '0;
       end
       for (int i = 0; i < NUM_COUNTERS; i++) counters[i] = '0;
     endfunction
 
     // The table clear stamps every filter entry, because the manager may hold flows of any set.
-    function void mark_filter(bit [1:0] slot);
+    function void mark_filter(bit [31:0] slot);
       for (int i = 0; i < 64; i++) begin
         filter_valid[i] = 1'b1;
         filter_slot[i] = slot;
@@ -713,10 +714,11 @@ package synp_ref;
       return best;
     endfunction
 
-    function bit filtered(flow_key_t key, bit [1:0] slot);
+    // A stamp filters in its own slot and the next, and never again.
+    function bit filtered(flow_key_t key, bit [31:0] slot);
       int index;
       index = key_hash(key) % 64;
-      return filter_valid[index] && (filter_slot[index] == slot || filter_slot[index] == slot - 2'd1);
+      return filter_valid[index] && slot - filter_slot[index] <= 32'd1;
     endfunction
 
     // The decision for one header, without side effects. commit() applies it.
@@ -838,7 +840,7 @@ package synp_ref;
             cookie_ok = (v[26:0] == mac[26:0]);
             index_mss = v[29:27] ^ mac[29:27];
           end
-          if (cookie_ok && s.enable && !(filtered(f.key, now.slot) && !f.mgr_return)) begin
+          if (cookie_ok && s.enable && !(filtered(f.key, now.slots) && !f.mgr_return)) begin
             o.verdict = V_TO_SERVER;
             o.path = P_SERVER_SYN_BUILT;
             wscale = f.ts_ok ? f.tsecr[5:2] : 4'd15;
@@ -868,7 +870,7 @@ package synp_ref;
               if (low[index].state == ST_ESTABLISHED) begin
                 o.flt_valid = 1'b1;
                 o.flt_index = set % 64;
-                o.flt_slot = now.slot;
+                o.flt_slot = now.slots;
               end
             end
           end else begin
@@ -901,7 +903,7 @@ package synp_ref;
           if (low[index].state == ST_ESTABLISHED) begin
             o.flt_valid = 1'b1;
             o.flt_index = key_hash(high_in.key) % 64;
-            o.flt_slot = now.slot;
+            o.flt_slot = now.slots;
           end
         end
       end
@@ -983,6 +985,7 @@ package synp_ref;
           ticks = '0;
           now.slot++;
           now.epoch++;
+          now.slots++;
           now.slot_key[now.slot] = s.key_ptr;
         end
       end else begin

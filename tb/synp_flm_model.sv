@@ -25,6 +25,8 @@ package synp_flm_model;
     int         depth = 24;              // receive queue, beats
     bit         hold = 1'b0;             // keep beats and their credits
     int         drain_period = 1;        // cycles per beat taken from the queue
+    int         return_min = 0;          // cycles from a beat's arrival to its credit, when return_max is set
+    int         return_max = 0;
     bit         trace = 1'b0;
 
     // STATE
@@ -38,6 +40,8 @@ package synp_flm_model;
     int         credits = 0;             // credits for the block's receive queue
     int         credits_total = 0;       // credits received since the reset
     bit [127:0] queue[$];
+    longint     queue_due[$];            // first cycle in which each queued beat may be taken
+    bit [31:0]  delay_state = 32'h2545_f491;
     bit [127:0] partial;
     bit         have_partial = 1'b0;
     send_t      send_queue[$];
@@ -82,6 +86,14 @@ package synp_flm_model;
       return ops_sent - 1;
     endfunction
 
+    function int return_delay();
+      if (return_max <= 0) return 0;
+      delay_state ^= delay_state << 13;
+      delay_state ^= delay_state >> 17;
+      delay_state ^= delay_state << 5;
+      return return_min + int'(delay_state % 32'(return_max - return_min + 1));
+    endfunction
+
     function bit idle();
       return send_queue.size() == 0 && queue.size() == 0 && !have_partial;
     endfunction
@@ -97,6 +109,7 @@ package synp_flm_model;
         credits = 0;
         credits_total = 0;
         queue.delete();
+        queue_due.delete();
         have_partial = 1'b0;
         send_queue.delete();
         sending = 1'b0;
@@ -116,6 +129,7 @@ package synp_flm_model;
         end else begin
           granted--;
           queue.push_back(vif.flm_tx_data);
+          queue_due.push_back(cycle + return_delay());
         end
       end else if (vif.flm_tx_valid !== 1'b0) begin
         error("flm_tx_valid unknown");
@@ -142,7 +156,8 @@ package synp_flm_model;
       if (!in_reset && vif.flm_rst_n === 1'b1) begin
 
         // Take one beat and return its credit
-        if (!hold && queue.size() > 0 && cycle - last_take >= drain_period) begin
+        if (!hold && queue.size() > 0 && cycle - last_take >= drain_period && cycle >= queue_due[0]) begin
+          void'(queue_due.pop_front());
           take_beat(queue.pop_front());
           grants_left++;
           last_take = cycle;

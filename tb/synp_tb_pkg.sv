@@ -560,6 +560,8 @@ package synp_tb_pkg;
     message_t    obs_msgs[$];
     int          hm_generated = 0;
     int          hm_observed = 0;
+    longint      message_c0[$];          // acceptance cycle of the header behind each header message
+    int          op_order [int];         // header messages seen ahead of each operation's message
     op_t         ops_pending[$];
     op_expect_t  ops_await[$];
     bit          op_done [int];
@@ -715,7 +717,7 @@ package synp_tb_pkg;
         sample = history[c % HISTORY];
         same = 1'b0;
         for (int i = 0; i < count; i++) begin
-          if (list[i].ts[31:6] == sample.ts[31:6] && list[i].slot == sample.slot && list[i].epoch == sample.epoch &&
+          if (list[i].ts[31:6] == sample.ts[31:6] && list[i].slots == sample.slots && list[i].epoch == sample.epoch &&
               list[i].slot_key == sample.slot_key) same = 1'b1;
         end
         if (!same && count < 4) begin
@@ -744,6 +746,7 @@ package synp_tb_pkg;
       ops_await.delete();
       hm_generated = 0;
       hm_observed = 0;
+      message_c0.delete();
       in_state = 0;
       out_beat = 0;
       out_hold = 1'b0;
@@ -872,6 +875,7 @@ package synp_tb_pkg;
         e.seq = r.seq;
         e.path = chosen.path;
         exp_msgs.push_back(e);
+        message_c0.push_back(r.c0);
         hm_generated++;
         match_messages();
       end
@@ -970,6 +974,7 @@ package synp_tb_pkg;
       time_t at;
       op = ops_pending.pop_front();
       op_done_cycle[op.id] = cycle;
+      op_order[op.id] = hm_observed;
       if (trace) note($sformatf("operation %0d applied", op.id));
       at = op_time(flm.op_sent_cycle.exists(op.id) ? flm.op_sent_cycle[op.id] : 0);
       if (op.is_insert) o = model.insert(op.high, op.low, at);
@@ -1505,7 +1510,7 @@ package synp_tb_pkg;
         if (vif.hdr_in_ready === 1'b1) begin
           clear_seen = 1'b1;
           clear_end = cycle;
-          model.mark_filter(timebase.now.slot);
+          model.mark_filter(timebase.now.slots);
           if (resets_seen > 0 && cycle - core_reset_end < CLEAR_CYCLES) begin
             fail($sformatf("hdr_in_ready rose %0d cycles after the core reset ended, before the table clear",
                            cycle - core_reset_end));
@@ -2324,6 +2329,8 @@ package synp_tb_pkg;
       expect_verdict(e, V_TO_SERVER, "handshake ACK that displaces it");
       drain();
 
+      handshakes_behind_extension_header();
+
       // Many handshakes side by side
       add_flows(64, 0, 0);
       mix_first_flow = flows.size() - 64;
@@ -2331,6 +2338,62 @@ package synp_tb_pkg;
       mix_syn_pct = 10;
       mix_for(3000);
       final_checks();
+    endtask
+
+    // BUILT HEADERS BEHIND AN EXTENSION HEADER
+    // A header of a flow with eight bytes between the IPv4 and TCP headers, as an AH header leaves, and
+    // an IPv4 checksum one off on the way in
+    task automatic step_behind_extension(int id, step_e step);
+      packet_t p;
+      header_t h;
+      bit [63:0] meta;
+      case (step)
+        STEP_SYN: flows[id].syn(rng, options, p);
+        STEP_ACK: flows[id].ack(rng, options, p);
+        default: flows[id].server_synack(rng, options, p);
+      endcase
+      p.l4 = p.l3 + 4 * p.ihl + 8;
+      build_packet(rng, p, options, h, meta);
+      put16(h, p.l3 + 10, get16(h, p.l3 + 10) + 16'd1);
+      flows[id].waiting = 1'b1;
+      queue_header(h, meta, id, step, 0);
+      wait_flow(id);
+    endtask
+
+    // The one's complement sum of an IPv4 header, its checksum included, is all ones.
+    function bit ipv4_verifies(header_t h, int l3);
+      bit [15:0] sum;
+      int ihl;
+      ihl = get8(h, l3)[3:0];
+      sum = 16'h0000;
+      for (int k = 0; k < 4 * ihl; k += 2) sum = ones_add(sum, get16(h, l3 + k));
+      return sum == 16'hffff;
+    endfunction
+
+    task automatic expect_ipv4_sum(int id, string what);
+      header_t h;
+      h = flows[id].last_out;
+      if (!ipv4_verifies(h, 14)) begin
+        fail($sformatf("%s: IPv4 header checksum %h does not verify", what, get16(h, 24)));
+      end
+    endtask
+
+    task automatic handshakes_behind_extension_header();
+      int id;
+      for (int i = 0; i < 8; i++) begin
+        id = new_flow(-1);
+        step_behind_extension(id, STEP_SYN);
+        expect_path(id, V_REFLECT, P_REFLECT, "SYN behind an extension header");
+        expect_ipv4_sum(id, "SYN-ACK of a SYN behind an extension header");
+        step_behind_extension(id, STEP_ACK);
+        if (flows[id].last_verdict == V_PUNT && flows[id].return_next) step_behind_extension(id, STEP_ACK);
+        expect_path(id, V_TO_SERVER, P_SERVER_SYN_BUILT, "handshake ACK behind an extension header");
+        expect_ipv4_sum(id, "server SYN of an ACK behind an extension header");
+        step_behind_extension(id, STEP_SERVER_SYNACK);
+        expect_path(id, V_TO_SERVER, P_SERVER_ACK, "server SYN-ACK behind an extension header");
+        expect_ipv4_sum(id, "server ACK of a SYN-ACK behind an extension header");
+      end
+      drain();
     endtask
 
     // Pending inserts into full sets at full rate, with ages that differ.
@@ -2577,6 +2640,93 @@ package synp_tb_pkg;
       client_data_wait(h, 1'b0);
       expect_verdict(h, V_PUNT, "data after a forced DELETE");
       final_checks();
+      inserts_beside_misses();
+      final_checks();
+    endtask
+
+    // Client ACKs of new flows with random numbers, so that each misses with an invalid cookie
+    function void queue_client_misses(int count);
+      packet_t p;
+      for (int i = 0; i < count; i++) begin
+        p = new_packet(rng);
+        options.clear();
+        queue_packet(p, -1, STEP_OTHER, 0);
+      end
+    endfunction
+
+    // The manager has a one-beat receive queue and returns each credit 8 to 16 cycles after its beat,
+    // while the parser offers a header that sends a MISS in every slot and the manager sends an INSERT
+    // every 2,000 cycles. The transmit queue stays full, so the INSERTs compete with the headers for its
+    // beats, and FORCED may count at most one forced slot for each.
+    task automatic inserts_beside_misses();
+      int ops [$];
+      longint offered [$];
+      int id;
+      int order;
+      longint taken;
+      longint written;
+      longint waited;
+      longint longest;
+      bit [31:0] forced;
+      bit [1:0] resp;
+      entry_high_t high;
+      vif.core_rst_n = 1'b0;
+      vif.flm_rst_n = 1'b0;
+      flm.depth = 1;
+      flm.return_min = 8;
+      flm.return_max = 16;
+      tick(10);
+      release_core(0);
+      wait_ready();
+
+      // INSERTs of established entries, each in a set of its own
+      taken = accepted_headers;
+      for (int i = 0; i < 12; i++) begin
+        id = new_flow(20 + 41 * i);
+        high.key = flows[id].key;
+        high.seq_delta = rng.next32();
+        ops.push_back(issue_insert(high, random_entry(), 1'b0, id));
+        offered.push_back(cycle);
+        repeat (2000) begin
+          if (headers_queued() < 4) queue_client_misses(4);
+          tick();
+        end
+      end
+      taken = accepted_headers - taken;
+      drain();
+      if (taken > 12 * 2000 / 4) begin
+        fail($sformatf("%0d headers taken in %0d slots beside a slow manager, so the transmit queue never filled", taken,
+                       12 * 2000 / 2));
+      end
+
+      // The INSERT's message comes between the MISS messages of the slots around it, so the header
+      // behind the first MISS after it bounds the slot in which it was written. The wait counts from
+      // the manager's offer, since an INSERT that the receive queue has no room for arrives late.
+      longest = 0;
+      foreach (ops[i]) begin
+        if (!op_done.exists(ops[i]) || !op_order.exists(ops[i]) || !flm.op_sent_cycle.exists(ops[i])) begin
+          fail($sformatf("INSERT %0d of %0d beside a MISS in every slot never written", i + 1, ops.size()));
+          continue;
+        end
+        order = op_order[ops[i]];
+        written = (order < message_c0.size()) ? message_c0[order] : op_done_cycle[ops[i]];
+        waited = written - offered[i];
+        if (waited > longest) longest = waited;
+        if (waited > 2 * 263 + 64) begin
+          fail($sformatf("INSERT %0d of %0d beside a MISS in every slot written %0d cycles after it was offered and %0d %s",
+                         i + 1, ops.size(), waited, written - flm.op_sent_cycle[ops[i]],
+                         $sformatf("after it arrived, behind %0d of %0d MISS messages", order, message_c0.size())));
+        end
+      end
+      axi_read(REG_COUNTERS + 12'(4 * CNT_FORCED), forced, resp);
+      note($sformatf("%0d headers in %0d slots, INSERTs written at most %0d cycles after they were offered, %0d forced slots",
+                     taken, 12 * 2000 / 2, longest, forced));
+      if (resp != 2'b00 || forced > ops.size()) begin
+        fail($sformatf("FORCED counter %0d after %0d INSERTs beside a MISS in every slot (response %0d)", forced, ops.size(),
+                       resp));
+      end
+      forced_min = forced;
+      forced_max = forced;
     endtask
 
     // Waits for the middle part of a given slot count since the core reset.
@@ -2668,11 +2818,11 @@ package synp_tb_pkg;
       step_and_wait(z, STEP_ACK);
       expect_verdict(z, V_TO_SERVER, "cookie made by the bench");
 
-      // Slot 4 wraps to slot 0, the new key 0. The stamp of the clear is recent again, and the
-      // displaced flow's stamp of slot 2 is not.
+      // Slot 4 wraps to slot 0, the new key 0. Neither the stamps of the clear nor the displaced
+      // flow's stamp of slot 2 filter any more.
       wait_slot(4);
-      send_ack(c);
-      expect_verdict(c, V_TO_SERVER, "ACK under the new key 0");
+      step_and_wait(c, STEP_ACK);
+      expect_path(c, V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK under the new key 0, four slots after the core reset");
       step_and_wait(c, STEP_SERVER_SYNACK);
       step_and_wait(y, STEP_ACK);
       expect_path(y, V_TO_SERVER, P_SERVER_SYN_BUILT, "ACK after the filter of a displaced flow expired");
@@ -2831,7 +2981,47 @@ package synp_tb_pkg;
       end
       mix_for(1500);
       mix_op_period = 0;
+      filter_after_clear();
       final_checks();
+    endtask
+
+    // With slots of 500 cycles, cookie ACKs of new flows in the eight slots after a core reset. The
+    // stamps of the table clear filter those of slots 0 and 1 only.
+    task automatic filter_after_clear();
+      int ids [$];
+      int slots [$];
+      int id;
+      drain();
+      vif.core_rst_n = 1'b0;
+      vif.flm_rst_n = 1'b0;
+      while (!core_rst_now) tick();
+      reg_write(REG_TS_PRESCALE, 32'd0);
+      reg_write(REG_SLOT_LEN, 32'd500);
+      release_core(0);
+      wait_ready();
+      while (timebase.now.slots < 8) begin
+        if (slot_quiet(40)) begin
+          id = new_flow(-1);
+          forge_cookie(id, rng.chance(50));
+          ids.push_back(id);
+          slots.push_back(timebase.now.slots);
+          flow_step(id, STEP_ACK);
+        end
+        tick(60);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        if (!(slot inside {slots})) fail($sformatf("no cookie ACK sent in slot %0d after the core reset", slot));
+      end
+      foreach (ids[i]) begin
+        wait_flow(ids[i]);
+        if (slots[i] < 2) begin
+          expect_path(ids[i], V_PUNT, P_FILTERED, $sformatf("cookie ACK in slot %0d after the core reset", slots[i]));
+        end else begin
+          expect_path(ids[i], V_TO_SERVER, P_SERVER_SYN_BUILT, $sformatf("cookie ACK in slot %0d after the core reset",
+                                                                         slots[i]));
+        end
+      end
+      drain();
     endtask
 
     // Register reset in mid-traffic: settings are lost, flows keep being translated.
