@@ -108,6 +108,47 @@ proc bypass_repeaters {sink} {
   return [llength $chain]
 }
 
+# A gate's input whose repeaters back to the register also serve other loads is moved onto the
+# register's own output net, where the polarity allows it. Repeaters left without a load go.
+proc bypass_to_register {sink} {
+  set net [$sink getNet]
+  set chain {}
+  while {1} {
+    set source [driver $net]
+    if {$source eq "" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  set inverters [llength [lsearch -all [lmap inst $chain { [$inst getMaster] getName }] INV*]]
+  if {[llength $chain] == 0 || $inverters % 2 != 0} {
+    return 0
+  }
+  set load [$sink getInst]
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $sink disconnect
+  $sink connect $net
+  $load setDoNotTouch $kept
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [lsearch -all -inline [lmap iterm [$output getITerms] { $iterm isInputSignal }] 1]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  return 1
+}
+
 set removed 0
 foreach port [get_ports flm_tx_*] {
   set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
@@ -224,9 +265,12 @@ if {$link_split_loads} {
     }
   }
 
-  # Repeaters that are left with the path's one load are bypassed as above.
+  # Repeaters that are left with the path's one load are bypassed as above. Where buffers or an
+  # inverter pair between the register and its gate also serve the split loads, the gate takes the
+  # register's output directly, and they serve those loads alone.
   set names [lmap inst $link_kept { $inst getName }]
   set removed 0
+  set direct 0
   foreach port [get_ports flm_tx_*] {
     set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
     set gate [driver [[$port_buffer findITerm A] getNet]]
@@ -234,10 +278,12 @@ if {$link_split_loads} {
       foreach iterm [[$gate getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           incr removed [bypass_repeaters $iterm]
+          incr direct [bypass_to_register $iterm]
         }
       }
     }
   }
+  puts "CTS $direct link gates connected to their register past shared repeaters"
   set link_kept {}
   foreach name $names {
     set inst [$block findInst $name]
