@@ -45,13 +45,25 @@ bench-c0: c0_src
 	$(SIGNOFF) run $(CONFIG_C0) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-c0
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
-# Every level's constraints on its placed design. B0 and B1 are built from A0's layout, so they are
-# judged on A0's placement.
+# Every level's constraints on its placed design, the four levels side by side. B0 and B1 are built
+# from A0's layout, so they are judged on A0's placement.
+EARLY_JOBS ?= 4
+EARLY_CONFIG_a0 = $(CONFIG)
+EARLY_CONFIG_b0 = $(CONFIG_B0)
+EARLY_CONFIG_b1 = $(CONFIG_B1)
+EARLY_CONFIG_c0 = $(CONFIG_C0)
+EARLY_DEF_a0 = $(FLOW_BUILD)/3_4_place.def
+EARLY_DEF_b0 = $(FLOW_BUILD)/3_4_place.def
+EARLY_DEF_b1 = $(FLOW_BUILD)/3_4_place.def
+EARLY_DEF_c0 = $(C0_BUILD)/3_4_place.def
+
 early: place c0-place b1_src
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
-	$(SIGNOFF) run $(CONFIG_B0) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
-	$(SIGNOFF) run $(CONFIG_B1) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_4_place.def
-	$(SIGNOFF) run $(CONFIG_C0) -j $(SIGNOFF_JOBS) --early $(C0_BUILD)/3_4_place.def
+	@mkdir -p build/logs
+	$(MAKE) --no-print-directory -j 4 early-a0 early-b0 early-b1 early-c0
+
+early-a0 early-b0 early-b1 early-c0: early-%:
+	$(SIGNOFF) run $(EARLY_CONFIG_$*) -j $(EARLY_JOBS) --early $(EARLY_DEF_$*) > build/logs/early_$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)|^ +(fail|note)' build/logs/early_$*.log; exit $$status
 
 # WHOLE SIGN-OFF
 # The sign-off command runs on A0, B0, B1 and C0, and the project's own checks run even where it
@@ -108,4 +120,4 @@ check-b1: eco_b1
 # LANDING CHECKS
 test: mutants bench-c0 place check_floorplan equiv early
 
-.PHONY: help bench bench-c0 mutants early signoff check-b1 test
+.PHONY: help bench bench-c0 mutants early early-a0 early-b0 early-b1 early-c0 signoff check-b1 test
