@@ -537,6 +537,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set receive_lead 15
 set receive_buffer_delay 20              ;# estimate, before the loads are known
 set receive_group_size 16
+set receive_reach 40                     ;# um from a group's centre, as the tree's clusters
 
 proc middle_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -575,12 +576,32 @@ foreach pin [dict keys $receive_clock_pins] {
 }
 set placed [lsort -real -index 0 $placed]
 
-# The registers are grouped in the west-to-east order, a leaf buffer over each group.
+# The registers are grouped in the west-to-east order, a leaf buffer over each group. A register
+# that lies farther than the tree's cluster reach from its group's centre takes a leaf of its own:
+# on A0 one 80 um from its leaf read 66 ps at SS even behind the largest buffer.
 set groups [expr {int(ceil(double([llength $placed]) / $receive_group_size))}]
 set group_size [expr {int(ceil(double([llength $placed]) / $groups))}]
-set receive_buffers {}
+set receive_groups {}
 for {set group 0} {$group < $groups} {incr group} {
-  set members [lmap entry [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] { lindex $entry 2 }]
+  set entries [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+  set members {}
+  foreach entry $entries {
+    lassign $entry pin_x pin_y pin
+    if {abs($pin_x - $x) + abs($pin_y - $y) > $receive_reach} {
+      lappend receive_groups [list $pin]
+    } else {
+      lappend members $pin
+    }
+  }
+  if {[llength $members]} {
+    lappend receive_groups $members
+  }
+}
+set receive_buffers {}
+set group 0
+foreach members $receive_groups {
   set x [expr {[tcl::mathop::+ {*}[lmap pin $members { lindex [location $pin] 0 }]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap pin $members { lindex [location $pin] 1 }]] / [llength $members]}]
   lassign [tree_source $x $y [expr {$mean - $receive_lead - $receive_buffer_delay}]] arrival output
@@ -589,6 +610,7 @@ for {set group 0} {$group < $groups} {incr group} {
     $pin connect $leaf
   }
   lappend receive_buffers [list [[driver $leaf] getInst] $members $arrival]
+  incr group
 }
 
 # Each group's source is chosen again, shifted by the miss, until the group's mean arrival is
