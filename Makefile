@@ -118,6 +118,9 @@ check-b1: eco_b1
 	$(MAKE) equiv_b1 check-masks
 
 # LANDING CHECKS
-test: mutants bench-c0 place check_floorplan equiv early
+# The benches and the two placements run side by side, then the checks on the placed designs.
+test:
+	$(MAKE) --no-print-directory -j 4 mutants bench-c0 place c0-place
+	$(MAKE) --no-print-directory check_floorplan equiv early
 
 .PHONY: help bench bench-c0 mutants early early-a0 early-b0 early-b1 early-c0 signoff check-b1 test

@@ -149,6 +149,58 @@ proc bypass_to_register {sink} {
   return 1
 }
 
+# Synthesis maps the shift gate of most bits to a NOR2 of the register's inverted output and the scan
+# enable, and of a few to an AND2 behind an inverter of each. Such an AND2 becomes that NOR2, which
+# saves an inverter and the slower gate (about 20 ps at SS).
+proc gate_as_nor {gate} {
+  if {![regexp {^AND2x\d+_ASAP7_75t_\w+$} [[$gate getMaster] getName]]} {
+    return 0
+  }
+  set data ""
+  set enable ""
+  foreach pin {A B} {
+    set iterm [$gate findITerm $pin]
+    set source [driver [$iterm getNet]]
+    if {$source eq "" || ![string match INV* [[[$source getInst] getMaster] getName]]} {
+      return 0
+    }
+    set before [[[$source getInst] findITerm A] getNet]
+    set origin [driver $before]
+    if {$origin ne "" && [string match SDF* [[[$origin getInst] getMaster] getName]]} {
+      set data [list $iterm $before [$source getInst]]
+    } else {
+      set enable [list $iterm $before]
+    }
+  }
+  if {$data eq "" || $enable eq ""} {
+    return 0
+  }
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster [[ord::get_db] findMaster NOR2x2_ASAP7_75t_SL]
+  # The scan enable's tree is kept from the repairs, so its net is released for the change alone.
+  foreach pair [list $data $enable] {
+    lassign $pair iterm net
+    set old [$iterm getNet]
+    set old_kept [$old isDoNotTouch]
+    set net_kept [$net isDoNotTouch]
+    $old setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $old setDoNotTouch $old_kept
+    $net setDoNotTouch $net_kept
+  }
+  $gate setDoNotTouch $kept
+  set inverter [lindex $data 2]
+  set output [[$inverter findITerm Y] getNet]
+  if {[llength [lsearch -all -inline [lmap iterm [$output getITerms] { $iterm isInputSignal }] 1]] == 0} {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output
+  }
+  return 1
+}
+
 set removed 0
 foreach port [get_ports flm_tx_*] {
   set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
@@ -271,6 +323,7 @@ if {$link_split_loads} {
   set names [lmap inst $link_kept { $inst getName }]
   set removed 0
   set direct 0
+  set remapped 0
   foreach port [get_ports flm_tx_*] {
     set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
     set gate [driver [[$port_buffer findITerm A] getNet]]
@@ -281,9 +334,10 @@ if {$link_split_loads} {
           incr direct [bypass_to_register $iterm]
         }
       }
+      incr remapped [gate_as_nor [$gate getInst]]
     }
   }
-  puts "CTS $direct link gates connected to their register past shared repeaters"
+  puts "CTS $direct link gates connected to their register past shared repeaters, $remapped remapped to NOR2"
   set link_kept {}
   foreach name $names {
     set inst [$block findInst $name]
