@@ -5,7 +5,6 @@ CHECK_BUILD ?= $(FLOW_BUILD)/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
 CHECK_START_DB ?= $(FLOW_BUILD)/2_2_scan.odb
 CHECK_ROUTED_DB ?= $(FLOW_BUILD)/6_final.odb
-CHECK_SPEF ?= $(CHECK_BUILD)/6_final.spef
 CHECK_THREADS ?= 2
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 OPENROAD_EXE ?= openroad
@@ -74,35 +73,31 @@ check-shift: check-scan $(CHECK_BUILD)/shift/Vscan_shift_tb
 	  > $(CHECK_BUILD)/shift.log 2>&1; status=$$?; grep '^scan_shift' $(CHECK_BUILD)/shift.log; exit $$status
 
 # CLOCK TREE
-# Each corner is timed in a session of its own. Only the slow corner is held to the targets.
-$(CHECK_SPEF): $(CHECK_ROUTED_DB)
-	@mkdir -p $(CHECK_BUILD)
-	CHECK_DB=$(CHECK_ROUTED_DB) CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_SPEF=$@ \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/extract.tcl > $(CHECK_BUILD)/extract.log 2>&1 \
-	  || (tail -20 $(CHECK_BUILD)/extract.log; false)
-
-CLOCK_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF)
+# Each corner is timed in a session of its own, which extracts the routes itself. Only the slow
+# corner is held to the targets.
+CLOCK_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(SDC_FUNC) CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_ROWS = (group|registers|main|link|srams|config|clock_)
 CLOCK_TARGETS = CHECK_INSERTION=$(CLOCK_INSERTION_PS) CHECK_LINK=$(CLOCK_LINK_PS) CHECK_MARGIN=$(CLOCK_MARGIN_PCT)
 
-check-clock: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
-	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
-	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
+check-clock: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/clock_tree.tcl,clock_ff,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_ff.spef CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_tree.tcl,clock_ss,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_ss.spef CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)" $(CLOCK_TARGETS))
 
 # Every pin of every clock net against the specification's 60 ps at SS, TT and FF, one corner a
 # session. The constraints' clock-path limit does not reach these pins once clocks are propagated.
 CLOCK_SLEW_PS = 60
 CLOCK_SLEW_SDC ?= $(SDC_FUNC)
-CLOCK_SLEW_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(CLOCK_SLEW_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIMIT=$(CLOCK_SLEW_PS)
+CLOCK_SLEW_SESSION = CHECK_DB=$(CHECK_ROUTED_DB) CHECK_SDC=$(CLOCK_SLEW_SDC) CHECK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CHECK_LIMIT=$(CLOCK_SLEW_PS)
 
-check-clock-slew: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
-	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ss,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)")
-	$(call openroad_check,checks/clock_slew.tcl,clock_slew_tt,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
-	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ff,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
+check-clock-slew: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ss,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_slew_ss.spef CHECK_CORNER=ss CHECK_LIBS="$(LIB_FILES_SS) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_tt,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_slew_tt.spef CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
+	$(call openroad_check,checks/clock_slew.tcl,clock_slew_ff,clock_slew_,$(CLOCK_SLEW_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_slew_ff.spef CHECK_CORNER=ff CHECK_LIBS="$(LIB_FILES_FF) $(MACRO_LIBS)")
 
 # The same arrivals at TT, with no targets: a figure for the integration notes, not a check.
-report-clock-tt: $(CHECK_ROUTED_DB) $(CHECK_SPEF)
-	$(call openroad_check,checks/clock_tree.tcl,clock_tt,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
+report-clock-tt: $(CHECK_ROUTED_DB)
+	$(call openroad_check,checks/clock_tree.tcl,clock_tt,$(CLOCK_ROWS),$(CLOCK_SESSION) CHECK_SPEF=$(CHECK_BUILD)/clock_tt.spef CHECK_CORNER=tt CHECK_LIBS="$(LIB_FILES_TT) $(MACRO_LIBS)")
 
 # DELAY-LINE CHANNELS
 # Cells by class in the channels between the delay-line macros. A count for the run records, with

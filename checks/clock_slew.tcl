@@ -8,7 +8,7 @@ proc fail {message} {
 }
 
 # SESSION
-# One corner a session, with the routed wires' own extraction.
+# One corner a session, with the routed wires extracted in it.
 if {[catch {
   foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
@@ -16,59 +16,15 @@ if {[catch {
   set block [read_layout]
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  if {![file readable $::env(CHECK_SPEF)]} {
-    error "cannot read $::env(CHECK_SPEF)"
-  }
-  read_spef $::env(CHECK_SPEF)
+  read_routes $::env(CHECK_RULES) $::env(CHECK_SPEF)
 } message]} {
   fail $message
 }
 
 # CLOCK NETS
-# Every net from a clock port to the registers' and macros' clock pins: through buffers, inverters
-# and any other gate on the way, and through a clock gate from its clock input only.
-proc sink {inst} {
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}
-}
-
-set nets {}
-set pending {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [$block findBTerm [get_full_name $source]]
-    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-      lappend pending [$port getNet]
-    }
-  }
-}
-if {[llength $pending] == 0} {
-  fail "no clock port"
-}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $nets $net]} {
-    continue
-  }
-  dict set nets $net 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[sink $inst]} {
-      continue
-    }
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
-      fail "clock reaches [$inst getName] at [[$iterm getMTerm] getName]"
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
+set nets [clock_network $block]
+if {[catch {clock_annotation $nets} message]} {
+  fail $message
 }
 
 # TRANSITIONS
@@ -77,7 +33,7 @@ set pins 0
 set over 0
 set worst 0.0
 set worst_pin ""
-dict for {net -} $nets {
+foreach net $nets {
   set names {}
   foreach iterm [$net getITerms] {
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -106,5 +62,5 @@ if {$pins == 0} {
   fail "no clock pins"
 }
 puts [format "clock_slew_%s_ps %.1f at %s (%d pins on %d clock nets, %d over the limit of %s ps)" \
-  $corner $worst $worst_pin $pins [dict size $nets] $over $limit]
+  $corner $worst $worst_pin $pins [llength $nets] $over $limit]
 exit [expr {$over == 0 ? 0 : 1}]

@@ -15,11 +15,12 @@ if {[catch {
   set block [read_layout]
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  if {![file readable $::env(CHECK_SPEF)]} {
-    error "cannot read $::env(CHECK_SPEF)"
-  }
-  read_spef $::env(CHECK_SPEF)
+  read_routes $::env(CHECK_RULES) $::env(CHECK_SPEF)
 } message]} {
+  fail $message
+}
+
+if {[catch {clock_annotation [clock_network $block]} message]} {
   fail $message
 }
 

@@ -1,8 +1,10 @@
 # CLOCK NET TRANSITIONS
 # With propagated clocks the timer holds clock pins to the data limit, so the clock nets are held to
 # the specification's 60 ps here. Every net from the clock port to the clock pins of registers and
-# macros is walked, and a buffer or clock gate whose net reads over the aim takes the next larger
-# cell of its kind.
+# macros is walked. A buffer or clock gate whose net reads over the aim takes the next larger cell of
+# its kind, and the pins that read over the aim get a buffer of their own near them: on A0 a leaf
+# net into the crowded compare logic read 3.1 kohm for a 60 um box, and its far pins 78 ps behind a
+# BUFx16f, whatever its driver or layers.
 set clock_drive_sizes {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -45,7 +47,7 @@ proc net_worst_slew {net} {
 proc repair_clock_slews {block aim} {
   global clock_drive_sizes
   set sized 0
-  set left {}
+  set rerouted {}
   foreach net [clock_nets $block] {
     set slew [net_worst_slew $net]
     if {$slew <= $aim} {
@@ -66,16 +68,40 @@ proc repair_clock_slews {block aim} {
         set larger [[ord::get_db] findMaster [lindex $ladder $index+1]_$vt]
       }
     }
-    if {$larger eq "" || $larger eq "NULL"} {
-      lappend left [format "%s %.1f" [$net getName] $slew]
+    if {$larger ne "" && $larger ne "NULL"} {
+      $driver swapMaster $larger
+      incr sized
+    }
+    set far {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [get_property [get_pins $name] slew_max] > $aim} {
+        lappend far $name
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    # The link branch is built by hand for its pin budget, and a buffer in it would cost that budget.
+    if {$driver eq "" || [llength $far] == 0 || [string match link_clock_* [$driver getName]]} {
       continue
     }
-    $driver swapMaster $larger
-    incr sized
+    lassign [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getAvgXY] found dx dy
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) * 0.7 + $dx * 0.3}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) * 0.7 + $dy * 0.3}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $far] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_slew -net_name clock_slew_net
+    lappend rerouted [format "%s %.1f (%d pins)" [$net getName] $slew [llength $far]]
   }
-  puts "CLOCK $sized clock net drivers sized up for transitions over $aim ps"
-  foreach entry $left {
-    puts "CLOCK no larger driver for $entry ps"
+  puts "CLOCK $sized clock net drivers sized up, [llength $rerouted] nets split at their far pins, for transitions over $aim ps"
+  foreach entry $rerouted {
+    puts "CLOCK split: $entry"
   }
   return $sized
 }
