@@ -55,9 +55,16 @@ $(B1_BUILD)/arrivals.txt: $(B1_BUILD)/candidates.txt $(call hashed,$(ECO_BUILD)/
 	  $(LAYOUT_TOOL) flow/eco_b1_arrivals.tcl > $(B1_BUILD)/logs/arrivals.log 2>&1 \
 	  || (tail -20 $(B1_BUILD)/logs/arrivals.log; false)
 
+# Where no circuit lets every late net enter last within the search's depth, the first pass's patch,
+# found without arrival times, is taken, and the ECO's timing judges it. The mended RTL's B0 was such a
+# case: the ordered search left six inputs after four splits, and with five it found 36 gates that
+# the confirmation patterns rejected.
 $(B1_PATCH): $(B1_BUILD)/arrivals.txt
 	python3 flow/eco_b1_patch.py $(B1_PATCH_ARGS) --out $@ --arrivals $< \
-	  > $(B1_BUILD)/logs/patch.log 2>&1 || (tail -20 $(B1_BUILD)/logs/patch.log; false)
+	  > $(B1_BUILD)/logs/patch.log 2>&1 \
+	  || { grep -q 'no circuit of at most' $(B1_BUILD)/logs/patch.log && cp $(B1_BUILD)/patch_first.json $@ \
+	       && echo "B1 patch: the first pass's patch, found without arrival times"; } \
+	  || (tail -20 $(B1_BUILD)/logs/patch.log; false)
 
 $(B1_BUILD)/patch.tcl: $(B1_PATCH) flow/json_tcl.py
 	python3 flow/json_tcl.py $< > $@
