@@ -311,7 +311,8 @@ global placement and shift at 100 MHz. The registers behind one clock gate
 form one unit of a chain, so that the shift path changes clock gate only
 between units; stitched flop by flop, 3,852 shift paths needed hold buffers. Clock gates take ``scan_en`` on their
 test enable, so in shift mode ``cfg_clk`` equals ``core_clk``. The
-``flm_tx_`` output registers sit at the end of a chain.
+``flm_tx_`` output registers close the chain of the middle strip, in the order
+of their pins, so that each shifts into its neighbour on the link branch.
 
 B0 timing ECO
 -------------

@@ -1,27 +1,27 @@
 Release 1.3: steps so far
 =========================
 
-Release 1.3 adds stepping C0 and signs off A0, B0, B1 and C0 in one run from
-a clean checkout. That run has not been made yet. This record lists what was
-built and judged on the way, and the plan for the run.
+Release 1.3 adds stepping C0, mends three defects seen at the ports in every
+level, and holds the clock nets to 60 ps. It is to sign off A0, B0, B1 and C0
+in one run from a clean checkout; that run has not been made. This record
+lists what was built and judged on the way.
 
-What stands
------------
+Before the mends
+----------------
 
-* A0. Every flow change of this release keeps A0's settings in
-  ``flow/settings.tcl``. A0 rebuilt at commits 4413daf and da9b80b gave
-  release 1.2's DEF byte for byte (checksum 8c49204b...), so release 1.2's
-  sign-off of A0, and of B0 and B1 built from it, still describes the
-  layouts; B1's bench now has the L4 sweep, which its sign-off has not run yet.
-* C0. ``make c0-layout`` at commit e76343e and later builds trial T6 of C0 Closure 01,
-  byte for byte (DEF checksum cfac5858...), rebuilt three times. Its whole
-  sign-off (below) and the project's own checks (``make check-c0``, all
-  passing) were run on it.
+* A0 rebuilt at commits 4413daf and da9b80b, before the mends, gave release
+  1.2's DEF byte for byte (checksum 8c49204b...), and did so again on this
+  machine at commit 86bfb59. The mends change its RTL and its flow, so release
+  1.3's A0 is layout A10 of Mend 01.
+* C0 at commit e76343e to 86bfb59 built trial T6 of C0 Closure 01, byte for
+  byte (DEF checksum cfac5858...). Its whole sign-off (below) and the
+  project's own checks (``make check-c0``) were run on it. With the mended RTL
+  ``make c0-layout`` no longer builds T6 (Mend 01, C0).
 * CI (``.ci/run`` with an empty HOME, from a clean clone of commit 9cbc73e)
   passed in 16 minutes 33 seconds, C0's bench included.
 
-C0's whole sign-off
--------------------
+C0's whole sign-off on release 1.2's RTL
+----------------------------------------
 
 ``signoff run signoff/synp_c0.toml -D build=build/synp_c0_t6 -j 6`` on T6's
 build folder. The first attempt ran beside a partial sign-off and two drop
@@ -57,13 +57,58 @@ Port-register skew at SS (limit 40)    34.7 ps             --
 Clock slew, worst at TT                26.5 ps             --
 =====================================  ==================  ==================
 
-The release run
----------------
+Sign-offs of the mended RTL
+---------------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout builds A0 and C0
-(about 10 and 13 minutes side by side), signs A0 and C0 off side by side at
-seven cores each while the B0 and B1 ECOs build (about 11 minutes), then B0
-and B1 side by side with the project's own checks beside them. A level took
-about two hours alone at six to eight cores; two at a time should end within
-about four and a half hours. Four at once were not tried, since a whole and a partial sign-off
-with two drop analyses beside them already ran out of memory.
+The port defects' mends and the clock-net check changed every level, so A0
+was laid out again (layout A10 of Mend 01, commit ea8d039) and B0 and B1
+built from it by their ECOs (B1 at commit ea919a2, whose patch fallback the
+B1 ECO needed). Each level was then signed off once with ``--record``, from the
+build folder of those commits rather than by one ``make signoff`` from a
+clean checkout, two at a time at seven cores each, since two whole runs
+already held 38 of the 47 GB:
+
+=============  ================================================  ===========
+Start          Run                                               Took
+=============  ================================================  ===========
+13:08          A0 sign-off (``signoff_22.txt``)                   7,131 s
+13:11          B0 sign-off (``signoff_23.txt``), after its ECO    about 2 hours
+15:10          B1 sign-off                                       not ended at landing
+15:11          the project's own checks on A0, B0 and B1          about 25 min
+15:15          CI (``.ci/run`` with an empty HOME, clean clone)   20 min 31 s
+=============  ================================================  ===========
+
+::
+
+  SIGNOFF FAIL synp (not signed off): 26 passed; failed: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL synp_b0 (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+A0 and B0 fail slack only, on the same five endpoints: three compare-cycle
+paths from ``u_table/g_way[0].g_bank[0].u_ram_high`` into the lookup registers
+(-6.24 ps on A0, -4.80 ps on B0) and two flow-link outputs (-0.67 and
+-0.78 ps). A0's goals fail on the same setup figure and on release 1.1's two
+pending goals (120,738 placed cells; 1.68% drop on VSS). Every other check
+passes, among them the electrical limits (worst data slew 116.4 ps at SS on
+A0, 83.6 ps on B0), the sign-off's clock check (26.4 ps at the clock pins at
+TT, port skew 33.8 ps of 41.7 ps) and the drop (VDD 1.25%, VSS 1.68%).
+
+=====================================  ================  ================  ================
+Figure                                 A0                B0                B1
+=====================================  ================  ================  ================
+Setup at SS, worst                     -6.24 ps          -4.80 ps          -35.65 ps (ECO)
+Setup at SS, link outputs              -0.67 ps          -0.78 ps          not read
+Hold, worst                            +9.70 ps (FF)     +4.70 ps (FF)     +4.71 ps (ECO)
+Data slew, worst at SS                 116.4 ps          83.6 ps           not read
+Clock nets, worst pin at SS/TT/FF      50.0/43.1/43.1    50.0/43.1/43.1    50.0/43.1/43.1
+Power at the bench workload            176.4 mW          176.4 mW          not read
+Static drop, VDD / VSS                 1.25% / 1.68%     1.25% / 1.68%     not read
+=====================================  ================  ================  ================
+
+The clock-net figures are the project's check (``make check-clock-slew`` and
+its B0 and B1 targets), which holds every pin of every clock net to 60 ps at
+each corner; the sign-off's clock check reads the registers' clock pins at TT
+only. B1's figures marked ECO are the B1 ECO's own report on its extracted
+routes; its sign-off had not ended when this record was written. The
+project's own checks passed on all three levels (``own_checks_1_3.txt``), and
+CI passed on commit ea919a2 with the early sign-off of all four levels. C0 was
+not signed off on the mended RTL (Mend 01, C0).

@@ -1,0 +1,166 @@
+Mend 01: one layout for the port defects
+========================================
+
+Release 1.3 mends three RTL defects seen at the ports (an INSERT that starves
+while headers keep the transmit queue full, the IPv4 checksum of built headers
+when the TCP header does not follow the IPv4 header, and a cookie-filter stamp
+that filters again every four slots), stitches the flow-link output registers
+at the end of the middle scan chain as the plan describes, and holds every
+clock net to the specification's 60 ps. Every level carries the RTL changes,
+so A0 and C0 were laid out again, and B0 and B1 built again from A0 by their
+ECOs. These runs took A0 from the mended RTL to a layout that meets setup,
+hold and the clock limits on the flow's own extraction. Every run built A0
+with ``make layout`` at eight threads; figures are the flow's report at SS
+(setup) and SS and FF (hold) on its extracted wires, and the project's clock
+checks (``check-clock``, ``check-clock-slew``).
+
+Runs
+----
+
+====  ==============================================================  =========  =========  ============  ==========
+Run   What changed against the run before it                          WNS (ps)   Hold (ps)  Clock nets    Insertion
+====  ==============================================================  =========  =========  ============  ==========
+1.2   release 1.2's layout, rebuilt the same (reference)              +11.81     +8.42      55.2 ps       298.2 ps
+A1    mended RTL, link registers found by the ports' fan-in and       -3.73      +10.54     not read      not read
+      chained at the end of the middle chain, clock-net repair at 50
+      ps
+A2    A0 splits a link register's other loads off its pin path, link  -4.00      +9.22      not read      not read
+      registers chained in the order of their pins
+A3    a link gate takes its register's output past shared repeaters   +0.63      +9.77      66.2 ps (a)   not read
+A4    a far link receive register takes a leaf of its own             +0.63      +8.63      52.2 ps (a)   not read
+A5    an AND2 shift gate becomes the NOR2 of the other bits           +0.68      +9.71      76.1 ps       327.3 ps
+A6    clock nets over 50 ps routed again on M5 to M7                  +0.41      +9.71      83.5 ps       not read
+A7    clock pins over 50 ps get a buffer in series near them          +0.59      +9.71      50.0 ps       335.9 ps
+A8    that buffer beside their driver, on its input, instead          +3.40      +9.71      141.5 ps      358.8 ps
+A9    only where a tree buffer drives that input                      +4.06      +9.71      63.9 ps       325.9 ps
+A10   under a clock gate, in series halfway along the wire            +2.15      +9.71      50.0 ps       323.6 ps
+====  ==============================================================  =========  =========  ============  ==========
+
+Clock nets: the worst clock-net pin at SS; insertion: the latest register at SS
+(target 300 ps + 10%). (a) Read with the parasitics file of another session
+(see Clock checks); the figure is short.
+
+Cause and fix
+-------------
+
+Link outputs. With the scan fix the link registers chain to each other, so
+each register's output also drives its successor's scan input. On A1 the
+repairs at placement isolated that load behind an inverter pair on the pin
+path (``flm_tx_data[33]``: register, INVx2, INVx2, NOR2x2, port buffer,
+-3.7 ps). A0 now splits a link register's other loads off its pin path, as C0
+did (A2); an inverter that synthesis had put ahead of the enable feedback then
+stayed on five paths with a repair inverter behind it (-4.0 ps), so the tree
+stage connects a link gate to its register's output where buffers or an
+inverter pair between them also serve the split loads (A3). One bit's shift
+gate came out of synthesis as an AND2 behind two inverters, 20 ps slower than
+the NOR2 of the other 127 bits (``flm_tx_data[120]``, +0.6 ps); the tree stage
+maps it to that NOR2 (A5).
+
+::
+
+  A5, before:  flm_tx_data[120]$_DFFE_PP_/QN   44.2  209.3
+               _098484_/Y (INVx2)               8.7  218.0
+               _111771_/Y (AND2x2)             22.7  240.7
+               output181244/Y (BUFx6f)         22.9  263.6   slack +0.6
+  A5, after:   128 of 128 bits: register, NOR2x2, BUFx6f, pin
+
+Link receive register. ``credit_in`` lies 80 um from the other receive
+registers of its group, and its clock pin read 66 ps at SS behind a BUFx24.
+A receive register farther than 40 um from its group's centre takes a leaf of
+its own (A4).
+
+Clock nets. The timer applies the constraints' clock-path limit only to an
+ideal clock network, so nothing held the routed tree to 60 ps until the
+clock-net check. On A5 four pins missed it: two clock gates in the crowded
+compare logic at 76 ps, 25 um from their BUFx24 leaf driver, whose net ran
+3.1 kohm on the lower layers, and two leaf buffers at 60.4 ps under a clock
+gate of the cookie unit. A larger driver did not help, and routing the net
+again on M5 to M7 made it worse (A6). A buffer in series at the far pins met
+the slew but made those registers the latest at 335.9 ps (A7). A buffer beside
+the leaf driver, on its input, keeps their arrival (A8), but on the clock
+gate's output it drew that net to 141 ps, so it is used only where a tree
+buffer drives the input (A9), and under a clock gate the series buffer goes
+halfway along the wire, where its own input reads under the limit (A10).
+
+Clock checks
+------------
+
+The clock checks first read a parasitics file written by another session.
+``report_parasitic_annotation`` showed 9,863 drivers of A5 without wires and
+24,440 with some missing, and the clock-net check read 52 ps where the clock
+gates above read 76 ps. Both checks now extract the routes in their own
+session and fail where a clock net has no wires in the timer (1,611 drivers
+stay without, none of them on a clock net: half-adder carry outputs and the
+like). Release 1.2's A0 reads the same with the corrected checks: 298.2 ps
+for the latest register and 55.2 ps on the clock nets at SS. The clock-net
+check fails on A5 (four pins over 60 ps, exit 1) and when the extraction
+rules cannot be read (exit 2).
+
+B0 and B1
+---------
+
+The B0 ECO on A10 touched 251 of 120,738 cells (0.21%) and left hold at
++4.71 ps at FF, setup at +3.33 ps, no pin over the 90 ps limit and the clock
+nets at 50.0 ps at SS (its own report, extracted routes).
+
+The B1 patch finder's second pass, which lets the latest nets enter the patch
+at its last gate, found no circuit for the new ``malformed`` logic on this B0:
+four cofactor splits left six inputs for a search of at most five gates. With
+five splits it found 36 gates that the confirmation patterns (seed 2)
+rejected. The first pass, without arrival times, had found and verified 18
+gates and the spare flop in four clusters, and ``make eco_b1`` now takes that
+patch where the ordered search finds none. Its ECO uses 36 spare cells,
+touches 61 nets (the plan's bound, derived for release 1.2's patch, is 58),
+adds, moves and resizes no cell, and leaves 0 router violations, but misses
+setup by 35.7 ps on one path: the existing ``malformed`` logic arrives at
+947 ps and then passes a repair buffer, the patch's OAI21 and an inverter
+pair's second stage on its way to the register::
+
+  _138350_/Y (AO32x1)                          946.6
+  spare_095_buf/Y (BUFx3)                      996.4
+  spare_046_oai21/Y (OAI21x1)                 1021.4
+  spare_046_inv1/Y (INVx2)                    1061.6
+  u_front/u_extract/malformed$_DFFE_PP_/D     1068.4   slack -35.65
+
+C0
+--
+
+C0 was built from the mended sources with T6's settings (C0 Closure 01) and
+each script change above. None came near closure:
+
+========  ====================================================  ============  =============
+Run       Scripts                                               Global route  Final
+========  ====================================================  ============  =============
+C0 T6     release 1.2's RTL (C0 Closure 01, for comparison)     -34.6 ps      +0.42 ps
+C1        mended RTL, scan fix (as A2)                          -176.8 ps     -107.3 ps
+C2        as A4, with the tree stage's link path changes        -172.9 ps     -336.6 ps
+========  ====================================================  ============  =============
+
+The worst paths are the compare cycle's, from the table SRAMs through the
+key compare and way select into the lookup registers. On C1 the path to
+``entry_high[58]`` ran 315 um of wire through 17 buffers for start and end
+points 6 um apart, and the incremental routing after the global-route repair
+left an overflow of 25,249 (none on T6). The routed slack before that repair
+was -106.7 ps (T6: -77.6 ps), and the repair made it worse. The SRAM that
+launches it is clocked 46 ps after the registers' mean on the tree's
+estimate, as it was 24 ps late on T6, and the cookie unit's registers lie
+37 um further north than on T6, next to the table. The RTL change is small
+(the filter's 64 live bits, the admission's reserve, the IPv4 sum's end), so
+the placement's sensitivity, not the logic, sets C0's result; C0 Closure 01
+saw the same when the grid change of T8 moved the placement (-105 ps). No
+setting was changed for C0 in this series. C0 was not built again with the
+final clock step (A10), for lack of memory beside the sign-offs, and was not
+signed off.
+
+Not done
+--------
+
+* A0's setup at sign-off: the sign-off reads the compare cycle about 8 ps
+  worse than the flow's extraction (A10: +2.15 ps in the flow, -6.24 ps at
+  sign-off on three endpoints), and two link outputs miss by under 1 ps. The
+  route stage repairs to 0 ps of margin, and no post-route ECO of A0 was
+  tried.
+* B1's patch path into ``malformed`` (-35.7 ps) and its 61 nets against the
+  plan's 58: an ordered search with more gates a step, or more patterns at
+  five splits, was not tried.
+* C0's closure on the mended RTL.

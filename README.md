@@ -18,65 +18,88 @@ figures and a `REVISION` register, in A0's footprint pin for pin.
 
 ![Layout of synp after routing and fill](doc/layout.png)
 
-The picture is of the A0 layout of release 1.2, from its release run (built
-from a clean checkout of commit 4e6c45c): the sixteen table macros in two rows across the north, the four
-delay-line macros along the south edge, header input on the west, header
-output on the east, the flow link on the north edge and the register port and
-scan pins on the south edge. The 162 spare-cell clusters are too small to show.
+The picture is of the A0 layout of release 1.3 (layout A10 of
+runs/mend_01.rst, commit ea8d039): the sixteen table macros in two rows across
+the north, the four delay-line macros along the south edge, header input on
+the west, header output on the east, the flow link on the north edge and the
+register port and scan pins on the south edge. The 162 spare-cell clusters are
+too small to show.
 
 ## State
 
-**Release 1.2 is signed off; release 1.3 is not yet.** Release 1.2's release
-run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-4e6c45c, gave A0 SIGNOFF OPEN (only release 1.1's two goals, placed cells and
-VSS drop, open in signoff/pending; every limit of the specification met), B0
-and B1 SIGNOFF PASS, and the project's own checks passed on all three
-(runs/release_1_2.rst). A0 rebuilt at this release's scripts gives release
-1.2's DEF byte for byte.
+**Release 1.2 is the last signed-off release; release 1.3 is not signed
+off.** Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 4e6c45c, gave A0 SIGNOFF OPEN (only release 1.1's
+two goals open in signoff/pending), B0 and B1 SIGNOFF PASS
+(runs/release_1_2.rst).
 
-C0, release 1.3's 1.25 GHz stepping, is built by `make c0-layout` and was
-signed off once, not in a release run: SIGNOFF FAIL, 26 checks passing and
-slack, electrical and record failing (runs/signoff_21.txt,
-runs/release_1_3.rst). The slack and electrical items all lie on the flow
-link's clock trunk: the sign-off's parasitics read it at the layers' 0.032 um
-width where the layout draws it 0.16 um wide, and the items stand in
-signoff/pending with a `tool:` reason; the router's own extraction of the same
-layout meets setup (+0.4 ps worst, link outputs +13.6 ps) and hold (+3.8 ps).
-The project's own checks pass on C0. The release run of all four levels has
-not been made. Figures for release 1.2 are from the release run of 4e6c45c,
-for C0 from the layout of commit e76343e (trial T6 of runs/c0_closure_01.rst).
+Release 1.3 mends three defects seen at the ports in the RTL of every level (a
+waiting INSERT now reserves its transmit beats, a built header's IPv4
+checksum is summed over the IHL words, a cookie-filter stamp filters in its own
+slot and the next only), stitches the flow-link output registers at the end of
+the middle scan chain, and holds every clock net to 60 ps at SS, TT and FF by a
+check of the project's own. A0 was laid out again, and B0 and B1 built from it
+by their ECOs (runs/mend_01.rst). A0 and B0 were signed off once each, and
+B1's sign-off started, level by level from the build folder of commits
+ea8d039 and ea919a2 with `--record`, not by one `make signoff` from a clean
+checkout (runs/release_1_3.rst). CI (`.ci/run` from a clean clone of
+ea919a2, empty HOME) passed in 20 minutes 31 seconds, with the early sign-off
+of all four levels.
+
+* A0: SIGNOFF FAIL, 26 checks passing. Slack fails by 6.2 ps on three
+  compare-cycle endpoints (SRAM read to the lookup registers) and by 0.7 ps on
+  two flow-link outputs at SS; goals fail on the same setup figure and on
+  release 1.1's two pending goals (runs/signoff_22.txt).
+* B0: SIGNOFF FAIL, 28 checks passing. Slack fails by 4.8 ps on the same
+  compare-cycle endpoints and by 0.8 ps on the same link outputs
+  (runs/signoff_23.txt).
+* B1: its sign-off had not ended at this commit. The B1 ECO's own report
+  misses setup by 35.7 ps on the patch's path into `malformed`, and the ECO
+  touches 61 nets against the plan's bound of 58; it adds, removes, moves and
+  resizes no cell, and the project's B1 checks pass (runs/own_checks_1_3.txt).
+
+C0 is not closed on the mended RTL: its layout misses setup by 107 ps on the
+compare cycle at the flow's own extraction (runs/mend_01.rst), and it was not
+signed off in release 1.3. Its last sign-off, on release 1.2's RTL (trial T6),
+is in runs/signoff_21.txt, with its link-trunk items in signoff/pending. Figures
+below are from the sign-offs named in the table's Source column, of the
+commits named above.
 
 ## Targets and results
 
-| Item | Target (A0 / B0, B1 / C0) | Release 1.2, A0 / B0 / B1 | C0 | Source | State |
+| Item | Target (A0 / B0, B1) | Release 1.3, A0 / B0 / B1 | Release 1.2, A0 / B0 / B1 | Source | State |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | budget from the pin: 542 ps / 542 ps / 520 ps | +8.19 / +8.23 / +8.23 ps | -8.9 ps (router's extraction +13.6 ps) | sign-off, slack | A0, B0, B1 met; C0 open, pending (tool) |
-| Setup at SS, inside | 0 ps at 833.3 ps / 833.3 ps / 800 ps | +26.8 / +27.0 / +27.0 ps | met; worst path is a link output | sign-off, slack | met |
-| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +8.99 / +5.28 / +5.28 ps | -0.7 ps, two link shift paths at FF (router's extraction +3.8 ps) | sign-off, slack | A0, B0, B1 met; C0 open, pending (tool) |
-| Data slew, worst at SS | 120 / 90 / 90 ps | 96.2 / 84.4 / 84.8 ps | 94.9 ps at five link leaf inputs | sign-off, electrical | A0, B0, B1 met; C0 open, pending (tool) |
-| Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.33% / 1.59% (A0) | 1.34% / 1.78% | sign-off, ir; goals | met; A0 goal open, pending |
-| Power at the bench workload | reported | 175.3 mW (A0) | 189.2 mW | sign-off, power | |
-| Spare cells | 1% to 2%, a cluster within 30 um of every register | 1,782 cells (1.53%), 23.0 um | 1,903 cells (1.44%), 24.0 um | own, spares | met |
-| Placed cells | A0 goal 105,000 | 116,102 | 132,437 (utilization 51.9% at the floorplan, reported) | sign-off, goals; own | A0 goal open, pending |
-| SLVT share, hold buffers | 22.6% (A0) / 25% (C0); hold buffers under 10% of cell area | met (release 1.2) | 20.7%; 2.12% | own, slvt, hold | met |
-| B0 ECO | at most 4% of cells | 0.24% (280 cells) | | ECO report | met |
-| B1 metal-only | no cell added, removed, moved or resized; nothing below M1 changed | 0, 0, 0, 0; 13 metal masks | | sign-off, frozen, goals; own, masks | met |
-| C0 pins | A0's, pin for pin | | 1,563 pins, 0 differences | own, check-c0-pins | met |
-| C0 function | B1's function and REVISION | | bench, equivalence and mutants (29 of 30) pass | sign-off | met |
-| Scan chains | 16 within 10% | 1,324 to 1,387 (4.8%) | 1,324 to 1,387 (4.8%), shifted through all 16 | own, scan, shift | met |
-| Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 298.2 ps; link as the plan | 329.4 ps; link 128.5 ps | own, clock | met |
+| Setup at SS, link outputs | budget from the pin: 542 ps | -0.67 / -0.78 ps / B1 not read | +8.19 / +8.23 / +8.23 ps | sign-off, slack | open |
+| Setup at SS, inside | 0 ps at 833.3 ps | -6.24 / -4.80 ps (compare cycle) / B1 -35.7 ps into `malformed` (ECO report) | +26.8 / +27.0 / +27.0 ps | sign-off, slack | open |
+| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.70 / +4.70 ps / B1 +4.71 ps (ECO report) | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
+| Data slew, worst at SS | 120 / 90 / 90 ps | 116.4 / 83.6 ps / B1 not read | 96.2 / 84.4 / 84.8 ps | sign-off, electrical | met |
+| Clock nets, worst pin at SS / TT / FF | 60 ps | 50.0 / 43.1 / 43.1 ps on each level | A0 55.2 ps at SS | own, clock-slew | met |
+| Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.25% / 1.68% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; A0 goal open, pending |
+| Power at the bench workload | reported | 176.4 mW (A0) | 175.3 mW (A0) | sign-off, power | |
+| Spare cells | 1% to 2%, a cluster within 30 um of every register | 1,826 cells (1.51%), 23.0 um | 1,782 cells (1.53%), 23.0 um | own, spares | met |
+| Placed cells | A0 goal 105,000 | 120,738 (utilization 51.9% at the floorplan) | 116,102 | sign-off, goals; own | A0 goal open, pending |
+| SLVT share, hold buffers | 22.6%; hold buffers under 10% of cell area | 18.1%, 1.77% (A0) | met | own, slvt, hold | met |
+| B0 ECO | at most 4% of cells | 0.21% (251 cells) | 0.24% (280 cells) | ECO report | met |
+| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0; 61 nets against 58 | 0, 0, 0, 0; 58 nets | sign-off, frozen, goals | open (nets) |
+| Scan chains | 16 within 10% | 1,309 to 1,392 (6.3%), shifted through all 16; link registers close the middle chain | 1,324 to 1,387 (4.8%) | own, scan, shift | met |
+| Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 323.6 ps; link 155.8 ps | 298.2 ps; link 155.0 ps | own, clock | met |
 
-Open: C0's three sign-off items above, the release run of release 1.3 (the
-four levels, two at a time, from a clean checkout; B1's bench has gained the
-L4 sweep since its last sign-off), the two A0 goals (their causes in
-signoff/pending, runs/drop_01.rst and runs/drop_02.rst, whose rail-end straps
-lower C0's drop on a held placement but are not in any level yet), and a
-release run within six hours (release 1.2's took 6 hours 46 minutes). C0's
-timing models were not compared with its own timing (make report-views). The spare flops are not balanced by the tree step. B1 costs 13
-metal masks: its routes could not be kept to M2 to M4, where the router finds
-no access to 539 port pins. The B1 ECO's scratch route does not carry the
-clock nets' double spacing, so a new wire keeps only the layer's spacing from
-a clock wire.
+Open: setup on A0 and B0 (three compare-cycle endpoints, 4.8 to 6.2 ps, and
+two flow-link outputs, under 1 ps, which the flow's own extraction reads
++2.2 ps and more: the route stage repairs to 0 ps of margin and keeps the link
+paths as built); B1's patch path into `malformed` and its net count
+(runs/mend_01.rst, B0 and B1); C0's closure on the mended RTL and its
+sign-off; the release run of release 1.3 from a clean checkout (the levels
+were signed off one by one from the build folder, and one level takes about
+two hours); the two A0 goals (their causes in signoff/pending,
+runs/drop_01.rst and runs/drop_02.rst, whose rail-end straps lower C0's drop on
+a held placement but are not in any level yet). C0's timing models were not
+compared with its own timing (make report-views), and no level's views were
+built for release 1.3. The spare flops are not balanced by the tree step. B1
+costs 13 metal masks: its routes could not be kept to M2 to M4, where the
+router finds no access to 539 port pins. The B1 ECO's scratch route does not
+carry the clock nets' double spacing, so a new wire keeps only the layer's
+spacing from a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
 draws; a second draw on B1 (seed 2) caught 25 of 30 before B1's bench took a
@@ -88,7 +111,7 @@ read in the registers run only, not during traffic. One mutant (the table's writ
 high in the write phase) survives because it rewrites each word with the
 value it already holds, and a second (the builder's c21 stage loading without
 its valid bit) because an extra load copies the header that the stage already
-holds (the bench is locked, so no test was added); only the PASS, PUNT and
+holds; neither changes what the ports show, and no test was added for them; only the PASS, PUNT and
 MISS counters are driven past 8,192 events by the bench; the flow-link
 transmit queue holds 24 beats against 27 in the worst case; throughput loses
 about one slot in 5,000 when manager operations come at six times the planned
@@ -96,7 +119,12 @@ rate; the flow's timing moves by up to 20 ps from one layout to the next on
 small changes (runs/runs.rst), so the margins are thin; 50 delay-line
 registers remain in the channels between the delay-line macros (review R9
 wanted none); the timing models and the written shift constraints have the
-limits that doc/views.rst gives.
+limits that doc/views.rst gives; the sign-off reads the compare cycle about
+8 ps worse than the flow's own extraction, and the latest register (323.6 ps)
+lies 6 ps inside the clock check's allowance; the project's clock checks read
+a parasitics file of another session until release 1.3, which left the wires
+of some nets out of their timing (release 1.2's figures read the same with
+the corrected checks).
 
 ## RTL freeze
 
@@ -106,7 +134,11 @@ lookup compares the write in flight with the key beside its registers
 (runs/route_03.rst), and, for release 1.1, pipeline stages that load only
 behind a valid header and clock gates on the 256x64 and 64x256 SRAMs
 (9c731df), with the power check's account of clock power as their reason
-(runs/recovery_01.rst); the bench, coverage and mutants passed on it. The die outline is fixed in flow/floorplan.tcl at 6,148
+(runs/recovery_01.rst), and, for release 1.3, the mends of three defects seen
+at the ports (63141f4: a waiting INSERT reserves its transmit beats, the IPv4
+sum of a built header runs over the IHL words, a cookie-filter stamp dies after
+the next slot), each with a bench test that failed before it; the bench,
+coverage and mutants passed on it. The die outline is fixed in flow/floorplan.tcl at 6,148
 sites by 820 rows (a die of 336.312 x 225.72 um, 1.5:1), derived in the plan
 (doc/plan.rst) from 15,126 um2 of cells and 23,078 um2 of macros at 52%
 utilization. After the freeze an RTL change needs a reason from a report, a
@@ -141,11 +173,12 @@ Verilator 5, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, C0's bench, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check |
+| `make test` | the landing checks: lock, bench, coverage and mutants in the sign-off command, C0's bench, A0 and C0 through placement, equivalence of A0's placed netlist with the RTL, the floorplan check, and the early sign-off of every level (A0, B0 and B1 on A0's placement, C0 on its own) |
 | `make place` | RTL to the placed database under build/synp |
-| `make signoff` | A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on A0, B0, B1 and C0 side by side, four cores each, and the project's own checks beside them |
+| `make signoff` | A0 and C0 to GDS, the B0 ECO and the B1 metal-only ECO, then the sign-off command on the four levels, two at a time at seven cores each, and the project's own checks beside the second pair |
 | `make c0-layout`, `make c0-TARGET` | C0's flow (any flow target) in build/synp_c0, from C0's patched sources, constraints and settings |
 | `make check-c0` | A0's own checks on C0's layout, and C0's LEF pins against A0's |
+| `make check-clock-slew` | every pin of every clock net against 60 ps at SS, TT and FF, one corner a session (in `check-all`; `check-eco-clock` for B0, and in `check-b1`) |
 | `make paths` | worst setup path of each path class on a stage's database (`PATHS_STAGE`), for the C0 plan's table |
 | `make eco` | the B0 timing ECO on the routed A0 database, to its own database and GDS |
 | `make b1_src`, `make eco_b1` | B1's patched sources and design description; the B1 metal-only ECO on the routed B0 database, to its own database and GDS |
