@@ -134,6 +134,7 @@ Run       Scripts                                               Global route  Fi
 C0 T6     release 1.2's RTL (C0 Closure 01, for comparison)     -34.6 ps      +0.42 ps
 C1        mended RTL, scan fix (as A2)                          -176.8 ps     -107.3 ps
 C2        as A4, with the tree stage's link path changes        -172.9 ps     -336.6 ps
+C3        the scripts of A10 (commit 04abddd)                   -172.9 ps     -169.3 ps
 ========  ====================================================  ============  =============
 
 The worst paths are the compare cycle's, from the table SRAMs through the
@@ -148,9 +149,8 @@ estimate, as it was 24 ps late on T6, and the cookie unit's registers lie
 (the filter's 64 live bits, the admission's reserve, the IPv4 sum's end), so
 the placement's sensitivity, not the logic, sets C0's result; C0 Closure 01
 saw the same when the grid change of T8 moved the placement (-105 ps). No
-setting was changed for C0 in this series. C0 was not built again with the
-final clock step (A10), for lack of memory beside the sign-offs, and was not
-signed off.
+setting was changed for C0 in this series. C3, with A10's scripts, was built
+beside the B1 sign-off; it was not signed off.
 
 Not done
 --------

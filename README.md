@@ -58,9 +58,9 @@ of all four levels.
   touches 61 nets against the plan's bound of 58; it adds, removes, moves and
   resizes no cell, and the project's B1 checks pass (runs/own_checks_1_3.txt).
 
-C0 is not closed on the mended RTL: its layout misses setup by 107 ps on the
-compare cycle at the flow's own extraction (runs/mend_01.rst), and it was not
-signed off in release 1.3. Its last sign-off, on release 1.2's RTL (trial T6),
+C0 is not closed on the mended RTL: its layout at this release's scripts
+misses setup by 169 ps on the compare cycle at the flow's own extraction
+(trial C3 of runs/mend_01.rst), and it was not signed off in release 1.3. Its last sign-off, on release 1.2's RTL (trial T6),
 is in runs/signoff_21.txt, with its link-trunk items in signoff/pending. Figures
 below are from the sign-offs named in the table's Source column, of the
 commits named above.
