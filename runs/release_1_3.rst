@@ -95,10 +95,10 @@ TT, port skew 33.8 ps of 41.7 ps) and the drop (VDD 1.25%, VSS 1.68%).
 =====================================  ================  ================  ================
 Figure                                 A0                B0                B1
 =====================================  ================  ================  ================
-Setup at SS, worst                     -6.24 ps          -4.80 ps          -35.65 ps (ECO)
-Setup at SS, link outputs              -0.67 ps          -0.78 ps          not read
-Hold, worst                            +9.70 ps (FF)     +4.70 ps (FF)     +4.71 ps (ECO)
-Data slew, worst at SS                 116.4 ps          83.6 ps           not read
+Setup at SS, worst                     -6.24 ps          -4.80 ps          -23.06 ps
+Setup at SS, link outputs              -0.67 ps          -0.78 ps          -0.78 ps
+Hold, worst                            +9.70 ps (FF)     +4.70 ps (FF)     +4.70 ps (FF)
+Data slew, worst at SS                 116.4 ps          83.6 ps           143.6 ps
 Clock nets, worst pin at SS/TT/FF      50.0/43.1/43.1    50.0/43.1/43.1    50.0/43.1/43.1
 Power at the bench workload            176.4 mW          176.4 mW          not read
 Static drop, VDD / VSS                 1.25% / 1.68%     1.25% / 1.68%     not read
@@ -107,8 +107,11 @@ Static drop, VDD / VSS                 1.25% / 1.68%     1.25% / 1.68%     not r
 The clock-net figures are the project's check (``make check-clock-slew`` and
 its B0 and B1 targets), which holds every pin of every clock net to 60 ps at
 each corner; the sign-off's clock check reads the registers' clock pins at TT
-only. B1's figures marked ECO are the B1 ECO's own report on its extracted
-routes; its sign-off had not ended when this record was written. The
+only. B1's sign-off had not ended when this record was written; its slack
+and electrical checks had failed: setup 23.1 ps short on four paths through
+the patch into ``malformed``, the same two link outputs, and eight pins of
+the patch's spare gates over 90 ps at SS (worst ``spare_031_xor2/A``,
+143.6 ps), at TT (7) and at FF (3). The
 project's own checks passed on all three levels (``own_checks_1_3.txt``), and
 CI passed on commit ea919a2 with the early sign-off of all four levels. C0 was
 not signed off on the mended RTL (Mend 01, C0).

@@ -53,10 +53,13 @@ of all four levels.
 * B0: SIGNOFF FAIL, 28 checks passing. Slack fails by 4.8 ps on the same
   compare-cycle endpoints and by 0.8 ps on the same link outputs
   (runs/signoff_23.txt).
-* B1: its sign-off had not ended at this commit. The B1 ECO's own report
-  misses setup by 35.7 ps on the patch's path into `malformed`, and the ECO
-  touches 61 nets against the plan's bound of 58; it adds, removes, moves and
-  resizes no cell, and the project's B1 checks pass (runs/own_checks_1_3.txt).
+* B1: its sign-off had not ended at this commit; slack and electrical have
+  failed already. Setup misses by 23.1 ps on four paths into `malformed`
+  through the patch (its ECO's own report read 35.7 ps), the link outputs by
+  0.8 ps, and eight patch pins read up to 143.6 ps at SS against 90 ps. The
+  ECO touches 61 nets against the plan's bound of 58; it adds, removes, moves
+  and resizes no cell, and the project's B1 checks pass
+  (runs/own_checks_1_3.txt).
 
 C0 is not closed on the mended RTL: its layout at this release's scripts
 misses setup by 169 ps on the compare cycle at the flow's own extraction
@@ -69,10 +72,10 @@ commits named above.
 
 | Item | Target (A0 / B0, B1) | Release 1.3, A0 / B0 / B1 | Release 1.2, A0 / B0 / B1 | Source | State |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | budget from the pin: 542 ps | -0.67 / -0.78 ps / B1 not read | +8.19 / +8.23 / +8.23 ps | sign-off, slack | open |
-| Setup at SS, inside | 0 ps at 833.3 ps | -6.24 / -4.80 ps (compare cycle) / B1 -35.7 ps into `malformed` (ECO report) | +26.8 / +27.0 / +27.0 ps | sign-off, slack | open |
-| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.70 / +4.70 ps / B1 +4.71 ps (ECO report) | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
-| Data slew, worst at SS | 120 / 90 / 90 ps | 116.4 / 83.6 ps / B1 not read | 96.2 / 84.4 / 84.8 ps | sign-off, electrical | met |
+| Setup at SS, link outputs | budget from the pin: 542 ps | -0.67 / -0.78 / -0.78 ps | +8.19 / +8.23 / +8.23 ps | sign-off, slack | open |
+| Setup at SS, inside | 0 ps at 833.3 ps | -6.24 / -4.80 / -23.1 ps (compare cycle; B1 into `malformed`) | +26.8 / +27.0 / +27.0 ps | sign-off, slack | open |
+| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.70 / +4.70 / +4.70 ps | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
+| Data slew, worst at SS | 120 / 90 / 90 ps | 116.4 / 83.6 / 143.6 ps (B1: eight patch pins over) | 96.2 / 84.4 / 84.8 ps | sign-off, electrical | A0, B0 met; B1 open |
 | Clock nets, worst pin at SS / TT / FF | 60 ps | 50.0 / 43.1 / 43.1 ps on each level | A0 55.2 ps at SS | own, clock-slew | met |
 | Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.25% / 1.68% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; A0 goal open, pending |
 | Power at the bench workload | reported | 176.4 mW (A0) | 175.3 mW (A0) | sign-off, power | |
