@@ -152,6 +152,19 @@ saw the same when the grid change of T8 moved the placement (-105 ps). No
 setting was changed for C0 in this series. C3, with A10's scripts, was built
 beside the B1 sign-off; it was not signed off.
 
+A trial after the sign-offs
+---------------------------
+
+A11 is A10 with the route stage's setup margin at 10 ps in place of 0, set
+by a level settings file outside the tree (``set setup_margins {place 20
+tree 15 global_route 10 route 10}``), in a build folder of its own. The flow
+reads +6.51 ps worst (a link output) and hold +9.71 ps. A partial sign-off
+(``--only slack``, 2,049 s at four cores) reads the compare cycle at
++8.74 ps, where A10 missed by 6.24 ps, hold at +9.70 ps, and the same two
+link outputs 0.76 ps short: the link paths are kept from the repairs, so the
+margin does not reach them. A11 is not the release's A0, and its other
+checks were not run.
+
 Not done
 --------
 
@@ -159,7 +172,8 @@ Not done
   worse than the flow's extraction (A10: +2.15 ps in the flow, -6.24 ps at
   sign-off on three endpoints), and two link outputs miss by under 1 ps. The
   route stage repairs to 0 ps of margin, and no post-route ECO of A0 was
-  tried.
+  tried. A route margin of 10 ps closes the compare cycle at sign-off (A11),
+  and leaves the link outputs 0.76 ps short.
 * B1's patch path into ``malformed`` (-35.7 ps) and its 61 nets against the
   plan's 58: an ordered search with more gates a step, or more patterns at
   five splits, was not tried.

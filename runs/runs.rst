@@ -72,6 +72,7 @@ M A7      Mend 01       final             0.59      not read    9.71       not r
 M A8      Mend 01       final             3.40      not read    9.71       not read  0      not read  work
 M A9      Mend 01       final             4.06      not read    9.71       not read  0      not read  work
 M A10     Mend 01       final             2.15      0.00        9.71       3204      0      42157     ea8d039
+M A11     Mend 01       final             6.51      0.00        9.71       3204      0      42159     work
 M C1      Mend 01       final             -107.34   not read    2.04       not read  0      not read  work
 M C2      Mend 01       final             -336.62   -54527.11   0.44       3150      0      43776     work
 M C3      Mend 01       final             -169.27   -43128.29   1.25       3150      0      43763     04abddd
@@ -111,8 +112,8 @@ working copy with the settings that the record names. C0 T2 stopped at the
 route repair and has no row. C0 T6 is C0's layout, rebuilt the same, byte for
 byte, from commits 4413daf and da9b80b.
 
-Rows "M" are the layouts of the mended RTL (Mend 01): A0 trials A1 to A10 and
-C0 trials C1 to C3. A10, C2 and C3 were printed by ``run_row.py`` from their
+Rows "M" are the layouts of the mended RTL (Mend 01): A0 trials A1 to A11 and
+C0 trials C1 to C3. A10, A11, C2 and C3 were printed by ``run_row.py`` from their
 build folders; the other rows are typed in from the flow's final report, and
 "work" marks runs of a working copy whose changes the record names. A10 is
 the A0 of release 1.3, from which B0 and B1 were built.

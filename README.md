@@ -90,7 +90,8 @@ commits named above.
 Open: setup on A0 and B0 (three compare-cycle endpoints, 4.8 to 6.2 ps, and
 two flow-link outputs, under 1 ps, which the flow's own extraction reads
 +2.2 ps and more: the route stage repairs to 0 ps of margin and keeps the link
-paths as built); B1's patch path into `malformed` and its net count
+paths as built; a trial with a 10 ps route margin, A11 of runs/mend_01.rst,
+closed the compare cycle at sign-off and left the link outputs 0.76 ps short); B1's patch path into `malformed` and its net count
 (runs/mend_01.rst, B0 and B1); C0's closure on the mended RTL and its
 sign-off; the release run of release 1.3 from a clean checkout (the levels
 were signed off one by one from the build folder, and one level takes about
