@@ -73,7 +73,7 @@ Start          Run                                               Took
 =============  ================================================  ===========
 13:08          A0 sign-off (``signoff_22.txt``)                   7,131 s
 13:11          B0 sign-off (``signoff_23.txt``), after its ECO    about 2 hours
-15:10          B1 sign-off                                       not ended at landing
+15:10          B1 sign-off (``signoff_24.txt``)                   about 2.5 hours
 15:11          the project's own checks on A0, B0 and B1          about 25 min
 15:15          CI (``.ci/run`` with an empty HOME, clean clone)   20 min 31 s
 =============  ================================================  ===========
@@ -82,6 +82,7 @@ Start          Run                                               Took
 
   SIGNOFF FAIL synp (not signed off): 26 passed; failed: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF FAIL synp_b0 (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL synp_b1 (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: antenna, rebuilt, levels, faults, record
 
 A0 and B0 fail slack only, on the same five endpoints: three compare-cycle
 paths from ``u_table/g_way[0].g_bank[0].u_ram_high`` into the lookup registers
@@ -100,18 +101,18 @@ Setup at SS, link outputs              -0.67 ps          -0.78 ps          -0.78
 Hold, worst                            +9.70 ps (FF)     +4.70 ps (FF)     +4.70 ps (FF)
 Data slew, worst at SS                 116.4 ps          83.6 ps           143.6 ps
 Clock nets, worst pin at SS/TT/FF      50.0/43.1/43.1    50.0/43.1/43.1    50.0/43.1/43.1
-Power at the bench workload            176.4 mW          176.4 mW          not read
-Static drop, VDD / VSS                 1.25% / 1.68%     1.25% / 1.68%     not read
+Power at the bench workload            176.4 mW          176.4 mW          176.4 mW
+Static drop, VDD / VSS                 1.25% / 1.68%     1.25% / 1.68%     1.25% / 1.68%
 =====================================  ================  ================  ================
 
 The clock-net figures are the project's check (``make check-clock-slew`` and
 its B0 and B1 targets), which holds every pin of every clock net to 60 ps at
 each corner; the sign-off's clock check reads the registers' clock pins at TT
-only. B1's sign-off had not ended when this record was written; its slack
-and electrical checks had failed: setup 23.1 ps short on four paths through
-the patch into ``malformed``, the same two link outputs, and eight pins of
-the patch's spare gates over 90 ps at SS (worst ``spare_031_xor2/A``,
-143.6 ps), at TT (7) and at FF (3). The
+only. B1 fails slack (setup 23.1 ps short on four paths through the patch
+into ``malformed``, and the same two link outputs), electrical (eight pins of
+the patch's spare gates over 90 ps at SS, worst ``spare_031_xor2/A`` at
+143.6 ps, seven at TT and three at FF) and goals (61 rerouted nets against
+the plan's 58). The
 project's own checks passed on all three levels (``own_checks_1_3.txt``), and
 CI passed on commit ea919a2 with the early sign-off of all four levels. C0 was
 not signed off on the mended RTL (Mend 01, C0).

@@ -39,8 +39,8 @@ checksum is summed over the IHL words, a cookie-filter stamp filters in its own
 slot and the next only), stitches the flow-link output registers at the end of
 the middle scan chain, and holds every clock net to 60 ps at SS, TT and FF by a
 check of the project's own. A0 was laid out again, and B0 and B1 built from it
-by their ECOs (runs/mend_01.rst). A0 and B0 were signed off once each, and
-B1's sign-off started, level by level from the build folder of commits
+by their ECOs (runs/mend_01.rst). Each was signed off once, level by level
+from the build folder of commits
 ea8d039 and ea919a2 with `--record`, not by one `make signoff` from a clean
 checkout (runs/release_1_3.rst). CI (`.ci/run` from a clean clone of
 ea919a2, empty HOME) passed in 20 minutes 31 seconds, with the early sign-off
@@ -53,13 +53,12 @@ of all four levels.
 * B0: SIGNOFF FAIL, 28 checks passing. Slack fails by 4.8 ps on the same
   compare-cycle endpoints and by 0.8 ps on the same link outputs
   (runs/signoff_23.txt).
-* B1: its sign-off had not ended at this commit; slack and electrical have
-  failed already. Setup misses by 23.1 ps on four paths into `malformed`
-  through the patch (its ECO's own report read 35.7 ps), the link outputs by
-  0.8 ps, and eight patch pins read up to 143.6 ps at SS against 90 ps. The
-  ECO touches 61 nets against the plan's bound of 58; it adds, removes, moves
-  and resizes no cell, and the project's B1 checks pass
-  (runs/own_checks_1_3.txt).
+* B1: SIGNOFF FAIL, 26 checks passing; slack, electrical and goals fail.
+  Setup misses by 23.1 ps on four paths into `malformed` through the patch,
+  the link outputs by 0.8 ps, eight patch pins read up to 143.6 ps at SS
+  against 90 ps, and the ECO reroutes 61 nets against the plan's bound of 58;
+  it adds, removes, moves and resizes no cell, and the project's B1 checks
+  pass (runs/signoff_24.txt, runs/own_checks_1_3.txt).
 
 C0 is not closed on the mended RTL: its layout at this release's scripts
 misses setup by 169 ps on the compare cycle at the flow's own extraction
@@ -83,7 +82,7 @@ commits named above.
 | Placed cells | A0 goal 105,000 | 120,738 (utilization 51.9% at the floorplan) | 116,102 | sign-off, goals; own | A0 goal open, pending |
 | SLVT share, hold buffers | 22.6%; hold buffers under 10% of cell area | 18.1%, 1.77% (A0) | met | own, slvt, hold | met |
 | B0 ECO | at most 4% of cells | 0.21% (251 cells) | 0.24% (280 cells) | ECO report | met |
-| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0; 61 nets against 58 | 0, 0, 0, 0; 58 nets | sign-off, frozen, goals | open (nets) |
+| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0; 61 nets against 58 | 0, 0, 0, 0; 58 nets | sign-off, frozen, goals | cells met; nets open |
 | Scan chains | 16 within 10% | 1,309 to 1,392 (6.3%), shifted through all 16; link registers close the middle chain | 1,324 to 1,387 (4.8%) | own, scan, shift | met |
 | Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 323.6 ps; link 155.8 ps | 298.2 ps; link 155.0 ps | own, clock | met |
 
