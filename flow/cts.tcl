@@ -201,6 +201,42 @@ proc gate_as_nor {gate} {
   return 1
 }
 
+# A port buffer costs more of the pin budget than the load that it takes off the gate ahead of it: on
+# A0's sign-off parasitics the NOR2x2 shift gate drives the pin's 12 fF in about 31 ps at SS, where
+# the gate and a BUFx6f took about 40 ps. Where the settings name no port buffer cell, the buffer
+# goes and the gate drives the pin, if the buffer's input has no other load.
+proc drop_port_buffer {port} {
+  set port_net [$port getNet]
+  set source [driver $port_net]
+  if {$source eq ""} {
+    return 0
+  }
+  set buffer [$source getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set net [[$buffer findITerm A] getNet]
+  set output [driver $net]
+  if {$output eq "" || [string match SDF* [[[$output getInst] getMaster] getName]]} {
+    return 0
+  }
+  if {[llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]] != 1} {
+    return 0
+  }
+  set gate [$output getInst]
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  $net setDoNotTouch 0
+  $port_net setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  $output disconnect
+  odb::dbNet_destroy $net
+  $output connect $port_net
+  $gate setDoNotTouch $kept
+  return 1
+}
+
 set removed 0
 foreach port [get_ports flm_tx_*] {
   set port_buffer [[driver [[$block findBTerm [get_full_name $port]] getNet]] getInst]
@@ -249,7 +285,9 @@ foreach port [get_ports flm_tx_*] {
       set master [[$inst getMaster] getName]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
       if {[string match BUF* $master]} {
-        set master $link_port_buffer_cell
+        if {$link_port_buffer_cell ne ""} {
+          set master $link_port_buffer_cell
+        }
       } elseif {[regexp {^(NOR2|NAND2|INV)x1_} $master -> kind]} {
         set master ${kind}x2_ASAP7_75t_SL
       } else {
@@ -338,6 +376,13 @@ if {$link_split_loads} {
     }
   }
   puts "CTS $direct link gates connected to their register past shared repeaters, $remapped remapped to NOR2"
+  if {$link_port_buffer_cell eq ""} {
+    set dropped 0
+    foreach port [get_ports flm_tx_*] {
+      incr dropped [drop_port_buffer [$block findBTerm [get_full_name $port]]]
+    }
+    puts "CTS $dropped link port buffers taken out, their gates driving the pins"
+  }
   set link_kept {}
   foreach name $names {
     set inst [$block findInst $name]

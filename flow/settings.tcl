@@ -1,6 +1,6 @@
 # REPAIR
 # Setup repair aims this far past the period at each stage, ps.
-set setup_margins {place 20 tree 15 global_route 10 route 0}
+set setup_margins {place 20 tree 15 global_route 10 route 10}
 set hold_repair_margin 5                 ;# hold repair aims this far past the uncertainty, ps
 set clock_slew_aim 50                    ;# clock-net transition at SS on the routes, against 60 ps
 
@@ -11,7 +11,7 @@ set link_leaf_cell BUFx12f_ASAP7_75t_SL
 set link_split_loads 1                   ;# other loads of a link register behind a buffer of their own
 set link_trunk_width 0                   ;# M6 and M7 width of the link trunk, um (0: the layers' own)
 set link_repeaters 1                     ;# repeaters along the link trunk
-set link_port_buffer_cell BUFx6f_ASAP7_75t_SL
+set link_port_buffer_cell ""             ;# none: the shift gate ahead of each link pin drives it
 set sram_lead 35                         ;# SRAM clock edge ahead of the registers' mean, ps
 set sram_buffer_cell BUFx6f_ASAP7_75t_SL ;# drives an ungated SRAM's clock pin
 set sram_source_radii {60 120 400}       ;# reach of an SRAM's tree source, nearest first, um
