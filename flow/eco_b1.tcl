@@ -130,9 +130,63 @@ proc take_spare {function tx ty} {
   return $inst
 }
 
+# Each changed point's cone of gates has a middle of its own, among the register that it drives and
+# the cells that drive the cone's inputs. With one middle for the whole patch, the gates of B1's
+# malformed flag sat 34 um from that register and from its latest input, which both lie in the
+# east, and their wires there and back cost the path 36 ps.
+proc input_place {name} {
+  global patch
+  set input [dict get $patch inputs $name]
+  if {![dict exists $input driver]} {
+    return ""
+  }
+  set driver [dict get $input driver]
+  centre [find_inst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+}
+set cone_points [dict create]
+foreach {pin net} [dict get $patch drives] {
+  set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  dict lappend cone_points $pin {}
+  if {![regexp {^r\d+$} $owner]} {
+    dict lappend cone_points $pin [centre [find_inst $owner]]
+  }
+}
+foreach gate [dict get $patch gates] {
+  if {![dict exists $gate for]} {
+    continue
+  }
+  foreach {pin source} [dict get $gate pins] {
+    if {[dict exists $patch inputs $source]} {
+      set place [input_place $source]
+      if {$place ne ""} {
+        dict lappend cone_points [dict get $gate for] $place
+      }
+    }
+  }
+}
+set cone_centres [dict create]
+dict for {pin places} $cone_points {
+  set places [lsearch -all -inline -not -exact $places {}]
+  if {[llength $places] == 0} {
+    continue
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]}]
+  dict set cone_centres $pin [list $cx $cy]
+  puts [format "ECO cone of %s centred at %.1f %.1f" $pin [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+proc cone_centre {pin} {
+  global cone_centres tx ty
+  if {$pin ne "" && [dict exists $cone_centres $pin]} {
+    return [dict get $cone_centres $pin]
+  }
+  list $tx $ty
+}
+
 set registers [dict create]
 foreach register [dict get $patch new_registers] {
-  dict set registers [dict get $register name] [take_spare SDFH $tx $ty]
+  lassign [cone_centre [dict get $register name]/D] rx ry
+  dict set registers [dict get $register name] [take_spare SDFH $rx $ry]
   puts "ECO [dict get $register name] stands for [dict get $register reference]"
 }
 
@@ -175,7 +229,7 @@ foreach gate [dict get $patch gates] {
     dict set nets $output [odb::dbNet_create $block eco_b1_$output]
   }
 }
-# Each gate aims halfway between the patch's middle and the cells that drive its inputs, so that
+# Each gate aims halfway between its cone's middle and the cells that drive its inputs, so that
 # a chain of gates follows its signal from cluster to cluster.
 proc net_place {net} {
   global tx ty
@@ -193,11 +247,12 @@ foreach gate [dict get $patch gates] {
       lappend places [net_place [dict get $nets $source]]
     }
   }
-  set ax $tx
-  set ay $ty
+  lassign [cone_centre [expr {[dict exists $gate for] ? [dict get $gate for] : ""}]] gx gy
+  set ax $gx
+  set ay $gy
   if {[llength $places] > 0} {
-    set ax [expr {($tx + [tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]) / 2}]
-    set ay [expr {($ty + [tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]) / 2}]
+    set ax [expr {($gx + [tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]) / 2}]
+    set ay [expr {($gy + [tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]) / 2}]
   }
   set inst [take_spare [dict get $gate function] $ax $ay]
   lappend used $inst
@@ -432,7 +487,8 @@ proc take_spare_of {prefix role function dx dy} {
   return $inst
 }
 
-# Round 1 moves a net's patch loads behind the free spare buffer nearest its driver. Where the net
+# Round 1 moves a net's patch loads behind the free spare buffer nearest the middle between its
+# driver and those loads. Where the net
 # stays over the limit, its driver is too weak for any branch at all: round 2 then moves all the
 # net's loads, those of B0 too, behind the free buffer or inverter pair nearest the driver, so that
 # the driver sees only that one input, if every load of B0 has 50 ps of setup slack at SS for the
@@ -455,7 +511,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign [centre [$driver getInst]] dx dy
     if {$round == 1} {
       set loads $patch_loads
-      set chain [list [take_spare BUF $dx $dy]]
+      # The buffer aims halfway between the driver and its patch loads, so that neither drives
+      # the whole way: a buffer beside the driver left B1's loads of net192753 40 um away.
+      set lx [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 0 }]] / [llength $loads]}]
+      set ly [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]] / [llength $loads]}]
+      set chain [list [take_spare BUF [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
     } else {
       set short {}
       foreach iterm $sinks {
