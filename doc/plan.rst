@@ -189,7 +189,11 @@ registers' and macros' clock pins, at SS, TT and FF. The timer applies the
 constraints' clock-path limit only to an ideal clock network, so with
 propagated clocks it holds these pins to the data limit. The route repair
 gives a clock net that reads over 50 ps at SS on the extracted routes the next
-larger driver of its kind.
+larger driver of its kind, and the pins that still read over 50 ps a buffer of
+their own: beside the net's driver, on its input, where a tree buffer drives
+that input, and otherwise in series halfway along the wire. Such a buffer
+loads the parent net, so the step runs again on the new routes, up to three
+more times, before the last rounds of timing repair.
 
 The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
 timed from the clock pin. Its output registers take a branch at the root that
@@ -453,8 +457,10 @@ equivalence of B1's netlist with B1's RTL). The router's timer gives the
 arrival and transition of each B0 net that the patch may read, and the finder
 splits the function on the latest input first, so that it enters at the
 patch's last gate. Of equal nets in a buffer tree it takes the earliest. The ECO script then takes, for each
-gate, the nearest free spare of its function to the middle of the cells that
-the patch reads and drives, rewires only the spare pins and the two register
+gate, the nearest free spare of its function to a point halfway between the
+cells that drive its inputs and the middle of its own cone (the register that
+the cone drives and the cells that drive the cone's inputs), rewires only the
+spare pins and the two register
 pins, and routes the touched nets again with every cell, fill and supply wire
 left in place. The router moves wires that are already there to make way for
 new ones, and the first trials moved five nets that the patch did not touch,
@@ -495,7 +501,8 @@ trials.
 Transitions. A patch input adds a load and up to 25 um of wire to a net of
 B0. Of equal nets the finder prefers one under 75 ps, and after routing the
 patch loads of any net that breaks the 90 ps limit move behind the free spare
-buffer nearest its driver, which the ECO then routes too. Some drivers are too
+buffer nearest the middle between its driver and those loads, which the ECO
+then routes too. Some drivers are too
 weak for any branch: the FIN bit's multiplexer reads two OAI22x1 outputs that
 drive 3.1 and 4.0 fF at 70 ps in B0, and about 15 ps/fF (11 for the
 low-threshold one) leaves 1.3 to 1.9 fF, less than a spare's input (0.6 to

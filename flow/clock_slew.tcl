@@ -140,5 +140,5 @@ proc repair_clock_slews {block aim} {
   foreach entry $rerouted {
     puts "CLOCK split: $entry"
   }
-  return $sized
+  return [expr {$sized + [llength $rerouted]}]
 }
