@@ -199,8 +199,12 @@ The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
 timed from the clock pin. Its output registers take a branch at the root that
 runs straight north on M7 to a hub buffer among them and one leaf level, with
 no clock gate (synthesis leaves these registers ungated). The registers are
-``SDFHx4`` in SLVT, and the gate and port buffer ahead of each pin are sized
-and kept. The budget then splits as follows (SS, routed):
+``SDFHx4`` in SLVT, and the shift gate ahead of each pin (``NOR2x2`` in SLVT)
+drives the pin itself and is kept from the repairs. A port buffer behind the
+gate cost more of the budget than the load that it took off the gate: on A0's
+sign-off parasitics the gate and a ``BUFx6f`` took 40 ps, the gate alone
+31 ps into the pin's 12 fF, at a transition of about 51 ps (Mend 01). The
+budget then splits as follows (SS, routed):
 
 =============================  ========
 Term                           ps

@@ -165,6 +165,95 @@ link outputs 0.76 ps short: the link paths are kept from the repairs, so the
 margin does not reach them. A11 is not the release's A0, and its other
 checks were not run.
 
+Second series: A12 to A16
+-------------------------
+
+After release 1.3's sign-offs, five more A0 layouts, one C0 layout and a
+change of the B1 ECO. Figures as in the first table (flow's final report;
+clock nets by ``check-clock-slew``).
+
+====  ==============================================================  =========  =========  ============
+Run   What changed against the run before it                          WNS (ps)   Hold (ps)  Clock nets
+====  ==============================================================  =========  =========  ============
+A12   A10 with the route stage's setup margin at 10 ps (as A11), and  +11.21     +8.62      66.6 ps
+      the link port buffers taken out: the NOR2x2 shift gate drives
+      each ``flm_tx_`` pin itself (commit 6045989)
+A13   an SRAM's clock source sought in the next radius while the      +15.83     +5.26      not read
+      best one misses its aim by over 10 ps (working copy)
+A14   as A13, each SRAM ending on the source that came nearest its    stopped    stopped    not read
+      aim over four passes (working copy)
+A15   A12 with the route stage's clock step run again after the       -14.90     +4.79      50.0 ps
+      timing rounds, up to three more times (working copy)
+A16   the same passes before the timing rounds (commit 66f4b42)       +5.33      +8.62      50.0 ps
+====  ==============================================================  =========  =========  ============
+
+Link outputs. On A11's sign-off parasitics the path to ``flm_tx_data[80]``
+spent 15.0 ps in the NOR2x2 shift gate and 25.3 ps in the BUFx6f port
+buffer, 1.6 ps inside its budget in the router's timer and 0.8 ps outside it
+at sign-off. Larger port buffers (BUFx8 to BUFx16f) and a larger leaf buffer
+were each worse in the same timer, by up to 8 ps. With the gate driving the
+pin, the same timer read +13.3 ps (the gate 30.9 ps into the pin's 12 fF,
+transition 51 ps at SS). The tree stage now takes the port buffer out where
+the settings name no port buffer cell.
+
+SRAM clock sources (A13, A14). On A10 and A12 the first table SRAM (way 0,
+bank 0, high), which launches the worst compare-cycle paths, came 64 ps after
+the registers' mean on the tree's estimate: within 60 um of its pin the
+earliest ungated tree net arrived at 247 ps where the aim was 198 ps, and
+the search stops at the first radius that holds any source. Widening the
+search while the best source misses by over 10 ps brought all 20 of C0's
+SRAMs within 14 ps of their aim (C4 below), but on A0 the re-picks
+oscillated: after three passes the SRAMs spread from 89 ps before the
+registers' mean to 21 ps after it, against an aim of 35 ps before (A13), and routing read -139 ps and hold -31 ps before repair.
+Keeping each SRAM on its nearest source over the passes (A14) left two of
+them about 90 and 100 ps late on the tree's estimate, since the other SRAMs' moves changed the loads of the
+tree nets that they share. Both were dropped; the search stands as in A10.
+
+Clock nets (A12, A15, A16). The route stage's clock step runs once, and a
+buffer that it puts beside a sibling loads the parent net: A12 left five pins
+of four upper tree nets (``clknet_3_1__f``, ``clknet_3_2_0``,
+``clknet_4_2__f``, ``clknet_4_4__f``) at 61 to 67 ps at SS, which its B0 ECO
+reported too. Running the step again until no net reads over 50 ps took three
+more passes (four nets split and three drivers sized, then two drivers, then
+one). After the timing rounds the moved arrivals left A15 14.9 ps short of
+setup; before them (A16) the rounds repair it, and A16 reads +5.33 ps on a
+``flm_rx_`` input and 50.0, 45.7 and 45.1 ps on its clock nets at SS, TT and
+FF.
+
+B1 ECO. The patch of release 1.3's B1 put the gates of the malformed flag in
+cluster 046, at the patch's one middle (73.4, 93.8 um), while the register
+and its latest input lie at x = 105 um: the late net ran 34 um west to the
+OAI21 and back through an inverter and a repair buffer (-35.7 ps). Slew
+round 1 put a net's patch loads behind the free buffer nearest its driver,
+which for ``net192753`` was 20 um on the far side of the driver from its
+loads, so the second round's inverter pair drove them over 40 um (146 ps).
+Each gate now aims at the middle of its own cone (the register that the cone
+drives and the cells that drive the cone's inputs), and round 1's buffer at
+the middle between the driver and its patch loads. On release 1.3's B0 with
+the same patch (run from a scratch B1 folder), the malformed path reads
++52.9 ps, no pin is over 90 ps and 58 nets are routed again (61 before).
+An ordered patch search at six gates a step (``--max-gates 6``) found and
+verified a 22-gate patch in 8 clusters in 1,128 s, whose malformed cone is the
+same OAI21 and inverter; it was not taken.
+
+On A16's B0 (279 cells touched, 0.23%; hold +3.62 ps at FF, setup +5.34 ps,
+clock nets 50.0 ps in the ECO's report) the ordered search again found no
+circuit within four splits, and ``make eco_b1`` took the first pass's patch:
+21 gates and the spare flop. The ECO added 15 repair cells (11 buffers, 2
+inverter pairs) in two slew rounds, leaves no pin over 90 ps, reads the
+malformed path at +28.0 ps (hold +67.2 ps) and the new flag register at
++197.8 ps, and routes 63 nets again. That is the plan's bound for this patch
+(21 gates + 15 repair cells + 14 nets of B0 + 12 clusters + 1), against 58
+for release 1.2's patch, and B1's configuration now holds the count to 63.
+
+C4. C0 with A13's SRAM search (working copy): every SRAM within 14 ps of its
+aim, and the flow reads -133.6 ps (C3: -169.3 ps). The worst path now starts
+at ``u_table/op14``, the one-bit select of the lookup key (operation key or
+slot key), whose clock comes 86 ps after the registers' mean behind a clock
+gate and a 64 ps tree stage, and which fans out through a key multiplexer
+and the compare into the lookup registers: about 900 ps of logic and buffers
+from its clock pin for an 800 ps cycle. No C0 change was made for it.
+
 Not done
 --------
 
