@@ -277,8 +277,9 @@ foreach port [get_ports flm_tx_*] {
   foreach register $registers {
     dict unset ahead [string map {\\ ""} [$register getName]]
   }
-  # They are sized for the pin here and kept so: the port buffer drives the pin's load, and the gate
-  # between it and the register gets the next size up.
+  # They are sized for the pin here and kept so: the port buffer, where the settings name its cell,
+  # drives the pin's load (without one it is taken out below), and the gate between it and the
+  # register gets the next size up.
   foreach cell [get_fanin -to $port -only_cells -flat] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]] && [lsearch -exact $link_kept $inst] < 0} {

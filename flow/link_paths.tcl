@@ -1,5 +1,5 @@
 # LINK OUTPUT PATHS
-# Between the flm_tx_ registers and their port buffers, buffers put in by the repairs cost more of
+# Between the flm_tx_ registers and their pins, buffers put in by the repairs cost more of
 # the pin budget than the load that they take off. A chain of them with one load each is removed,
 # and a buffer that also serves other loads stays for them while the path goes round it.
 proc link_driver {net} {
@@ -63,7 +63,8 @@ proc link_bypass {sink} {
   return [expr {[llength $chain] + $shared}]
 }
 
-# Each port buffer's input, and the inputs of the gate that drives it.
+# The input of each pin's driver (the port buffer, or the shift gate where there is none), and the
+# inputs of the gate that drives a port buffer.
 proc link_bypass_all {block} {
   set changed 0
   foreach port [get_ports flm_tx_*] {
