@@ -199,30 +199,32 @@ The flow link leaves 833.3 - 542 - 25 = 266 ps inside the block for its outputs,
 timed from the clock pin. Its output registers take a branch at the root that
 runs straight north on M7 to a hub buffer among them and one leaf level, with
 no clock gate (synthesis leaves these registers ungated). The registers are
-``SDFHx4`` in SLVT, and the shift gate ahead of each pin (``NOR2x2`` in SLVT)
-drives the pin itself and is kept from the repairs. A port buffer behind the
-gate cost more of the budget than the load that it took off the gate: on A0's
-sign-off parasitics the gate and a ``BUFx6f`` took 40 ps, the gate alone
-31 ps into the pin's 12 fF, at a transition of about 51 ps (Mend 01). The
-budget then splits as follows (SS, routed):
+``SDFHx4`` in SLVT, and the shift gate (``NOR2x1p5``) and port buffer
+(``BUFx6f``) ahead of each pin are sized and kept. The sign-off wants a buffer
+at every port, and without one the gate would drive the pin's 12 fF about
+9 ps faster (Mend 01). Each register's output carries only the gate and one
+buffer, behind which its enable feedback and the next register's scan input
+lie. The budget then splits as follows (SS, routed; the worst output, ``flm_tx_data[16]``,
+of release 1.3's B0, whose link paths are A0's, in the router's timer on the
+sign-off's parasitics, with the 5% derates):
 
 =============================  ========
 Term                           ps
 =============================  ========
-Pin, root and repeater         81
-Hub and leaf                   81
-Clock to output                46
-Gate, port buffer and wire     34
-OCV (5% of the branch)         8
-Total                          about 250
+Pin, root and repeater         82
+Hub and leaf                   85
+Clock to output                50
+Gate and wire to the pin       33
+Total                          250, 16 inside the budget
 =============================  ========
 
-The branch is thus about 155 ps (the plan's figure is now 150 ps, which the
-project's clock check holds with its 10% allowance), above the 140 ps that we
-first planned, and
-the outputs still fit their budget because the registers are faster and no
-clock gate sits in the branch. These registers are clocked apart for pin
-timing and are fed by a staging register on the main tree.
+The branch is thus about 167 ps on this reading (the project's clock check
+reads the latest link register at 154 ps without derates, against the plan's
+150 ps and its 10% allowance), above the 140 ps that we first planned, and
+the outputs still fit their budget because the registers are fast, the gate
+drives the pin and no clock gate sits in the branch. These registers are
+clocked apart for pin timing and are fed by a staging register on the main
+tree.
 
 The gate ahead of each ``flm_tx_`` pin holds the output low while ``scan_en``
 is high, and it costs about 15 ps of the budget. Holding ``flm_tx_valid`` low

@@ -177,7 +177,7 @@ proc gate_as_nor {gate} {
   }
   set kept [$gate isDoNotTouch]
   $gate setDoNotTouch 0
-  $gate swapMaster [[ord::get_db] findMaster NOR2x2_ASAP7_75t_SL]
+  $gate swapMaster [[ord::get_db] findMaster $::link_gate_nor_cell]
   # The scan enable's tree is kept from the repairs, so its net is released for the change alone.
   foreach pair [list $data $enable] {
     lassign $pair iterm net
@@ -198,42 +198,6 @@ proc gate_as_nor {gate} {
     odb::dbInst_destroy $inverter
     odb::dbNet_destroy $output
   }
-  return 1
-}
-
-# A port buffer costs more of the pin budget than the load that it takes off the gate ahead of it: on
-# A0's sign-off parasitics the NOR2x2 shift gate drives the pin's 12 fF in about 31 ps at SS, where
-# the gate and a BUFx6f took about 40 ps. Where the settings name no port buffer cell, the buffer
-# goes and the gate drives the pin, if the buffer's input has no other load.
-proc drop_port_buffer {port} {
-  set port_net [$port getNet]
-  set source [driver $port_net]
-  if {$source eq ""} {
-    return 0
-  }
-  set buffer [$source getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    return 0
-  }
-  set net [[$buffer findITerm A] getNet]
-  set output [driver $net]
-  if {$output eq "" || [string match SDF* [[[$output getInst] getMaster] getName]]} {
-    return 0
-  }
-  if {[llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]] != 1} {
-    return 0
-  }
-  set gate [$output getInst]
-  set kept [$gate isDoNotTouch]
-  $gate setDoNotTouch 0
-  $buffer setDoNotTouch 0
-  $net setDoNotTouch 0
-  $port_net setDoNotTouch 0
-  odb::dbInst_destroy $buffer
-  $output disconnect
-  odb::dbNet_destroy $net
-  $output connect $port_net
-  $gate setDoNotTouch $kept
   return 1
 }
 
@@ -277,19 +241,19 @@ foreach port [get_ports flm_tx_*] {
   foreach register $registers {
     dict unset ahead [string map {\\ ""} [$register getName]]
   }
-  # They are sized for the pin here and kept so: the port buffer, where the settings name its cell,
-  # drives the pin's load (without one it is taken out below), and the gate between it and the
-  # register gets the next size up.
+  # They are sized for the pin here and kept so: the port buffer drives the pin's load, a NOR2 shift
+  # gate takes the settings' cell, and another gate between the buffer and the register gets the
+  # next size up.
   foreach cell [get_fanin -to $port -only_cells -flat] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]] && [lsearch -exact $link_kept $inst] < 0} {
       set master [[$inst getMaster] getName]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($top * $dbu)}]
       if {[string match BUF* $master]} {
-        if {$link_port_buffer_cell ne ""} {
-          set master $link_port_buffer_cell
-        }
-      } elseif {[regexp {^(NOR2|NAND2|INV)x1_} $master -> kind]} {
+        set master $link_port_buffer_cell
+      } elseif {[string match NOR2x* $master]} {
+        set master $link_gate_nor_cell
+      } elseif {[regexp {^(NAND2|INV)x1_} $master -> kind]} {
         set master ${kind}x2_ASAP7_75t_SL
       } else {
         regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_SL master
@@ -314,7 +278,8 @@ foreach port [get_ports flm_tx_*] {
 }
 
 # The nets from a link register to its pin may carry other loads beside the cells of that path:
-# the register's own enable multiplexer and the scan chain. Repairs for those loads then put
+# the register's own enable multiplexer and the scan chain, whose next register is often another
+# link register (its scan input counts as such a load too). Repairs for those loads then put
 # repeaters into the pin's path, and a net that is kept can't take hold buffers for them. Where the
 # setting asks for it, those loads move behind a buffer of their own and the path's nets are kept
 # as they stand.
@@ -332,7 +297,8 @@ if {$link_split_loads} {
   foreach net $path_nets {
     set others {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $link_kept [$iterm getInst]] < 0} {
+      if {[$iterm isInputSignal] && ([lsearch -exact $link_kept [$iterm getInst]] < 0 ||
+                                     [[$iterm getMTerm] getName] eq "SI")} {
         lappend others $iterm
       }
     }
@@ -377,13 +343,6 @@ if {$link_split_loads} {
     }
   }
   puts "CTS $direct link gates connected to their register past shared repeaters, $remapped remapped to NOR2"
-  if {$link_port_buffer_cell eq ""} {
-    set dropped 0
-    foreach port [get_ports flm_tx_*] {
-      incr dropped [drop_port_buffer [$block findBTerm [get_full_name $port]]]
-    }
-    puts "CTS $dropped link port buffers taken out, their gates driving the pins"
-  }
   set link_kept {}
   foreach name $names {
     set inst [$block findInst $name]

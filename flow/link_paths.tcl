@@ -63,8 +63,7 @@ proc link_bypass {sink} {
   return [expr {[llength $chain] + $shared}]
 }
 
-# The input of each pin's driver (the port buffer, or the shift gate where there is none), and the
-# inputs of the gate that drives a port buffer.
+# Each port buffer's input, and the inputs of the gate that drives it.
 proc link_bypass_all {block} {
   set changed 0
   foreach port [get_ports flm_tx_*] {

@@ -11,7 +11,8 @@ set link_leaf_cell BUFx12f_ASAP7_75t_SL
 set link_split_loads 1                   ;# other loads of a link register behind a buffer of their own
 set link_trunk_width 0                   ;# M6 and M7 width of the link trunk, um (0: the layers' own)
 set link_repeaters 1                     ;# repeaters along the link trunk
-set link_port_buffer_cell ""             ;# none: the shift gate ahead of each link pin drives it
+set link_port_buffer_cell BUFx6f_ASAP7_75t_SL
+set link_gate_nor_cell NOR2x1p5_ASAP7_75t_SL ;# the shift gate ahead of a link port buffer
 set sram_lead 35                         ;# SRAM clock edge ahead of the registers' mean, ps
 set sram_buffer_cell BUFx6f_ASAP7_75t_SL ;# drives an ungated SRAM's clock pin
 set sram_source_radii {60 120 400}       ;# reach of an SRAM's tree source, nearest first, um
