@@ -185,6 +185,11 @@ A14   as A13, each SRAM ending on the source that came nearest its    stopped   
 A15   A12 with the route stage's clock step run again after the       -14.90     +4.79      50.0 ps
       timing rounds, up to three more times (working copy)
 A16   the same passes before the timing rounds (commit 66f4b42)       +5.33      +8.62      50.0 ps
+A17   A16 with port buffers again and the link branch without a hub:  +14.26     +5.42      87.7 ps
+      five BUFx24 leaves of 26 registers on the trunk (working copy)
+A18   A16 with port buffers again, a NOR2x1p5 shift gate, and the     +11.62     +9.92      49.9 ps
+      next register's scan input behind the split buffer (commit
+      101b4d5)
 ====  ==============================================================  =========  =========  ============
 
 Link outputs. On A11's sign-off parasitics the path to ``flm_tx_data[80]``
@@ -193,8 +198,26 @@ buffer, 1.6 ps inside its budget in the router's timer and 0.8 ps outside it
 at sign-off. Larger port buffers (BUFx8 to BUFx16f) and a larger leaf buffer
 were each worse in the same timer, by up to 8 ps. With the gate driving the
 pin, the same timer read +13.3 ps (the gate 30.9 ps into the pin's 12 fF,
-transition 51 ps at SS). The tree stage now takes the port buffer out where
-the settings name no port buffer cell.
+transition 51 ps at SS), and A12 and A16 were built so. The sign-off's
+electrical check then failed on A16 (``port_buffers``: 130 ports meet logic
+with no buffer or pad between), since it wants a buffer at every port that
+switches; its slack check passed (+3.7 ps at SS, hold +8.5 ps at FF), as did
+every other check that ran before the run was stopped at 3,982 s for A18. B0
+from A16 read the same setup (+3.7 ps) and hold +3.5 ps at FF before it was
+stopped too.
+
+So the port buffer stays, and the path ahead of it is made faster. In the
+same timer, on A11's sign-off parasitics, a smaller port buffer was worse
+(by 6.4 ps for BUFx5, 3.6 ps for BUFx4f), a NOR2x1p5 gate in place of the NOR2x2 gained
+0.6 ps, and taking the next register's scan input off the register's output
+gained 1.3 ps: the link registers chain to one another, so that input is a
+kept cell and stayed on the pin path when the tree stage split the other
+loads off. A18 moves the scan input behind the split buffer and uses the
+NOR2x1p5. On the flow's extraction its link outputs read +14.4 ps, where A10
+read +8.9 ps (0.8 ps short at sign-off). A branch without a hub, as C0's, read
++17.2 ps (A17) but left its five BUFx24 leaf inputs at 87.7 ps at SS on the
+repeater's net, which the clock-net check fails and the clock step does not
+touch (the branch is built by hand).
 
 SRAM clock sources (A13, A14). On A10 and A12 the first table SRAM (way 0,
 bank 0, high), which launches the worst compare-cycle paths, came 64 ps after
@@ -246,6 +269,24 @@ malformed path at +28.0 ps (hold +67.2 ps) and the new flag register at
 (21 gates + 15 repair cells + 14 nets of B0 + 12 clusters + 1), against 58
 for release 1.2's patch, and B1's configuration now holds the count to 63.
 
+On A18's B0 (274 cells touched, 0.23%; hold +5.74 ps at FF, setup +11.63 ps,
+clock nets 49.9 ps in the ECO's report) the ordered search failed the same
+way, and the first pass's patch came out at 18 gates and the spare flop. The
+ECO reads the malformed path at +56.9 ps (hold +111.8 ps) and the new flag
+register at +189.2 ps (hold +48.6 ps), adds 18 repair cells in 15 clusters
+and routes 66 nets again, the plan's bound for this patch (18 + 18 + 14 + 15
++ 1) but 3 over the 63 that B1's configuration holds. Two nets stay over the
+90 ps limit: ``u_front/u_extract/coarse_q[136]`` (``SDFHx1`` in RVT) at
+120.5 ps and ``coarse_q[104]`` at 91.7 ps at SS. Round 1 put their patch loads
+behind a buffer 8 um away, and the register still read over the limit with
+its two loads of B0 and that buffer; round 2 then moved all three loads
+behind the nearest free inverter pair, which lay 23 um from the register
+(the nearer clusters' buffers were in use), so the weak output now drives 23
+um of wire alone. Round 2 should take an isolator only where it shortens the
+driver's wire, and otherwise keep the register's loads and find the patch
+another net; that was not built. This B1 was checked by the project's own
+checks but not signed off.
+
 C4. C0 with A13's SRAM search (working copy): every SRAM within 14 ps of its
 aim, and the flow reads -133.6 ps (C3: -169.3 ps). The worst path now starts
 at ``u_table/op14``, the one-bit select of the lookup key (operation key or
@@ -257,13 +298,11 @@ from its clock pin for an 800 ps cycle. No C0 change was made for it.
 Not done
 --------
 
-* A0's setup at sign-off: the sign-off reads the compare cycle about 8 ps
-  worse than the flow's extraction (A10: +2.15 ps in the flow, -6.24 ps at
-  sign-off on three endpoints), and two link outputs miss by under 1 ps. The
-  route stage repairs to 0 ps of margin, and no post-route ECO of A0 was
-  tried. A route margin of 10 ps closes the compare cycle at sign-off (A11),
-  and leaves the link outputs 0.76 ps short.
-* B1's patch path into ``malformed`` (-35.7 ps) and its 61 nets against the
-  plan's 58: an ordered search with more gates a step, or more patterns at
-  five splits, was not tried.
-* C0's closure on the mended RTL.
+* B1 on A18's B0: two nets over the 90 ps limit after the slew rounds and 66
+  rerouted nets against the configured 63 (B0 and B1 above); B1 was not
+  signed off on A18.
+* C0's closure on the mended RTL: the lookup key select ``op14`` (C4), and
+  C0 was not built at the final scripts.
+* A post-route ECO stage of A0 on the sign-off's parasitics was not built;
+  the route stage's 10 ps margin stands in for the sign-off's reading of the
+  compare cycle, about 8 ps worse than the flow's.

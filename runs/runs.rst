@@ -81,6 +81,8 @@ M A13     Mend 01       final             15.83     not read    5.26       not r
 M A14     Mend 01       global route      stopped   stopped     stopped    not read  n/a    not read  work
 M A15     Mend 01       final             -14.90    not read    4.79       not read  0      not read  work
 M A16     Mend 01       final             5.33      0.00        8.62       2976      0      42210     66f4b42
+M A17     Mend 01       final             14.26     not read    5.42       not read  0      not read  work
+M A18     Mend 01       final             11.62     0.00        9.92       2358      0      42013     101b4d5
 M C4      Mend 01       final             -133.62   -29106.00   2.16       3449      0      44053     work
 ========  ============  ================  ========  ==========  =========  ========  =====  ========  =======
 
@@ -118,10 +120,10 @@ working copy with the settings that the record names. C0 T2 stopped at the
 route repair and has no row. C0 T6 is C0's layout, rebuilt the same, byte for
 byte, from commits 4413daf and da9b80b.
 
-Rows "M" are the layouts of the mended RTL (Mend 01): A0 trials A1 to A16 and
-C0 trials C1 to C4. A10, A11, A12, A16, C2, C3 and C4 were printed by
+Rows "M" are the layouts of the mended RTL (Mend 01): A0 trials A1 to A18 and
+C0 trials C1 to C4. A10, A11, A12, A16, A18, C2, C3 and C4 were printed by
 ``run_row.py`` from their build folders; the other rows are typed in from the
 flow's final report (A14 was stopped at global route), and "work" marks runs
 of a working copy whose changes the record names. A10 was the A0 of release
-1.3's first sign-offs; A16 is its A0 now, from which B0 and B1 were built
+1.3's first sign-offs; A18 is its A0 now, from which B0 and B1 were built
 again.
