@@ -204,27 +204,28 @@ no clock gate (synthesis leaves these registers ungated). The registers are
 at every port, and without one the gate would drive the pin's 12 fF about
 9 ps faster (Mend 01). Each register's output carries only the gate and one
 buffer, behind which its enable feedback and the next register's scan input
-lie. The budget then splits as follows (SS, routed; the worst output, ``flm_tx_data[16]``,
-of release 1.3's B0, whose link paths are A0's, in the router's timer on the
-sign-off's parasitics, with the 5% derates):
+lie. The budget then splits as follows (SS, routed; the worst output,
+``flm_tx_data[0]``, of release 1.3's A0 in the router's timer on the
+sign-off's parasitics, with the 5% derates; the sign-off itself reads it 5 ps
+inside the budget):
 
 =============================  ========
 Term                           ps
 =============================  ========
 Pin, root and repeater         82
-Hub and leaf                   85
-Clock to output                50
-Gate and wire to the pin       33
-Total                          250, 16 inside the budget
+Hub and leaf                   89
+Clock to output                48
+Gate, port buffer and wire     40
+Total                          258, 8 inside the budget
 =============================  ========
 
-The branch is thus about 167 ps on this reading (the project's clock check
-reads the latest link register at 154 ps without derates, against the plan's
+The branch is thus about 170 ps on this reading (the project's clock check
+reads the latest link register at 156 ps without derates, against the plan's
 150 ps and its 10% allowance), above the 140 ps that we first planned, and
-the outputs still fit their budget because the registers are fast, the gate
-drives the pin and no clock gate sits in the branch. These registers are
-clocked apart for pin timing and are fed by a staging register on the main
-tree.
+the outputs still fit their budget because the registers are fast, their
+outputs carry two loads, and no clock gate sits in the branch. These
+registers are clocked apart for pin timing and are fed by a staging register
+on the main tree.
 
 The gate ahead of each ``flm_tx_`` pin holds the output low while ``scan_en``
 is high, and it costs about 15 ps of the budget. Holding ``flm_tx_valid`` low

@@ -116,3 +116,56 @@ the plan's 58). The
 project's own checks passed on all three levels (``own_checks_1_3.txt``), and
 CI passed on commit ea919a2 with the early sign-off of all four levels. C0 was
 not signed off on the mended RTL (Mend 01, C0).
+
+Second sign-offs: layout A18
+----------------------------
+
+Mend 01's second series (A12 to A18) gave A0 a 10 ps setup margin at the
+route stage, repeated the clock-net step on the new routes, and made the path
+from each flow-link register to its port buffer faster (a NOR2x1p5 shift gate,
+and the next register's scan input behind the split buffer). A0 is layout A18
+(commit 101b4d5); B0 and B1 were built from it by their ECOs at the same
+commit. A0 and B0 were signed off with ``--record`` from that build folder,
+side by side, A0 at seven cores and B0 at five:
+
+=============  ================================================  ===========
+Start          Run                                               Took
+=============  ================================================  ===========
+22:08          A0 sign-off (``signoff_25.txt``)                   8,445 s
+22:15          B0 sign-off (``signoff_26.txt``), after its ECO    9,424 s
+22:16          the project's own checks on A0, B0 and B1          about 30 min
+00:29          CI (``.ci/run`` with an empty HOME, clean clone)   21 min 10 s
+=============  ================================================  ===========
+
+::
+
+  SIGNOFF OPEN synp (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS synp_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+B0 is signed off. A0's only open items are release 1.1's two pending goals
+(118,997 placed cells against 105,000; 1.662% drop on VSS against 1.49%),
+whose causes signoff/pending gives; the run exited with status 1 on that
+verdict. Every check passes on both otherwise, among them slack, whose worst
+setup is a flow-link output on both levels, and the electrical limits with a
+buffer at every port.
+
+=====================================  ================  ================  ================
+Figure                                 A0                B0                B1 (not signed off)
+=====================================  ================  ================  ================
+Setup at SS, worst                     +5.12 ps          +5.08 ps          +11.63 ps (ECO)
+Setup, compare cycle (a)               +18.3 ps          +18.8 ps          --
+Hold, worst                            +9.82 ps (FF)     +5.66 ps (FF)     +5.74 ps (ECO)
+Data slew, worst at SS                 102.0 ps          87.2 ps           120.5 ps (ECO)
+Clock nets, worst pin at SS/TT/FF      49.9/42.4/42.2    49.9/42.8/42.2    49.9/42.8/42.2
+Power at the bench workload            175.5 mW          175.5 mW          --
+Static drop, VDD / VSS                 1.19% / 1.66%     --                --
+=====================================  ================  ================  ================
+
+(a) The router's timer on the sign-off's SS parasitics, with the sign-off's
+constraints; the sign-off's own report lists only each group's worst paths.
+B1's figures are its ECO's report on its own extraction; B1 was not signed
+off, since its ECO leaves two nets over 90 ps and routes 66 nets against the
+63 of its configuration (Mend 01, B0 and B1). The clock-net figures are the
+project's check (``own_checks_a18.txt``). CI passed on commit ecce6be, whose
+flow is that of 101b4d5, with the early sign-off of all four levels. C0 was not
+signed off on the mended RTL.

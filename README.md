@@ -18,8 +18,8 @@ figures and a `REVISION` register, in A0's footprint pin for pin.
 
 ![Layout of synp after routing and fill](doc/layout.png)
 
-The picture is of the A0 layout of release 1.3 (layout A10 of
-runs/mend_01.rst, commit ea8d039): the sixteen table macros in two rows across
+The picture is of the A0 layout of release 1.3 (layout A18 of
+runs/mend_01.rst, commit 101b4d5): the sixteen table macros in two rows across
 the north, the four delay-line macros along the south edge, header input on
 the west, header output on the east, the flow link on the north edge and the
 register port and scan pins on the south edge. The 162 spare-cell clusters are
@@ -27,10 +27,11 @@ too small to show.
 
 ## State
 
-**Release 1.2 is the last signed-off release; release 1.3 is not signed
-off.** Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4e6c45c, gave A0 SIGNOFF OPEN (only release 1.1's
-two goals open in signoff/pending), B0 and B1 SIGNOFF PASS
+**B0 of release 1.3 is signed off (SIGNOFF PASS), and A0 is SIGNOFF OPEN
+with only its two pending goals open; B1 and C0 of release 1.3 are not
+signed off.** Release 1.2 is the last release signed off on every level it
+had: its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 4e6c45c, gave A0 SIGNOFF OPEN and B0 and B1 SIGNOFF PASS
 (runs/release_1_2.rst).
 
 Release 1.3 mends three defects seen at the ports in the RTL of every level (a
@@ -38,32 +39,40 @@ waiting INSERT now reserves its transmit beats, a built header's IPv4
 checksum is summed over the IHL words, a cookie-filter stamp filters in its own
 slot and the next only), stitches the flow-link output registers at the end of
 the middle scan chain, and holds every clock net to 60 ps at SS, TT and FF by a
-check of the project's own. A0 was laid out again, and B0 and B1 built from it
-by their ECOs (runs/mend_01.rst). Each was signed off once, level by level
-from the build folder of commits
-ea8d039 and ea919a2 with `--record`, not by one `make signoff` from a clean
-checkout (runs/release_1_3.rst). CI (`.ci/run` from a clean clone of
-ea919a2, empty HOME) passed in 20 minutes 31 seconds, with the early sign-off
-of all four levels.
+check of the project's own. A0 was laid out again (layout A18 of
+runs/mend_01.rst: a 10 ps setup margin at the route stage, the clock-net step
+repeated on the new routes, and a faster path from each flow-link register to
+its port buffer), and B0 and B1 built from it by their ECOs. A0 and B0 were
+signed off with `--record`, level by level from the build folder of commit
+101b4d5, not by one `make signoff` from a clean checkout
+(runs/release_1_3.rst); the project's own checks pass on A0, B0 and B1
+(runs/own_checks_a18.txt).
 
-* A0: SIGNOFF FAIL, 26 checks passing. Slack fails by 6.2 ps on three
-  compare-cycle endpoints (SRAM read to the lookup registers) and by 0.7 ps on
-  two flow-link outputs at SS; goals fail on the same setup figure and on
-  release 1.1's two pending goals (runs/signoff_22.txt).
-* B0: SIGNOFF FAIL, 28 checks passing. Slack fails by 4.8 ps on the same
-  compare-cycle endpoints and by 0.8 ps on the same link outputs
-  (runs/signoff_23.txt).
-* B1: SIGNOFF FAIL, 26 checks passing; slack, electrical and goals fail.
-  Setup misses by 23.1 ps on four paths into `malformed` through the patch,
-  the link outputs by 0.8 ps, eight patch pins read up to 143.6 ps at SS
-  against 90 ps, and the ECO reroutes 61 nets against the plan's bound of 58;
-  it adds, removes, moves and resizes no cell, and the project's B1 checks
-  pass (runs/signoff_24.txt, runs/own_checks_1_3.txt).
+* A0: SIGNOFF OPEN, 27 checks passing; goals open on release 1.1's two
+  pending goals (118,997 placed cells against 105,000; 1.66% drop on VSS
+  against 1.49%). Setup +5.1 ps at SS (a flow-link output), hold +9.8 ps at
+  FF, worst data slew 102.0 ps (runs/signoff_25.txt). The run exited with
+  status 1 on that verdict.
+* B0: SIGNOFF PASS, 29 checks passing. Setup +5.1 ps at SS, hold +5.7 ps at
+  FF against its 10 ps uncertainty, worst data slew 87.2 ps against 90 ps
+  (runs/signoff_26.txt).
+* B1: built from that B0 by its metal-only ECO and checked by the project's
+  own checks (all pass: spares, frozen macros and supply, equivalence with B0
+  outside the two registers that it changes, mask layers), but not signed
+  off: its ECO leaves two nets over 90 ps and routes 66 nets against the 63
+  that its configuration holds (Open below).
 
-C0 is not closed on the mended RTL: its layout at this release's scripts
-misses setup by 169 ps on the compare cycle at the flow's own extraction
-(trial C3 of runs/mend_01.rst), and it was not signed off in release 1.3. Its last sign-off, on release 1.2's RTL (trial T6),
-is in runs/signoff_21.txt, with its link-trunk items in signoff/pending. Figures
+CI (`.ci/run` with an empty HOME, from a clean clone of commit ecce6be, whose
+flow is that of 101b4d5) passed in 21 minutes 10 seconds, with the early
+sign-off of all four levels.
+
+C0 is not closed on the mended RTL: its last layout (trial C4 of
+runs/mend_01.rst) misses setup by 134 ps at the flow's own extraction, on a
+path from the lookup key select `u_table/op14`, whose clock comes 86 ps after
+the registers' mean, through the key multiplexer and compare into the lookup
+registers; C0 was not built at the final scripts and not signed off in
+release 1.3. Its last sign-off, on release 1.2's RTL (trial T6), is in
+runs/signoff_21.txt, with its link-trunk items in signoff/pending. Figures
 below are from the sign-offs named in the table's Source column, of the
 commits named above.
 
@@ -71,38 +80,38 @@ commits named above.
 
 | Item | Target (A0 / B0, B1) | Release 1.3, A0 / B0 / B1 | Release 1.2, A0 / B0 / B1 | Source | State |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | budget from the pin: 542 ps | -0.67 / -0.78 / -0.78 ps | +8.19 / +8.23 / +8.23 ps | sign-off, slack | open |
-| Setup at SS, inside | 0 ps at 833.3 ps | -6.24 / -4.80 / -23.1 ps (compare cycle; B1 into `malformed`) | +26.8 / +27.0 / +27.0 ps | sign-off, slack | open |
-| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.70 / +4.70 / +4.70 ps | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
-| Data slew, worst at SS | 120 / 90 / 90 ps | 116.4 / 83.6 / 143.6 ps (B1: eight patch pins over) | 96.2 / 84.4 / 84.8 ps | sign-off, electrical | A0, B0 met; B1 open |
-| Clock nets, worst pin at SS / TT / FF | 60 ps | 50.0 / 43.1 / 43.1 ps on each level | A0 55.2 ps at SS | own, clock-slew | met |
-| Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.25% / 1.68% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; A0 goal open, pending |
-| Power at the bench workload | reported | 176.4 mW (A0) | 175.3 mW (A0) | sign-off, power | |
-| Spare cells | 1% to 2%, a cluster within 30 um of every register | 1,826 cells (1.51%), 23.0 um | 1,782 cells (1.53%), 23.0 um | own, spares | met |
-| Placed cells | A0 goal 105,000 | 120,738 (utilization 51.9% at the floorplan) | 116,102 | sign-off, goals; own | A0 goal open, pending |
-| SLVT share, hold buffers | 22.6%; hold buffers under 10% of cell area | 18.1%, 1.77% (A0) | met | own, slvt, hold | met |
-| B0 ECO | at most 4% of cells | 0.21% (251 cells) | 0.24% (280 cells) | ECO report | met |
-| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0; 61 nets against 58 | 0, 0, 0, 0; 58 nets | sign-off, frozen, goals | cells met; nets open |
+| Setup at SS, link outputs | budget from the pin: 542 ps | +5.1 / +5.1 ps / B1 not signed off | +8.19 / +8.23 / +8.23 ps | sign-off, slack | A0, B0 met |
+| Setup at SS, inside | 0 ps at 833.3 ps | A0, B0 above +5.1 ps (the sign-off's worst is a link output); compare cycle +18.3 / +18.8 ps in the router's timer on the sign-off's parasitics; B1's patch paths +56.9 ps (ECO report) | +26.8 / +27.0 / +27.0 ps | sign-off, slack; ECO report | A0, B0 met |
+| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.8 / +5.7 ps at FF; B1 +5.74 ps (ECO report) | +8.99 / +5.28 / +5.28 ps | sign-off, slack | A0, B0 met |
+| Data slew, worst at SS | 120 / 90 / 90 ps | 102.0 / 87.2 ps; B1 120.5 ps on two nets (ECO report) | 96.2 / 84.4 / 84.8 ps | sign-off, electrical; ECO report | A0, B0 met; B1 open |
+| Clock nets, worst pin at SS / TT / FF | 60 ps | A0 49.9 / 42.4 / 42.2 ps; B0 and B1 49.9 / 42.8 / 42.2 ps | A0 55.2 ps at SS | own, clock-slew | met |
+| Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.19% / 1.66% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; A0 goal open, pending |
+| Power at the bench workload | reported | 175.5 mW (A0) | 175.3 mW (A0) | sign-off, power | |
+| Spare cells | 1% to 2%, a cluster within 30 um of every register | 1,826 cells (1.53%), 22.0 um | 1,782 cells (1.53%), 23.0 um | own, spares | met |
+| Placed cells | A0 goal 105,000 | 118,997 (utilization 51.9% at the floorplan) | 116,102 | sign-off, goals; own | A0 goal open, pending |
+| SLVT share, hold buffers | 22.6%; hold buffers under 10% of cell area | 19.4%, 1.18% (A0) | met | own, slvt, hold | met |
+| B0 ECO | at most 4% of cells | 0.23% (274 cells) | 0.24% (280 cells) | ECO report | met |
+| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0 (ECO report, frozen check); 66 nets against 63 | 0, 0, 0, 0; 58 nets | ECO report; own, frozen | cells met; nets open |
 | Scan chains | 16 within 10% | 1,309 to 1,392 (6.3%), shifted through all 16; link registers close the middle chain | 1,324 to 1,387 (4.8%) | own, scan, shift | met |
-| Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 323.6 ps; link 155.8 ps | 298.2 ps; link 155.0 ps | own, clock | met |
+| Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 293.7 ps; link 155.6 ps | 298.2 ps; link 155.0 ps | own, clock | met |
 
-Open: setup on A0 and B0 (three compare-cycle endpoints, 4.8 to 6.2 ps, and
-two flow-link outputs, under 1 ps, which the flow's own extraction reads
-+2.2 ps and more: the route stage repairs to 0 ps of margin and keeps the link
-paths as built; a trial with a 10 ps route margin, A11 of runs/mend_01.rst,
-closed the compare cycle at sign-off and left the link outputs 0.76 ps short); B1's patch path into `malformed` and its net count
-(runs/mend_01.rst, B0 and B1); C0's closure on the mended RTL and its
-sign-off; the release run of release 1.3 from a clean checkout (the levels
-were signed off one by one from the build folder, and one level takes about
-two hours); the two A0 goals (their causes in signoff/pending,
-runs/drop_01.rst and runs/drop_02.rst, whose rail-end straps lower C0's drop on
-a held placement but are not in any level yet). C0's timing models were not
-compared with its own timing (make report-views), and no level's views were
-built for release 1.3. The spare flops are not balanced by the tree step. B1
-costs 13 metal masks: its routes could not be kept to M2 to M4, where the
-router finds no access to 539 port pins. The B1 ECO's scratch route does not
-carry the clock nets' double spacing, so a new wire keeps only the layer's
-spacing from a clock wire.
+Open: B1 was not signed off on layout A18: its ECO leaves two nets over the
+90 ps limit (120.5 and 91.7 ps at SS, two weak registers whose loads the
+second slew round moved behind an inverter pair 23 um away) and routes 66
+nets against the 63 that its configuration holds (runs/mend_01.rst, B0 and
+B1); its last sign-off (release 1.3's first B1, runs/signoff_24.txt) failed.
+C0's closure on the mended RTL and its sign-off; the release run of release
+1.3 from a clean checkout (A0 and B0 were signed off one by one from the build
+folder, and one level takes about two hours); the two A0 goals (their causes
+in signoff/pending, runs/drop_01.rst and runs/drop_02.rst, whose rail-end
+straps lower C0's drop on a held placement but are not in any level yet). The
+integration notes (doc/integration.rst) give release 1.2's figures, and no
+level's views were built for release 1.3; C0's timing models were not
+compared with its own timing (make report-views). The spare flops are not
+balanced by the tree step. B1 costs 13 metal masks: its routes could not be
+kept to M2 to M4, where the router finds no access to 539 port pins. The B1
+ECO's scratch route does not carry the clock nets' double spacing, so a new
+wire keeps only the layer's spacing from a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
 draws; a second draw on B1 (seed 2) caught 25 of 30 before B1's bench took a
@@ -123,8 +132,12 @@ small changes (runs/runs.rst), so the margins are thin; 50 delay-line
 registers remain in the channels between the delay-line macros (review R9
 wanted none); the timing models and the written shift constraints have the
 limits that doc/views.rst gives; the sign-off reads the compare cycle about
-8 ps worse than the flow's own extraction, and the latest register (323.6 ps)
-lies 6 ps inside the clock check's allowance; the project's clock checks read
+8 ps worse than the flow's own extraction, which the route stage's 10 ps
+setup margin stands in for, and the flow-link outputs about 10 ps worse, so
+their 5 ps at sign-off rests on the flow's reading of about 14 ps; the link
+branch (155.6 ps) lies 9 ps inside the clock check's allowance; the
+B1 patch finder's ordered search finds no circuit on the mended RTL's B0, and
+the ECO takes the first pass's patch; the project's clock checks read
 a parasitics file of another session until release 1.3, which left the wires
 of some nets out of their timing (release 1.2's figures read the same with
 the corrected checks).
