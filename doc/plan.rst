@@ -518,8 +518,17 @@ the limit, a second round therefore moves all its loads, those of B0 too,
 behind the free spare buffer or inverter pair nearest its driver, so that the
 driver sees one input and a short wire; it does so only where every load of
 B0 has 50 ps of setup slack at SS for the extra stage (these have over
-250 ps). The inverter pair's input (1.15 fF against the buffer's 0.61 fF)
-counts as 4 um of wire in that choice.
+250 ps), and only where that spare lies nearer the driver than the span of the
+net's pins, since a farther one would leave the driver more wire than before.
+The pair's first inverter is the free one nearest the driver and its second
+the free one nearest the first, of any cluster; its input (1.15 fF against the
+buffer's 0.61 fF) counts as 4 um of wire in that choice, and a net of more
+than three loads takes a buffer, since the second inverter has two thirds of
+the buffer's drive. Where no spare lies near enough, a scan input among the
+net's loads of B0 moves behind the net's patch buffer: it has no functional
+path, and the shift path takes the buffer's delay. The weak registers of the
+incrementer that B1 changes (``coarse_q``, SDFHx1, whose QN reaches the
+nearest spare cluster over 9 um) need the last two.
 
 Hold. The spare flop is on the ungated tree, and the register it feeds is
 gated, so hold at FF is read from the routed B1 database rather than assumed;

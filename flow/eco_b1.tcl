@@ -399,7 +399,7 @@ extract_and_time
 # SLEW REPAIR FROM SPARE BUFFERS
 # A net that the patch loads or drives may now break the slew limit. Its patch loads then move
 # behind the free spare buffer nearest the net's driver, which leaves the net one short branch.
-# Clock pins, whose limit is lower, are not the patch's.
+# A net without patch loads, such as a clock net, which the timer holds to the data limit, is left.
 proc slow_nets {file} {
   global block
   report_check_types -max_slew -violators > $file
@@ -429,46 +429,69 @@ proc pin_slack {iterm} {
   expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
 }
 
-# The free spare buffer, or the free pair of inverters of one cluster, that loads a driver least:
-# the nearest, with the pair's larger input (1.15 fF for the inverter against 0.61 fF for the
-# buffer at SS) counted as 4 um of wire at about 0.13 fF/um.
-proc take_isolator {dx dy} {
+# The free spare buffer, or the free pair of inverters, that loads a driver least: the nearest, with
+# the inverter's larger input (1.15 fF against 0.61 fF for the buffer at SS) counted as 4 um of wire
+# at about 0.13 fF/um. The pair's first inverter is the free one nearest the driver and its second
+# the free one nearest the first, in the same cluster or another: with pairs of one cluster only,
+# the weak register output coarse_q[104] of release 1.3's B1 took a pair 19.7 um away, where free
+# single inverters of two clusters lay 12 and 14 um away. The pair's second INVx2 has two thirds of
+# the BUFx3's drive, and behind one the five loads of coarse_q[120] read 104 ps, so a net of more
+# than three loads takes a buffer.
+proc nearest_isolator {dx dy loads} {
   global free dbu
   set best ""
   set best_cost 1e18
+  set roles [expr {$loads > 3 ? {buf} : {buf inv0 inv1}}]
   dict for {prefix members} $free {
-    foreach kind {buf pair} {
-      if {$kind eq "buf" && [dict exists $members buf]} {
-        set inst [dict get $members buf]
-        set extra 0
-      } elseif {$kind eq "pair" && [dict exists $members inv0] && [dict exists $members inv1]} {
-        set inst [dict get $members inv0]
-        set extra [expr {4 * $dbu}]
-      } else {
+    foreach role $roles {
+      if {![dict exists $members $role]} {
         continue
       }
-      lassign [centre $inst] x y
-      set cost [expr {abs($x - $dx) + abs($y - $dy) + $extra}]
+      lassign [centre [dict get $members $role]] x y
+      set cost [expr {abs($x - $dx) + abs($y - $dy) + ($role eq "buf" ? 0 : 4 * $dbu)}]
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best [list $prefix $kind]
+        set best [list $prefix $role]
       }
     }
   }
   if {$best eq ""} {
-    error "eco_b1: no free spare buffer or inverter pair"
+    error "eco_b1: no free spare buffer or inverter"
   }
-  lassign $best prefix kind
-  if {$kind eq "buf"} {
-    set function BUF
-  } else {
-    set function INV
+  list $best_cost {*}$best
+}
+
+proc nearest_inverter {dx dy} {
+  global free
+  set best ""
+  set best_distance 1e18
+  dict for {prefix members} $free {
+    foreach role {inv0 inv1} {
+      if {[dict exists $members $role]} {
+        lassign [centre [dict get $members $role]] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $prefix $role]
+        }
+      }
+    }
   }
-  set first [take_spare_of $prefix [expr {$kind eq "buf" ? "buf" : "inv0"}] $function $dx $dy]
-  if {$kind eq "buf"} {
-    return [list $first]
+  if {$best eq ""} {
+    error "eco_b1: no second free spare inverter"
   }
-  list $first [take_spare_of $prefix inv1 INV $dx $dy]
+  return $best
+}
+
+proc take_isolator {dx dy loads} {
+  lassign [nearest_isolator $dx $dy $loads] cost prefix role
+  if {$role eq "buf"} {
+    return [list [take_spare_of $prefix buf BUF $dx $dy]]
+  }
+  set first [take_spare_of $prefix $role INV $dx $dy]
+  lassign [centre $first] fx fy
+  lassign [nearest_inverter $fx $fy] prefix role
+  list $first [take_spare_of $prefix $role INV $fx $fy]
 }
 
 # A given spare, freed for rewiring as take_spare frees the nearest one.
@@ -488,11 +511,14 @@ proc take_spare_of {prefix role function dx dy} {
 }
 
 # Round 1 moves a net's patch loads behind the free spare buffer nearest the middle between its
-# driver and those loads. Where the net
-# stays over the limit, its driver is too weak for any branch at all: round 2 then moves all the
-# net's loads, those of B0 too, behind the free buffer or inverter pair nearest the driver, so that
-# the driver sees only that one input, if every load of B0 has 50 ps of setup slack at SS for the
-# isolator's delay. A third round put the same nets behind farther spares, which made them worse.
+# driver and those loads. Where the net stays over the limit, its driver is too weak for any branch
+# at all. Round 2 then moves all the net's loads, those of B0 too, behind the free buffer or
+# inverter pair nearest the driver, so that the driver sees only that one input, if that spare lies
+# nearer the driver than the span of the net's pins (else the driver would drive more wire than
+# before) and every load of B0 has 50 ps of setup slack at SS for the isolator's delay. Where no
+# such spare lies near, a scan input among the net's loads of B0 moves behind the net's patch
+# buffer. A third round put the same nets behind farther spares, which made them worse; taking the
+# complement from an inverter of B0 beside the driver left that inverter's net at 120 ps.
 set index 0
 set rounds 2
 set slack_for_isolator 50.0
@@ -517,18 +543,54 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set ly [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]] / [llength $loads]}]
       set chain [list [take_spare BUF [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
     } else {
-      set short {}
-      foreach iterm $sinks {
-        if {[lsearch -exact $used [$iterm getInst]] < 0 && [pin_slack $iterm] < $slack_for_isolator} {
-          lappend short [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set xs [lmap iterm [$net getITerms] { lindex [centre [$iterm getInst]] 0 }]
+      set ys [lmap iterm [$net getITerms] { lindex [centre [$iterm getInst]] 1 }]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set reach [lindex [nearest_isolator $dx $dy [llength $sinks]] 0]
+      if {$reach < $span} {
+        set short {}
+        foreach iterm $sinks {
+          if {[lsearch -exact $used [$iterm getInst]] < 0 && [pin_slack $iterm] < $slack_for_isolator} {
+            lappend short [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }
         }
-      }
-      if {[llength $short] > 0} {
-        puts "ECO slew round $round: [$net getName] stays over the limit; its loads $short lack the slack for an isolator"
+        if {[llength $short] > 0} {
+          puts "ECO slew round $round: [$net getName] stays over the limit; its loads $short lack the slack for an isolator"
+          continue
+        }
+        set loads $sinks
+        set chain [take_isolator $dx $dy [llength $sinks]]
+      } else {
+        # A scan input has no functional path: it moves behind the buffer that round 1 put ahead of
+        # the patch loads, and the shift path takes that buffer's delay.
+        set branch ""
+        foreach iterm $patch_loads {
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set branch [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+        set scan_loads [lmap iterm $sinks {
+          if {[lsearch -exact $used [$iterm getInst]] < 0 && [[$iterm getMTerm] getName] eq "SI"} { set iterm } else continue
+        }]
+        if {$branch eq "" || [llength $scan_loads] == 0} {
+          puts [format "ECO slew round %d: %s stays over the limit; the nearest isolator lies %.1f um from its driver, beyond the net's span of %.1f um, and %s" \
+            $round [$net getName] [expr {double($reach) / $dbu}] [expr {double($span) / $dbu}] \
+            [expr {$branch eq "" ? "it has no patch buffer" : "it has no scan input"}]]
+          continue
+        }
+        foreach iterm $scan_loads {
+          set owner [$iterm getInst]
+          set kept [$owner isDoNotTouch]
+          $owner setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $branch
+          $owner setDoNotTouch $kept
+        }
+        lappend repaired $net $branch
+        puts "ECO slew round $round: [llength $scan_loads] scan input of [$net getName] behind its patch buffer, on [$branch getName]"
         continue
       }
-      set loads $sinks
-      set chain [take_isolator $dx $dy]
     }
     # The chain's first input goes on the net, each output on the next input, the last on the branch.
     set input $net

@@ -26,10 +26,11 @@ reason = "stepping B1 changes one parsing rule on metal masks alone, with spare 
 
 # ECO SIZE
 # No cell is added, removed, moved or resized, and the rerouted nets stay within the number that
-# the plan derives for the change (plan, Stepping B1): on release 1.3's B0 the patch of 21 gates,
-# 11 repair buffers, 2 inverter pairs and a spare flop in 12 clusters, reading 14 nets of B0,
-# touches 21 + 15 + 14 + 12 + 1 = 63 nets, which the ECO lists (release 1.2's patch: 18 gates and
-# 15 repair cells in 10 clusters, 58 nets). The other nets are held while the patch routes.
+# the plan derives for the change (plan, Stepping B1): on release 1.3's B0 the patch of 18 gates,
+# 17 repair cells (13 buffers and 2 inverter pairs) and a spare flop in 14 clusters, reading 14 nets
+# of B0 and the new flop's output, touches at most 18 + 17 + 15 + 14 + 1 = 65 nets; the ECO lists 64
+# (release 1.2's patch: 18 gates and 15 repair cells in 10 clusters, 58 nets). The other nets are
+# held while the patch routes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 63
+max = 65
 
 # MACROS
 # The kit's 64x256 macro ships no model, and the others OR new data into old words.
