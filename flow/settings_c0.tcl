@@ -1,14 +1,17 @@
 # CLOCK TREE
-# The link outputs have 255 ps inside the block at C0 against 266 at A0. The trunk feeds five large
-# leaves among the registers directly (26 registers each, within the fanout limit of 32), one buffer
-# level less than A0's hub and seventeen leaves, and the path from each register to its pin is kept
-# from the repairs.
-set link_hub 0
-set link_group_size 26
-set link_leaf_cell BUFx24_ASAP7_75t_SL
-# The trunk's 220 um of wire took about 70 ps of the branch on the first C0 layouts. At 0.16 um, five
-# times the layers' width, its resistance falls to a fifth for about twice the capacitance.
-set link_trunk_width 0.16
-# The table's compare registers missed by up to 13 ps on the baseline, while every path out of them
-# had at least 59 ps to give and hold into them at least 65 ps at SS: they take their clock later.
+# The flow link keeps A0's branch (pin, root, one repeater, hub, leaves of eight), whose nets meet
+# the 60 ps clock-net limit at every corner in the sign-off's parasitics as well as the flow's.
+# Leaves straight on a wide trunk reached the link registers 48 ps sooner, but the sign-off reads
+# that trunk at the layers' width and its leaf inputs at 95 to 99 ps.
+
+# The table's compare registers take their clock later: every path out of them had at least 59 ps
+# to give on the baseline, and hold into them at least 65 ps at SS.
 set late_clock_registers {u_table/u_lookup/entry_*}
+
+# Within A0's 60 um the table's first two 256x128 SRAMs found only tree nets that brought their
+# edge 57 ps after the registers' mean, against an aim of 35 ps before it, and they launch the
+# compare cycle. An SRAM's source may lie 100 um away, and each um of the branch costs 0.25 ps of
+# the aim: at 0.02 ps/um within 150 um (C0 Closure 02), SRAM branches of 130 to 174 um on upper tree nets took
+# those nets to 99 ps and the route stage's clock repair moved the tree on every pass.
+set sram_source_radii {100 400}
+set sram_wire_cost 0.25
