@@ -1,8 +1,10 @@
 # CLOCK TREE
-# The flow link keeps A0's branch (pin, root, one repeater, hub, leaves of eight), whose nets meet
-# the 60 ps clock-net limit at every corner in the sign-off's parasitics as well as the flow's.
-# Leaves straight on a wide trunk reached the link registers 48 ps sooner, but the sign-off reads
-# that trunk at the layers' width and its leaf inputs at 95 to 99 ps.
+# The flow link keeps A0's branch (pin, root, one repeater, hub, leaves), whose nets meet the 60 ps
+# clock-net limit at every corner in the sign-off's parasitics as well as the flow's. Leaves
+# straight on a wide trunk reached the link registers 48 ps sooner, but the sign-off reads that
+# trunk at the layers' width and its leaf inputs at 95 to 99 ps. Leaves of sixteen registers halve
+# the hub's load: the registers' clock came at 157.6 ps where leaves of eight gave 165.2 ps.
+set link_group_size 16
 
 # The table's compare registers take their clock later: every path out of them had at least 59 ps
 # to give on the baseline, and hold into them at least 65 ps at SS.
