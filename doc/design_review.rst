@@ -247,12 +247,12 @@ interface were changed where the fix column says so.
    * - C1
      - Four link leaves of 33 registers break the fanout limit of 32, and the branch's 125 ps has no term list; A0's branch overran its plan by 11 to 15%.
      - serious
-     - Five leaves of 26 straight on the trunk, and a trunk 0.16 um wide on M6 and M7. The plan gives the branch's terms from the layouts.
-     - sign-off slack (output setup of ``flm_tx_``) and electrical (fanout) of C0; ``make paths`` class link out
+     - A0's branch with leaves of sixteen, at the layers' width, whose nets meet the 60 ps clock-net limit in the project's check; five leaves of 26 on a trunk 0.16 um wide were faster in the flow's extraction, but the sign-off reads that trunk at the layers' width. The plan gives the branch's terms from the layout.
+     - sign-off slack (output setup of ``flm_tx_``) and electrical (fanout) of C0; check-c0 (clock-net transitions); ``make paths`` class link out
    * - C2
      - The compare cycle rests on a spread of SRAM clock edges that the plan does not bound: +8 ps with the baseline's spread shifted, +66 ps with every SRAM on its aim.
      - serious
-     - The compare registers take their clock later instead (useful skew), since every path out of them had at least 59 ps to give on the baseline; the SRAM aim stays A0's.
+     - The compare registers take their clock later (useful skew), since every path out of them had at least 59 ps to give on the baseline; an SRAM's clock source may lie up to 100 um away, each um counted as 0.25 ps of its aim, which brings the compare cycle's SRAMs within about 40 ps of it.
      - sign-off slack of C0 (setup at SS, hold at FF); ``make paths`` classes SRAM read to compare and into a table SRAM
    * - C3
      - A header port at 320 ps leaves about 354 ps inside for the first and last stages; the hold buffers at 10 ps are not counted.

@@ -275,16 +275,16 @@ apart on that strap (``flow/bumps.py`` prints them for the configuration). The
 drop from the bumps into the package is the chip's share and is not counted
 here.
 
-==========  ==========  ==========  ==========  =============  ===========
-Layer       Direction   Width (um)  Pitch (um)  Sheet (ohm/sq) Ohm per um
-==========  ==========  ==========  ==========  =============  ===========
-M1, M2      rails       0.018       0.54        1.27, 0.83     70, 46
-M5          vertical    0.12        5.4         0.46           3.9
-M6          horizontal  0.288       5.4         0.38           1.3
-M7          vertical    0.544       10.8        0.40           0.74
-M8          horizontal  2.0         10.8        0.40           0.20
-M9          vertical    2.0         10.8        0.40           0.20
-==========  ==========  ==========  ==========  =============  ===========
+==========  ==========  ==========  ==========  ==============  ===========
+Layer       Direction   Width (um)  Pitch (um)  Sheet (ohm/sq)  Ohm per um
+==========  ==========  ==========  ==========  ==============  ===========
+M1, M2      rails       0.018       0.54        1.27, 0.83      70, 46
+M5          vertical    0.12        5.4         0.46            3.9
+M6          horizontal  0.288       5.4         0.38            1.3
+M7          vertical    0.544       10.8        0.40            0.74
+M8          horizontal  2.0         10.8        0.40            0.20
+M9          vertical    2.0         10.8        0.40            0.20
+==========  ==========  ==========  ==========  ==============  ===========
 
 The pitch is that of one rail; the other rail's strap lies half a pitch away.
 The sheet resistances are sign-off's. M5 and M6 cross the macros' M4 supply
@@ -615,46 +615,60 @@ the routed layout:
 What C0 changes
 ~~~~~~~~~~~~~~~
 
-Six trials followed (C0 Closure 01). Changes to the SRAMs' clock aim (a 60 ps
-lead, stronger pin buffers, tree sources anywhere on the die) and higher
-repair margins made the routed layouts worse, by moving the tree and the
-placement, and were dropped. C0 keeps these changes:
+Trials followed on release 1.2's RTL (C0 Closure 01) and on the mended RTL
+(C0 Closure 02). C0 keeps these changes:
 
-* Flow link branch. The trunk feeds five leaves of 26 registers directly
-  (BUFx24 in SLVT, within the fanout limit of 32), and the hub goes. The
-  trunk nets run 0.16 um wide on M6 and M7, five times the layers' width,
-  which cuts the resistance of the 220 um run to a fifth. Each link
-  register's path to its pin is kept from the repairs, and the other loads on
-  it (the enable multiplexer, the scan chain) move behind a buffer of their
-  own at the tree stage. On the chosen layout (T6) the output path is:
+* Lookup key. The compare reads a register that holds the slot's lookup key,
+  chosen at c13 between the claimed operation's key and the header's, as the
+  set already is (an RTL patch of C0, ``eco/c0/key_select.patch``). Chosen
+  after the registers, the select fanned out from one register to 96 key
+  multiplexers ahead of the four ways' compare, and with the SRAMs on their
+  aim that path missed by 181.6 ps at global route. A claimed operation's key
+  cannot change before its update at c16, because ``op_key`` loads only while
+  no operation is staged, so the compare sees the same key. The patch adds 96
+  registers.
+* Flow link branch. A0's branch with leaves of sixteen registers: the pin and
+  root buffer, one repeater halfway along the trunk at the layers' width, a
+  hub, and nine leaves, which halve the hub's load against A0's seventeen.
+  Its nets meet the 60 ps clock-net limit at SS, TT and FF in the project's
+  check (49.9, 43.1 and 42.9 ps at the worst clock pin of C0), and they run at
+  the layers' own width, which the sign-off's parasitics read as drawn. Five
+  leaves of 26 straight on a trunk 0.16 um wide reached the
+  registers 48 ps sooner on the flow's extraction, but the sign-off reads that
+  trunk at the layers' own width (2,202 ohm against 899), and there the five
+  leaf inputs read 95 to 99 ps. Each link register's path to its pin is kept
+  from the repairs, as in A0. On the chosen layout the output path is:
 
   ===================================  ========
   Term (SS, routed)                    ps
   ===================================  ========
-  Pin and root buffer                  44
-  Repeater and trunk                   40
-  Leaf and its share of the trunk      49
-  Clock to output (SDFHx4, SLVT)       48
-  Buffer placement left on the path    19
-  Gate, port buffer and wire           41
-  Total                                241
+  Pin and root buffer                  39.0
+  Repeater and trunk                   43.3
+  Hub (nine leaves)                    47.6
+  Leaf (sixteen registers), its wire   27.6
+  Clock to output (SDFHx4, SLVT)       52.2
+  Shift gate (NOR2x1p5)                13.6
+  Port buffer and wire to the pin      28.3
+  Total                                251.7
   ===================================  ========
 
-  against 255 ps, so 14 ps remain in the router's extraction. The buffer that
-  placement put on the path stays, because the split-off loads hang on its
-  output; removing it would give another 19 ps. The sign-off's parasitics read
-  the wide trunk at the layers' own width (2,202 ohm against 899), so the
-  sign-off puts the branch at 154 ps and the outputs 8.9 ps short; that item
-  stands open (signoff/pending).
+  against 255 ps, so 3.3 ps remain on the router's extraction.
 * Compare registers. They take their clock through two BUFx4f buffers of
   their own behind the tree (about 30 ps later), which is useful skew paid
-  by the paths out of them. The SRAMs' clock aim stays A0's.
+  by the paths out of them.
+* SRAM clock sources. An SRAM's clock gate or buffer may hang on a tree net up
+  to 100 um away, where A0 stops at the first radius of 60 um that holds a
+  source, and each um of the branch counts as 0.25 ps of its aim. Within
+  60 um the first two 256x128 SRAMs, which launch the compare cycle, found
+  only nets that brought their edge 57 ps after the registers' mean; at
+  0.02 ps/um within 150 um, long SRAM branches on upper tree nets took those
+  nets to 99 ps, and the route stage's clock repair moved the tree on each
+  pass.
 * Floorplan, pins and macros stay as A0's: C0 must drop into the chip's slice
   footprint, and no class missed for distance.
 * Repairs. Hold repair aims at the 10 ps uncertainty and the design rules at
   90 ps in every stage, from the constraints, so no B0-style ECO is needed.
   The stage margins stay A0's.
-* RTL. No patch for timing.
 * Spares. C0 carries A0's spare clusters (1% to 2% of the cells, a cluster
   within 30 um of every register).
 * REVISION. Its sixteen tie cells (a high and a low one for each of the eight

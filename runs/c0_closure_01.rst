@@ -21,14 +21,14 @@ T2        leaves of 65, an SRAM's tree source anywhere at 0.25 ps/um          wo
 T3        leaves of 26; every net of a link path split and kept; REVISION     working copy
           ties placed where their readers are
 T4        T3 with A0's SRAM aim again                                         0027537
-T5        T4 with setup margins 40, 25, 20 and 5 ps by stage (A0: 20, 15,    0027537
+T5        T4 with setup margins 40, 25, 20 and 5 ps by stage (A0: 20, 15,     0027537
           10, 0)
 T6        T4 with a 0.16 um link trunk and a later clock for the compare      ca9aa85
           registers
-T7        T6 with two trunk repeaters and a trunk of the layers' width,      4413daf
+T7        T6 with two trunk repeaters and a trunk of the layers' width,       4413daf
           BUFx12f port buffers on the link outputs, hold repair 8 ps past
           the uncertainty
-T8        T6 with the rail-end straps of Drop 02                             da9b80b
+T8        T6 with the rail-end straps of Drop 02                              da9b80b
 ========  ==================================================================  ============
 
 T7 came out at -34.0 ps (the link outputs; branch 178 ps with two repeaters)

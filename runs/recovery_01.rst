@@ -75,7 +75,7 @@ taps and fillers aside, at global route (GR) or after the final stage; power
 is the sign-off's power check on the final database.
 
 =====  ====================================================  ========  ========  ========  ========
-Trial  Change                                                Cells GR  Cells     WNS, flow Power
+Trial  Change                                                Cells GR  Cells     WNS flow  Power
                                                                        final     final     (mW)
 =====  ====================================================  ========  ========  ========  ========
 1.0    release run of 98496ff                                126,919   127,584   +6.35     201.5
@@ -90,7 +90,7 @@ E10    target density 0.75 instead of 0.6                    114,903            
 E11    stages load only behind a valid header (RTL)                    113,446   +7.92     194.65
 E13    clock gate on every SRAM                                                  -92.41    151.15
 E17    clock gate on the 256x64 and 64x256 SRAMs only                  113,145   +9.42     173.33
-E18    buffer between each SRAM gate and its macro; only              113,722   +5.64
+E18    buffer between each SRAM gate and its macro; only               113,722   +5.64
        root buffers that drive registers sized down
 E19    E18 without the gate on the delay-line SRAMs                    112,676   -0.20
 E20    E19 and a partial placement blockage on the south                         -4.69
