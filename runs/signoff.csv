@@ -34,17 +34,17 @@ synp_b0,timed_endpoints,100286
 synp_b0,wire_length_um,1.53799e+06
 synp_b1,bench_cycles_per_header,2
 synp_b1,bench_latency_cycles,23
-synp_b1,cell_area_um2,18788.1
+synp_b1,cell_area_um2,18643.9
 synp_b1,core_area_um2,73503
 synp_b1,die_area_um2,75912.3
 synp_b1,die_aspect,1.48995
 synp_b1,excepted_endpoints,8
 synp_b1,exceptions,7
-synp_b1,hold_slack_ns,0.004702
+synp_b1,hold_slack_ns,0.005659
 synp_b1,max_delays_ns,12.4999
 synp_b1,period_ns,0.8333
-synp_b1,power_mw,176.371
-synp_b1,setup_slack_ns,-0.02306
+synp_b1,power_mw,175.491
+synp_b1,setup_slack_ns,0.005083
 synp_b1,synth_cells,85775
 synp_b1,timed_endpoints,100288
-synp_b1,wire_length_um,1.55178e+06
+synp_b1,wire_length_um,1.53871e+06
