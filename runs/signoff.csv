@@ -48,3 +48,19 @@ synp_b1,setup_slack_ns,0.005083
 synp_b1,synth_cells,85775
 synp_b1,timed_endpoints,100288
 synp_b1,wire_length_um,1.53871e+06
+synp_c0,bench_cycles_per_header,2
+synp_c0,bench_latency_cycles,23
+synp_c0,cell_area_um2,20429.7
+synp_c0,core_area_um2,73503
+synp_c0,die_area_um2,75912.3
+synp_c0,die_aspect,1.48995
+synp_c0,excepted_endpoints,8
+synp_c0,exceptions,7
+synp_c0,hold_slack_ns,0.006724
+synp_c0,max_delays_ns,12.4
+synp_c0,period_ns,0.8
+synp_c0,power_mw,191.271
+synp_c0,setup_slack_ns,-0.004868
+synp_c0,synth_cells,87069
+synp_c0,timed_endpoints,100734
+synp_c0,wire_length_um,1.62693e+06
