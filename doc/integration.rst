@@ -5,12 +5,13 @@ Tuttlingen-SYNP (module ``synp``) is one slice of the scrubbing chip, and the
 chip holds eight copies. Each copy is a hardened ASAP7 block of one flat level
 with its own clock tree, power grid up to M9 and scan chains. Ports and registers
 are specified in the interface notes (Interface), and the floorplan and clocking
-are derived in the plan (Plan). These notes go with release 1.2: A0 with
-its spare cells, B0 the timing ECO on it, and B1 the metal-only change of B0,
-all three built and signed off in one clean-checkout run of commit 4e6c45c
-(Release 1.2 in the runs' records). Release 1.2 keeps release 1.0's outline,
-signal pins, macros, supply grid and port budgets. The figures below come
-from those databases unless a line names another source. Stepping C0, the
+are derived in the plan (Plan). These notes go with release 1.3: A0 with
+its spare cells (layout A18 of Mend 01, commit 101b4d5), B0 the timing ECO on
+it, and B1 the metal-only change of B0 (commit c7fa4d5), each signed off from
+its build folder (Release 1.3 in the runs' records). Release 1.3 keeps
+release 1.0's outline, signal pins, macros, supply grid and port budgets. The
+figures below come from those databases and their views unless a line names
+another source or release. Stepping C0, the
 1.25 GHz speed grade of release 1.3, has a section of its own at the end.
 
 Outline and pins
@@ -76,10 +77,10 @@ Block's share of the limit             up to 1.7% from the bumps to the cells; 0
                                        and the bumps
 Macro power for the drop analysis      3 mW per 256x128 and 64x256, 2 mW per 256x64
                                        (52 mW for the 20 macros)
-Power at the bench workload            175.3 mW at TT (A0, release run of commit 4e6c45c); 173.9 mW
-                                       in release 1.1, 201.5 mW in release 1.0
-Static drop measured                   1.33% on VDD and 1.59% on VSS (same run); 1.25% and
-                                       1.54% in release 1.1
+Power at the bench workload            175.5 mW at TT (A0, release 1.3); 175.3 mW in release
+                                       1.2, 201.5 mW in release 1.0
+Static drop measured                   1.19% on VDD and 1.66% on VSS (same run); 1.33% and
+                                       1.59% in release 1.2
 Static drop, coarser bump array        2.73% on VDD and 3.59% on VSS (``make ir-coarse``,
                                        release 1.1)
 =====================================  ===============================================
@@ -114,21 +115,21 @@ the clock pin, straight north on M7 to a hub buffer and one level of leaf
 buffers under the link pins. The 102 registers that capture the ``flm_rx_``
 inputs take leaf buffers of their own, fed from the tree where their edge
 comes about 15 ps before the registers' mean (Plan; Receive 01 in the runs'
-records). The figures below are from the released A0 layout. Register arrivals are late arrivals without derates (the project's
+records). The figures below are from release 1.3's A0 layout. Register arrivals are late arrivals without derates (the project's
 clock check), link outputs are timed with the 5% derates (Hand-off views,
 Timing models), and the clock-tree paths are those that the timing models
 carry, on a rising edge at the smallest input slew. The register rows are
-the project's clock check at SS and FF in the release run and
-``make report-clock-tt`` at TT; the other rows are from ``make views`` and
-``make report-views`` in the same checkout.
+the project's clock check at SS and FF (runs/own_checks_a18.txt) and
+``make report-clock-tt`` at TT; the other rows are from ``make views_of`` and
+``make report-views`` on the same database.
 
 ============================================  ==============  ==============  ==============
 After the edge at ``core_clk``                SS              TT              FF
 ============================================  ==============  ==============  ==============
-Main-tree registers, earliest to latest       255 to 298 ps   198 to 231 ps   166 to 197 ps
-Main-tree registers, mean                     276 ps          212 ps          179 ps
-Link outputs, clock to output                 192 to 236 ps   152 to 187 ps   131 to 162 ps
-Clock tree paths in the timing model          128 to 281 ps   106 to 221 ps   95 to 189 ps
+Main-tree registers, earliest to latest       238 to 294 ps   184 to 229 ps   154 to 196 ps
+Main-tree registers, mean                     261 ps          201 ps          170 ps
+Link outputs, clock to output                 193 to 237 ps   154 to 188 ps   132 to 162 ps
+Clock tree paths in the timing model          129 to 277 ps   106 to 218 ps   95 to 188 ps
 ============================================  ==============  ==============  ==============
 
 The timing models must be read with a propagated clock. With an ideal clock,
@@ -152,7 +153,7 @@ link route gains that lead for setup. For hold at the manager, its minimum
 delay must then cover the lead less the earliest clock to output, plus the
 manager's own hold time: about 50 to 100 ps at SS and 20 to 65 ps at FF. A chip
 tree that reads the clock-tree paths of the timing model must be told that the
-shortest one (128 ps at SS) belongs to these 130 registers, not to the main
+shortest one (129 ps at SS) belongs to these 130 registers, not to the main
 tree.
 
 Port budgets
@@ -229,7 +230,7 @@ granted them. Each of the block's two resets may also be asserted alone
 Scan and shift mode
 -------------------
 
-The block has 16 scan chains of 1,324 to 1,387 flops (22,078 in all, the 162
+The block has 16 scan chains of 1,309 to 1,392 flops (22,147 in all, the 166
 spare flops among them), stitched after placement. The flops behind one clock gate follow each other in a
 chain, and these units are ordered by location, so that the shift path
 changes clock gate only between units. Chain ``i`` runs from ``scan_in[i]`` to
@@ -248,7 +249,7 @@ The SRAM macros are not in the chains.
 Views
 -----
 
-``make views`` builds the views of A0, B0 and B1, each set from its own
+``make views`` builds the views of A0, B0, B1 and C0, each set from its own
 routed database, and ``make views_of`` those of one database (Hand-off
 views). Each set records the checksums of the database and the GDS it came
 from.
@@ -270,17 +271,18 @@ View                                               Use
 Known limits
 ------------
 
-* A0, B0 and B1 of release 1.2 meet every limit of the specification in one
-  clean-checkout run of commit 4e6c45c. B0 and B1 ended SIGNOFF PASS. A0
-  ended SIGNOFF OPEN on two of the project's own release goals, which stand
-  open: 116,102 placed cells (1,782 of them spares) against a goal of
-  105,000, and a static drop of 1.59% on VSS against release 1.0's 1.49% (the
-  limit is 2%). Setup at SS closes by 26.8 ps inside the block and 8.2 ps at
-  the ``flm_tx_`` outputs (A0), and B0's and B1's hold by 5.3 ps at FF,
+* A0, B0 and B1 of release 1.3 meet every limit of the specification, each
+  signed off from its build folder; the release run from one clean checkout
+  was not made. B0 and B1 ended SIGNOFF PASS. A0 ended SIGNOFF OPEN on two of
+  the project's own release goals, which stand open: 118,997 placed cells
+  (1,826 of them spares) against a goal of 105,000, and a static drop of
+  1.66% on VSS against release 1.0's 1.49% (the limit is 2%). Setup at SS
+  closes by 5.1 ps at the ``flm_tx_`` outputs on all three levels (the
+  compare cycle by about 18 ps on A0 and B0), and B0's and B1's hold by 5.7 ps at FF,
   against a flow whose timing moves by up to 20 ps between layouts.
-* 50 delay-line registers stand in the channels between the delay-line
-  macros (``make report-channels`` on release 1.2's A0; 47 in release 1.1,
-  24 in release 1.0). Every register of the main tree, these among them, is
+* 50 delay-line registers stood in the channels between the delay-line
+  macros on release 1.2's A0 (``make report-channels``; 47 in release 1.1,
+  24 in release 1.0); the count was not read on release 1.3's A0. Every register of the main tree, these among them, is
   clocked within 23 ps of the mean arrival at SS, inside the port-register
   bound.
 * The SRAM macros have only a typical timing view, which serves every corner
@@ -299,23 +301,24 @@ B1 is a metal-only change of B0 that drops a TCP header setting SYN with FIN
 or RST as malformed (Interface, Steppings). Its pins, outline, macros, cells,
 clock tree and supply grid are those of B0, and its LEF is byte for byte B0's,
 so a top built on B0's abstract and timing views takes B1 with the same pins;
-B1's timing models differ from B0's by 0.05 ps at most at the compared ports.
-The figures are those of release 1.2 (runs/release_1_2.rst) (B1: SIGNOFF PASS).
+B1's timing models differ from B0's by 0.28 ps at most at the compared ports
+(``make report-views`` on both). The figures are those of release 1.3
+(runs/release_1_3.rst; B1: SIGNOFF PASS).
 
 =====================================  ===============================================
-Item                                   Value (release 1.2)
+Item                                   Value (release 1.3)
 =====================================  ===============================================
 Masks that B1 changes                  13: M1 to M7 and V1 to V6 (mask check)
 Masks that B1 keeps                    everything below M1, V7, M8, V8, M9
-Spare cells that B1 uses               34 of 1,782 in 10 of the 162 clusters: 18
-                                       gates, the flop, 9 buffers and 6 inverters
-Nets that B1 reroutes                  58, all of them nets that the patch touches
+Spare cells that B1 uses               36 of 1,826 in 14 of the 166 clusters: 18
+                                       gates, the flop, 13 buffers and 4 inverters
+Nets that B1 reroutes                  64, all of them nets that the patch touches
 Registers whose function changes       ``u_front/u_extract/malformed``; a spare flop
-                                       (``spare_031_flop``) holds the FIN bit of the
+                                       (``spare_030_flop``) holds the FIN bit of the
                                        TCP flags
-Timing against B0                      same limits as B0; setup +8.2 ps and hold +5.3 ps
+Timing against B0                      same limits as B0; setup +5.1 ps and hold +5.7 ps
                                        at the block's worst paths, as B0 (whole
-                                       sign-off in the release run)
+                                       sign-off)
 =====================================  ===============================================
 
 Software cannot tell B1 from B0 by its registers: ``ID`` reads the same.
@@ -329,8 +332,8 @@ C0 is a full-mask base for a core clock of 1.25 GHz (800 ps) and a
 its outline, macros and pins are A0's, pin for pin, which the project's check
 ``make check-c0-pins`` compares on the two abstracts. The chip's clock
 generator asserts ``cfg_clken`` in every other cycle as before. The figures
-are those of C0's layout at commit 4413daf (``make c0-layout``), which is the
-layout of trial T6 (C0 Closure 01).
+are those of C0's layout of release 1.3 (trial C8 of C0 Closure 02, commit
+11735c2, which ``make c0-layout`` rebuilds byte for byte).
 
 =====================================  ===========================================================
 Item                                   C0 against A0 and B1
@@ -343,26 +346,27 @@ Hold uncertainty, data transition      10 ps and 90 ps, as B0 and B1 (A0: 5 ps a
 ``REVISION`` at 0x018                  reads 0x000000C0 (A0, B0 and B1 answer 0, unmapped)
 SYN with FIN or RST                    malformed, as B1
 Masks                                  a full set of its own
-Standard cells                         143,196 placed, fillers aside (A0: 126,861), among them
-                                       34,599 repair buffers (A0: 23,100) and 5,143 hold buffers
-                                       (A0: 3,218)
-Spare cells                            173 clusters, 1,903 cells (1.44%), farthest register 24.0 um
-Utilization at the floorplan           51.9% (reported, not held)
-Power at the bench workload            189.2 mW at TT (A0: 175.3 mW)
-Static drop, VDD / VSS                 1.34% / 1.78% (A0: 1.33% / 1.59%), limit 2%
-Sign-off                               not passed: link outputs 8.9 ps short at SS, two link
-                                       shift paths 0.7 ps short of hold at FF, five link leaf
-                                       inputs over 90 ps, all on the sign-off's reading of the
-                                       wide link trunk (signoff/pending; runs/signoff_21.txt)
+Standard cells                         145,047 placed, fillers aside (A0: 129,756), among them
+                                       38,416 repair buffers (A0: 25,086) and 4,228 hold buffers
+                                       (A0: 2,613)
+Spare cells                            185 clusters, 2,035 cells (1.52%), farthest register 24.0 um
+Utilization at the floorplan           52.0% (reported, not held)
+Power at the bench workload            191.3 mW at TT (A0: 175.5 mW)
+Static drop, VDD / VSS                 1.48% / 1.70% (A0: 1.19% / 1.66%), limit 2%
+Clock nets, worst pin at SS/TT/FF      49.9 / 43.1 / 42.9 ps, limit 60 ps (project's check)
+Sign-off                               not passed: the ``flm_tx_`` outputs 4.87 ps short at SS
+                                       (62 of 763 endpoints) and one data pin at 92.3 ps against
+                                       90 ps (runs/signoff_28.txt)
 =====================================  ===========================================================
 
-The ``flm_tx_`` registers take their branch from the clock pin through a
-root buffer and one repeater to five leaf buffers of 26 registers each, with
-no hub. The trunk runs 0.16 um wide on M6 and M7, under a non-default rule
-that the DEF names. The 192 compare registers of the flow table
-(``u_table/u_lookup/entry_*``) are clocked through two buffers of their own
-behind the tree, about 30 ps after their neighbours; a chip that times the
-block flat sees this as designed skew.
+The ``flm_tx_`` registers take A0's branch from the clock pin: a root
+buffer, one repeater, a hub and nine leaf buffers of sixteen registers, on
+M6 and M7 at the layers' own width; they are clocked at about 158 ps at SS.
+The 192 compare registers of the flow table (``u_table/u_lookup/entry_*``)
+are clocked through two buffers of their own behind the tree, about 30 ps
+after their neighbours; a chip that times the block flat sees this as
+designed skew. C0's views (``make views_c0``) have LEF pins equal to A0's and
+no abstract mismatch (``make report-views``).
 
 ``REVISION``'s code comes from sixteen tie cells, a high and a low one for
 each bit (``u_regs/u_revision_bitN_hi`` and ``_lo``), which stand side by

@@ -287,6 +287,27 @@ driver's wire, and otherwise keep the register's loads and find the patch
 another net; that was not built. This B1 was checked by the project's own
 checks but not signed off.
 
+Round 2 was then changed (commit c7fa4d5), on the same B0 and patch. A first
+version took the complement from the register's own inverter of B0
+(``_105929_``, INVx1, 1.5 um from the driver) through a free spare inverter;
+that inverter's net then read 120.1 ps, as weak as the register's, and the
+version was dropped. The change kept has three parts. An isolator is taken
+only where it lies nearer the driver than the span of the net's pins. A pair
+is the free inverter nearest the driver and the free one nearest that, in any
+cluster, and a net of more than three loads takes a buffer (with pairs of any
+cluster and no such rule, the five loads of ``coarse_q[120]`` behind an INVx2
+read 104 ps). Where no spare lies near enough, a scan input of B0 moves behind
+the net's patch buffer. On A18's B0, ``coarse_q[136]``'s scan input
+(``coarse_q[137]/SI``, 7.5 um west of the driver) moved behind its patch
+buffer, and ``coarse_q[104]``'s three loads behind two inverters 12.2 um from
+the driver and 6.2 um apart (``spare_092_inv0``, ``spare_030_inv0``). No pin
+is over its limit; the ECO adds 17 repair cells (13 buffers, 2 pairs) in 14
+clusters, reads setup +11.63 ps and hold +5.74 ps as before, and routes 64
+nets again, within the plan's bound for this patch (18 gates + 17 repair cells
++ 15 nets read, 14 of B0 and the new flop's output, + 14 clusters + 1 = 65),
+which B1's configuration now holds. The project's own checks pass on it, and
+its whole sign-off passed (release 1.3's record, signoff_27.txt).
+
 C4. C0 with A13's SRAM search (working copy): every SRAM within 14 ps of its
 aim, and the flow reads -133.6 ps (C3: -169.3 ps). The worst path now starts
 at ``u_table/op14``, the one-bit select of the lookup key (operation key or
@@ -298,11 +319,7 @@ from its clock pin for an 800 ps cycle. No C0 change was made for it.
 Not done
 --------
 
-* B1 on A18's B0: two nets over the 90 ps limit after the slew rounds and 66
-  rerouted nets against the configured 63 (B0 and B1 above); B1 was not
-  signed off on A18.
-* C0's closure on the mended RTL: the lookup key select ``op14`` (C4), and
-  C0 was not built at the final scripts.
+* C0's closure on the mended RTL went on in C0 Closure 02.
 * A post-route ECO stage of A0 on the sign-off's parasitics was not built;
   the route stage's 10 ps margin stands in for the sign-off's reading of the
   compare cycle, about 8 ps worse than the flow's.

@@ -169,3 +169,59 @@ off, since its ECO leaves two nets over 90 ps and routes 66 nets against the
 project's check (``own_checks_a18.txt``). CI passed on commit ecce6be, whose
 flow is that of 101b4d5, with the early sign-off of all four levels. C0 was not
 signed off on the mended RTL.
+
+Third sign-offs: B1 and C0
+--------------------------
+
+B1's ECO took a new second slew round (commit c7fa4d5; Mend 01, B0 and B1),
+and C0 a registered lookup key, A0's flow-link branch with leaves of sixteen
+and a wider SRAM clock search (C0 Closure 02; C0's layout is trial C8, commit
+11735c2, which ``make c0-layout`` at that commit rebuilds byte for byte). A0
+and B0 stand as signed off above. B1 and C0 were signed off with
+``--record``, side by side at seven cores each:
+
+=============  ================================================  ===========
+Start          Run                                               Took
+=============  ================================================  ===========
+02:33          B1 sign-off (``signoff_27.txt``)                   about 9,400 s
+03:30          C0 sign-off (``signoff_28.txt``) on C8's folder    about 11,000 s
+03:33          C0's own checks (``own_checks_c8.txt``)            about 25 min
+05:13          C0 rebuilt from commit 11735c2 in its own folder   about 20 min
+05:33          hand-off views of A0, B0, B1 and C0                about 40 min
+=============  ================================================  ===========
+
+::
+
+  SIGNOFF PASS synp_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN synp_c0 (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+B1 is signed off. C0 is not: its slack and electrical items fail. The run
+printed them as open because signoff/pending still held the four rows of
+trial T6's wide link trunk when it started; C8 has no wide trunk, the rows'
+reason does not apply to it, and they were removed after the run. C0's
+failures:
+
+* slack: the flow-link outputs 4.87 ps short at SS (62 of 763 endpoints
+  miss, 118 ps in all; worst ``flm_tx_data[41]``). The flow's own
+  extraction read them at +3.3 ps; the sign-off reads this branch about 8 ps
+  worse, as it did on A0 (A18: +14.4 ps in the flow, +5.1 ps at sign-off).
+* electrical: one repair buffer's input, ``load_slew363883/A``, at 92.25 ps
+  against 90 ps at SS, in both modes.
+
+Every other check passes on C0, among them hold (+6.7 ps at FF against the
+10 ps uncertainty), the sign-off's clock check, drop and power.
+
+=====================================  ================  ================
+Figure                                 B1                C0
+=====================================  ================  ================
+Setup at SS, worst                     +5.08 ps          -4.87 ps (link out)
+Hold, worst                            +5.66 ps (FF)     +6.72 ps (FF)
+Data slew, worst at SS                 87.2 ps           92.3 ps
+Clock nets, worst pin at SS/TT/FF      49.9/42.8/42.2    49.9/43.1/42.9
+Power at the bench workload            175.5 mW          191.3 mW
+Static drop, VDD / VSS                 --                1.48% / 1.70%
+=====================================  ================  ================
+
+The clock-net figures are the project's check (``own_checks_a18.txt`` for
+B1, ``own_checks_c8.txt`` for C0). The release run of release 1.3, all four
+levels from one clean checkout, was not made.

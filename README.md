@@ -27,9 +27,10 @@ too small to show.
 
 ## State
 
-**B0 of release 1.3 is signed off (SIGNOFF PASS), and A0 is SIGNOFF OPEN
-with only its two pending goals open; B1 and C0 of release 1.3 are not
-signed off.** Release 1.2 is the last release signed off on every level it
+**B0 and B1 of release 1.3 are signed off (SIGNOFF PASS), and A0 is
+SIGNOFF OPEN with only its two pending goals open; C0 of release 1.3 is not
+signed off: its sign-off fails slack by 4.9 ps at the flow-link outputs and
+electrical on one pin at 92.3 ps.** Release 1.2 is the last release signed off on every level it
 had: its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 4e6c45c, gave A0 SIGNOFF OPEN and B0 and B1 SIGNOFF PASS
 (runs/release_1_2.rst).
@@ -42,11 +43,12 @@ the middle scan chain, and holds every clock net to 60 ps at SS, TT and FF by a
 check of the project's own. A0 was laid out again (layout A18 of
 runs/mend_01.rst: a 10 ps setup margin at the route stage, the clock-net step
 repeated on the new routes, and a faster path from each flow-link register to
-its port buffer), and B0 and B1 built from it by their ECOs. A0 and B0 were
-signed off with `--record`, level by level from the build folder of commit
-101b4d5, not by one `make signoff` from a clean checkout
-(runs/release_1_3.rst); the project's own checks pass on A0, B0 and B1
-(runs/own_checks_a18.txt).
+its port buffer), and B0 and B1 built from it by their ECOs (B1 again at
+commit c7fa4d5, with a new second slew round). A0 and B0 were signed off with
+`--record`, level by level from the build folder of commit 101b4d5, and B1
+and C0 from those of commits c7fa4d5 and 11735c2, not by one `make signoff`
+from a clean checkout (runs/release_1_3.rst); the project's own checks pass
+on A0, B0, B1 (runs/own_checks_a18.txt) and C0 (runs/own_checks_c8.txt).
 
 * A0: SIGNOFF OPEN, 27 checks passing; goals open on release 1.1's two
   pending goals (118,997 placed cells against 105,000; 1.66% drop on VSS
@@ -56,34 +58,37 @@ signed off with `--record`, level by level from the build folder of commit
 * B0: SIGNOFF PASS, 29 checks passing. Setup +5.1 ps at SS, hold +5.7 ps at
   FF against its 10 ps uncertainty, worst data slew 87.2 ps against 90 ps
   (runs/signoff_26.txt).
-* B1: built from that B0 by its metal-only ECO and checked by the project's
-  own checks (all pass: spares, frozen macros and supply, equivalence with B0
-  outside the two registers that it changes, mask layers), but not signed
-  off: its ECO leaves two nets over 90 ps and routes 66 nets against the 63
-  that its configuration holds (Open below).
+* B1: SIGNOFF PASS, 29 checks passing, built from that B0 by the metal-only
+  ECO of commit c7fa4d5 and signed off from its build folder. Setup +5.1 ps
+  at SS (a flow-link output, as B0), hold +5.7 ps at FF, worst data slew
+  87.2 ps, 64 nets routed again within the plan's bound of 65
+  (runs/signoff_27.txt); the project's own checks pass on it.
 
 CI (`.ci/run` with an empty HOME, from a clean clone of commit ecce6be, whose
 flow is that of 101b4d5) passed in 21 minutes 10 seconds, with the early
 sign-off of all four levels.
 
-C0 is not closed on the mended RTL: its last layout (trial C4 of
-runs/mend_01.rst) misses setup by 134 ps at the flow's own extraction, on a
-path from the lookup key select `u_table/op14`, whose clock comes 86 ps after
-the registers' mean, through the key multiplexer and compare into the lookup
-registers; C0 was not built at the final scripts and not signed off in
-release 1.3. Its last sign-off, on release 1.2's RTL (trial T6), is in
-runs/signoff_21.txt, with its link-trunk items in signoff/pending. Figures
-below are from the sign-offs named in the table's Source column, of the
-commits named above.
+C0 (layout C8 of runs/c0_closure_02.rst, commit 11735c2) registers the
+lookup key at c13 (an RTL patch of C0), keeps A0's flow-link branch with
+leaves of sixteen, and takes SRAM clock sources up to 100 um away. The flow
+reads setup +3.3 ps and hold +6.9 ps; its whole sign-off (runs/signoff_28.txt)
+passes 26 checks and fails two: slack, the flow-link outputs 4.87 ps short at
+SS (62 of 763 endpoints; the sign-off reads this branch about 8 ps worse than
+the flow), and electrical, one repair buffer's input at 92.3 ps against
+90 ps. The run printed them as open, since signoff/pending still held four
+rows of an earlier C0 layout's wide link trunk; those rows were removed after
+it. Hold +6.7 ps at FF, drop 1.48% / 1.70%, power 191.3 mW, clock nets 49.9 /
+43.1 / 42.9 ps. Figures below are from the sign-offs named in the table's
+Source column, of the commits named above.
 
 ## Targets and results
 
 | Item | Target (A0 / B0, B1) | Release 1.3, A0 / B0 / B1 | Release 1.2, A0 / B0 / B1 | Source | State |
 |---|---|---|---|---|---|
-| Setup at SS, link outputs | budget from the pin: 542 ps | +5.1 / +5.1 ps / B1 not signed off | +8.19 / +8.23 / +8.23 ps | sign-off, slack | A0, B0 met |
-| Setup at SS, inside | 0 ps at 833.3 ps | A0, B0 above +5.1 ps (the sign-off's worst is a link output); compare cycle +18.3 / +18.8 ps in the router's timer on the sign-off's parasitics; B1's patch paths +56.9 ps (ECO report) | +26.8 / +27.0 / +27.0 ps | sign-off, slack; ECO report | A0, B0 met |
-| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.8 / +5.7 ps at FF; B1 +5.74 ps (ECO report) | +8.99 / +5.28 / +5.28 ps | sign-off, slack | A0, B0 met |
-| Data slew, worst at SS | 120 / 90 / 90 ps | 102.0 / 87.2 ps; B1 120.5 ps on two nets (ECO report) | 96.2 / 84.4 / 84.8 ps | sign-off, electrical; ECO report | A0, B0 met; B1 open |
+| Setup at SS, link outputs | budget from the pin: 542 ps | +5.1 / +5.1 / +5.1 ps | +8.19 / +8.23 / +8.23 ps | sign-off, slack | met |
+| Setup at SS, inside | 0 ps at 833.3 ps | above +5.1 ps on all three (the sign-off's worst is a link output); compare cycle +18.3 / +18.8 ps in the router's timer on the sign-off's parasitics; B1's patch paths +56.9 ps (ECO report) | +26.8 / +27.0 / +27.0 ps | sign-off, slack; ECO report | met |
+| Hold, worst | 0 ps; uncertainty 5 / 10 / 10 ps | +9.8 / +5.7 / +5.7 ps at FF | +8.99 / +5.28 / +5.28 ps | sign-off, slack | met |
+| Data slew, worst at SS | 120 / 90 / 90 ps | 102.0 / 87.2 / 87.2 ps | 96.2 / 84.4 / 84.8 ps | sign-off, electrical | met |
 | Clock nets, worst pin at SS / TT / FF | 60 ps | A0 49.9 / 42.4 / 42.2 ps; B0 and B1 49.9 / 42.8 / 42.2 ps | A0 55.2 ps at SS | own, clock-slew | met |
 | Static drop, VDD / VSS | 2%; A0 goal 1.49% | 1.19% / 1.66% (A0) | 1.33% / 1.59% (A0) | sign-off, ir; goals | met; A0 goal open, pending |
 | Power at the bench workload | reported | 175.5 mW (A0) | 175.3 mW (A0) | sign-off, power | |
@@ -91,27 +96,23 @@ commits named above.
 | Placed cells | A0 goal 105,000 | 118,997 (utilization 51.9% at the floorplan) | 116,102 | sign-off, goals; own | A0 goal open, pending |
 | SLVT share, hold buffers | 22.6%; hold buffers under 10% of cell area | 19.4%, 1.18% (A0) | met | own, slvt, hold | met |
 | B0 ECO | at most 4% of cells | 0.23% (274 cells) | 0.24% (280 cells) | ECO report | met |
-| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0 (ECO report, frozen check); 66 nets against 63 | 0, 0, 0, 0; 58 nets | ECO report; own, frozen | cells met; nets open |
+| B1 metal-only | no cell added, removed, moved or resized; nets within the plan's bound | 0, 0, 0, 0 (ECO report, frozen check); 64 nets within 65 | 0, 0, 0, 0; 58 nets | sign-off, frozen and goals; ECO report; own, frozen | met |
 | Scan chains | 16 within 10% | 1,309 to 1,392 (6.3%), shifted through all 16; link registers close the middle chain | 1,324 to 1,387 (4.8%) | own, scan, shift | met |
 | Clock insertion at SS | 300 ps + 10%; link branch 150 ps + 10% | 293.7 ps; link 155.6 ps | 298.2 ps; link 155.0 ps | own, clock | met |
 
-Open: B1 was not signed off on layout A18: its ECO leaves two nets over the
-90 ps limit (120.5 and 91.7 ps at SS, two weak registers whose loads the
-second slew round moved behind an inverter pair 23 um away) and routes 66
-nets against the 63 that its configuration holds (runs/mend_01.rst, B0 and
-B1); its last sign-off (release 1.3's first B1, runs/signoff_24.txt) failed.
-C0's closure on the mended RTL and its sign-off; the release run of release
-1.3 from a clean checkout (A0 and B0 were signed off one by one from the build
-folder, and one level takes about two hours); the two A0 goals (their causes
-in signoff/pending, runs/drop_01.rst and runs/drop_02.rst, whose rail-end
-straps lower C0's drop on a held placement but are not in any level yet). The
-integration notes (doc/integration.rst) give release 1.2's figures, and no
-level's views were built for release 1.3; C0's timing models were not
-compared with its own timing (make report-views). The spare flops are not
-balanced by the tree step. B1 costs 13 metal masks: its routes could not be
-kept to M2 to M4, where the router finds no access to 539 port pins. The B1
-ECO's scratch route does not carry the clock nets' double spacing, so a new
-wire keeps only the layer's spacing from a clock wire.
+Open: C0's two sign-off failures (the flow-link outputs 4.87 ps short at SS
+and one data pin at 92.3 ps; runs/release_1_3.rst, Third sign-offs); the
+release run of release 1.3 from a clean checkout (each level was signed off
+from its build folder, and one level takes two to three hours); the two A0
+goals (their causes in signoff/pending, runs/drop_01.rst and runs/drop_02.rst,
+whose rail-end straps lower C0's drop on a held placement but are not in any
+level yet). The integration notes (doc/integration.rst) and the hand-off views
+(`make views`) are release 1.3's for all four levels; the delay-line channel
+count there is still release 1.2's. The spare flops are not balanced by the
+tree step. B1 costs 13 metal masks: its routes could not be kept to M2 to M4,
+where the router finds no access to 539 port pins. The B1 ECO's scratch route
+does not carry the clock nets' double spacing, so a new wire keeps only the
+layer's spacing from a clock wire.
 
 Known weaknesses: the mutants check passes at the seed that the sign-off
 draws; a second draw on B1 (seed 2) caught 25 of 30 before B1's bench took a
@@ -137,7 +138,12 @@ setup margin stands in for, and the flow-link outputs about 10 ps worse, so
 their 5 ps at sign-off rests on the flow's reading of about 14 ps; the link
 branch (155.6 ps) lies 9 ps inside the clock check's allowance; the
 B1 patch finder's ordered search finds no circuit on the mended RTL's B0, and
-the ECO takes the first pass's patch; the project's clock checks read
+the ECO takes the first pass's patch; two weak registers that B1 reads
+(`coarse_q[136]` and `coarse_q[104]`, SDFHx1) meet the 90 ps limit only with a
+scan input moved behind a patch buffer and an inverter pair of two clusters;
+the sign-off still reads a link trunk drawn wider under a non-default rule at
+the layers' own width (retried in release 1.3 on C0's earlier layout), so C0
+keeps the trunk at the layers' width; the project's clock checks read
 a parasitics file of another session until release 1.3, which left the wires
 of some nets out of their timing (release 1.2's figures read the same with
 the corrected checks).
@@ -160,8 +166,10 @@ sites by 820 rows (a die of 336.312 x 225.72 um, 1.5:1), derived in the plan
 utilization. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test. Stepping B1's RTL change is a patch in eco/b1 that
 make applies to a copy, so rtl/ stays that of A0 and B0. C0 applies B1's
-patch and its own (eco/c0: the `REVISION` register and its tie cells) the same
-way; C0 needed no RTL change for timing.
+patch and its own (eco/c0: the `REVISION` register and its tie cells, and,
+from commit 3daf37e, the lookup key registered at c13, whose select missed
+the compare cycle by 181.6 ps at global route; runs/c0_closure_02.rst) the
+same way; the C0 bench passed on it.
 
 ## Layout of the repository
 
