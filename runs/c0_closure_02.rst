@@ -110,3 +110,30 @@ C5 to C8 were built in build folders of their own from a settings file
 outside the tree; C8's values are those of ``flow/settings_c0.tcl`` at commit
 11735c2 (which lists only what differs from A0), with C0's sources as that
 commit patches them. C0's sign-off ran on C8's folder (``-D build``).
+
+Sign-off
+--------
+
+C0's whole sign-off on C8 (release 1.3's record, signoff_28.txt) fails slack
+at the flow-link outputs, 4.87 ps short at SS (62 of 763 endpoints), and
+electrical on one repair buffer's input at 92.3 ps. Term by term the
+sign-off's worst output path (``flm_tx_data[41]``, from its
+``func/SS/setup.rpt``) against the flow's:
+
+===================================  ========  ========
+Term (SS)                            Flow      Sign-off
+===================================  ========  ========
+Pin and root buffer                  39.0      39.1
+Repeater and trunk                   43.3      44.2
+Hub (nine leaves, 26.3 fF)           47.6      55.8
+Leaf and its wire to the register    27.6      27.6
+Clock to output                      52.2      51.6
+Shift gate                           13.6      13.4
+Port buffer and wire to the pin      28.3      28.2
+Total                                251.7     259.9
+===================================  ========  ========
+
+The difference lies almost all in the hub's stage (8.2 ps), the net on which
+the hub drives its nine leaves across the link registers. A change there
+(the hub's net, or fewer or nearer leaves) is the next step for C0; no run
+after C8 was made.
