@@ -64,9 +64,10 @@ on A0, B0, B1 (runs/own_checks_a18.txt) and C0 (runs/own_checks_c8.txt).
   87.2 ps, 64 nets routed again within the plan's bound of 65
   (runs/signoff_27.txt); the project's own checks pass on it.
 
-CI (`.ci/run` with an empty HOME, from a clean clone of commit ecce6be, whose
-flow is that of 101b4d5) passed in 21 minutes 10 seconds, with the early
-sign-off of all four levels.
+CI (`.ci/run` with an empty HOME, from a clean clone of commit 910a8b3,
+whose scripts, sources and configurations are those of this commit) passed in
+17 minutes 38 seconds, with C0's bench and the early sign-off of all four
+levels.
 
 C0 (layout C8 of runs/c0_closure_02.rst, commit 11735c2) registers the
 lookup key at c13 (an RTL patch of C0), keeps A0's flow-link branch with
